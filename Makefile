@@ -1,0 +1,13 @@
+# -----------------------------------------------------------------------------
+# Makefile : gcv build, test and sign-off targets
+# -----------------------------------------------------------------------------
+
+BUILD ?= build
+export BUILD
+
+.PHONY: all
+all: place
+
+-include model/murphi/model.mk
+-include tools/tools.mk
+-include flow/flow.mk

@@ -1,0 +1,114 @@
+=============================
+GCV microarchitecture
+=============================
+
+1 Hierarchy
+===========
+
+``gcv`` holds the reset synchronizers, the seven memory wrappers and five
+units. The hierarchy is given in the table below. Every module is in
+``rtl/`` in a file of its own name.
+
+================= ================== ============================================
+Instance          Module             Content
+================= ================== ============================================
+u_ahb_slave       gcv_ahb_slave      AHB-Lite slave, handshake to the core
+u_regs            gcv_regs           registers, camera models, counters, irq
+u_lens_model      gcv_lens_model     fisheye model, one corner per 24 cycles
+u_control         gcv_control        tap capture, corner unit, fetch, bank
+                                     writer, scheduler
+u_datapath        gcv_datapath       gather, four lanes, correlator, verdict
+u_win_bank0..3    gcv_sram_512x32    window banks
+u_tile_buf        gcv_sram_512x32    tile buffer
+u_corner_mem0..1  gcv_sram_256x32    corner caches
+================= ================== ============================================
+
+2 Conventions
+=============
+
+Every unit runs on ``clk`` with the synchronized core reset, except the HCLK
+half of ``gcv_ahb_slave``. Pulses last one cycle. Fields that travel with a
+valid or start signal are meaningful only in that cycle. Cycle counts below
+are between the clock edges at which the signals are first sampled high.
+
+A memory wrapper registers its read data at the macro pins, so data addressed
+in cycle t is presented in cycle t + 2. Port 0 of a window bank is driven by
+the bank writer in ``gcv_control``, which passes the gather's port 0 reads
+through and writes only in cycles in which the gather does not read that
+bank.
+
+3 Internal interfaces
+=====================
+
+3.1 Lens model
+--------------
+
+``start`` is accepted in a cycle in which ``ready`` is high. ``camera``, ``u``
+(0 to 1280), ``v`` (0 to 800) and ``tag`` are taken with it, and ``done``
+returns ``sx``, ``sy`` and the tag later, in the order of the starts.
+``ready`` is high at least once every 24 cycles while starts are waiting.
+``busy`` is high while any corner is in flight. The shadow model of a camera
+is read while its corner is in flight, so the control unit loads a shadow
+model only while ``busy`` is low.
+
+3.2 Lane runs
+-------------
+
+``run_start`` is given in a cycle in which ``run_ready`` is high, with the slot,
+tile entry, window origin, the four corners (each ``{sy, sx}``), and the tile's
+camera and position. The datapath raises ``run_slot_release`` with the slot
+after the run's last window-bank read, and ``run_entry_release`` with the
+entry after its last tile-buffer read. ``run_ready`` is high again as soon
+as the run has issued its last block.
+
+The gather registers its port 0 reads (``gather_p0_read``, ``gather_p0_addr``,
+one bit and nine address bits per bank). ``write_stall`` is a register of the
+bank writer. While it is high the gather issues no new block, so port 0 is
+free for writes in that cycle.
+
+3.3 Verdicts and events
+-----------------------
+
+``verdict_valid`` retires a checked tile with its test results, five sums and
+identity. The ``ev_retire_*`` pulses retire a tile unchecked with its reason
+and identity. Both may occur in one cycle, and then LAST_TILE takes the
+checked tile. The other ``ev_*`` signals are pulses that count an event.
+
+3.4 Register access
+-------------------
+
+The slave's core half raises ``reg_valid`` for one cycle with ``reg_write``,
+``reg_addr`` and ``reg_wdata``. A write takes effect at that edge. The
+register file presents ``reg_rdata`` from a register in the following cycle
+and holds it until the next access.
+
+4 Latency contract
+==================
+
+The verdict budget of 98 cycles is divided between the units as given in the
+table below, with T0 as defined in the specification.
+
+============================================ ================ ======
+From                                         To               Cycles
+============================================ ================ ======
+T0                                           ``run_start``    4
+``run_start``                                ``verdict_valid`` 92
+``verdict_valid``                            ``irq`` high     2
+============================================ ================ ======
+
+5 Preserved nets
+================
+
+The nets in the table below carry the B0 changes and keep their names
+through synthesis (``(* keep *)``).
+
+===================================== =======================================
+Net                                   Use in B0
+===================================== =======================================
+``u_control.u_fetch.alloc_grant``     gated with ``outstanding_count < 8``
+``u_control.u_fetch.outstanding_count``  the register that gates it
+``u_control.u_scheduler.retire_size_pulse``, ``retire_edge_pulse``
+                                      set STATUS bit 4
+``u_regs.status_w1c_strobe``          clears STATUS bit 4
+``u_regs.status_read_select``         returns STATUS bit 4
+===================================== =======================================

@@ -1,0 +1,613 @@
+=======================================
+GCV geometric-correction verifier
+=======================================
+
+1 Design
+========
+
+The geometric-correction verifier (GCV) monitors the dewarp engine of a
+four-camera surround-view ISP. It captures every 16x16 luma tile that the
+engine emits, evaluates the camera's fisheye model at the tile corners,
+fetches the source window that the tile must have been resampled from,
+resamples that window bilinearly and correlates the result with the
+captured tile. A tile whose correlation or mean difference misses its
+threshold sets a sticky fault and can raise ``irq``.
+
+The block is one flat level, ``gcv``, in sky130hd at 80 MHz. It contains four
+resampling lanes, twelve window slots, eight tile entries and four camera
+models, and uses seven SRAM macros. The ports and registers are specified in
+the interface description (``doc/interface.rst``), and the integration
+requirements in the integration notes (``doc/integration.rst``).
+
+The output frame of each camera is 1280 x 800 pixels, or 80 x 50 tiles. A tile
+at (x, y) covers output pixels 16x to 16x + 15 and 16y to 16y + 15. Its four
+corners are the output points (16x, 16y), (16x + 16, 16y), (16x, 16y + 16)
+and (16x + 16, 16y + 16), so a camera has 81 x 51 corners.
+
+1.1 Data flow
+-------------
+
+The units of the block are listed in the table below.
+
+============== ===========================================================
+Unit           Function
+============== ===========================================================
+tap_capture    header decode, 2x2 quad assembly, tile-buffer writes,
+               tile entries
+lens_model     fisheye model at one corner
+corner_unit    corner order and cache, look-ahead, window fit test
+fetch          slot allocator, credits, tag table, response writes
+scheduler      pairs complete windows with captured tiles, starts lane
+               runs, retires tiles
+gather         block addresses, eight bank reads, write queues, crossbar
+lane (x4)      sample coordinate, tap select, bilinear interpolation
+correlator     carry-save accumulation of the five tile sums
+verdict        mean-difference and correlation tests
+regs           configuration, status, counters, camera models
+ahb_slave      AHB-Lite slave and the handshake to the core clock
+============== ===========================================================
+
+A tile passes through the block as follows.
+
+1. The tap delivers the tile as 128 beats, with the header on the first. The
+   header takes the lowest free tile entry and is queued for the corner unit.
+2. The corner unit obtains the four corners of the tile, from the lens model,
+   its corner cache or a look-ahead, and applies the fit test.
+3. A tile that fits requests its source window. The fetch unit allocates a
+   slot, sends the request on the read link and writes the returned beats
+   into the four window banks.
+4. Once the tile is captured and its window is complete, the scheduler starts
+   a lane run. The four lanes resample one 2x2 output block per cycle, so a
+   run takes 64 cycles.
+5. The correlator accumulates the five sums, and the verdict unit applies the
+   two tests and retires the tile.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks. HCLK is asynchronous to ``clk``. All register state
+is in the ``clk`` domain except the AHB-Lite slave, which passes each access to
+the core over a four-phase handshake and inserts wait states meanwhile.
+
+The clocks are listed in the table below.
+
+========= ========= ============== =============== ===========================
+Clock     Port      Mode ``func``  Mode ``shift``  Domain
+========= ========= ============== =============== ===========================
+``clk``   ``clk``   12.5 ns        40 ns           everything but the slave
+``hclk``  ``hclk``  20 ns          40 ns           AHB-Lite slave
+========= ========= ============== =============== ===========================
+
+The core clock gives 833 cycles per output line (four cameras of 800 lines at
+30 frames per second).
+
+2.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``hresetn`` the AHB-Lite slave. Each is
+asserted asynchronously and released through a two-flop synchronizer in its
+own domain. In ``test_mode`` the synchronizers are bypassed.
+
+The effect of each reset alone is given in the table below.
+
+=============== ============================================================
+Reset           Effect
+=============== ============================================================
+``rst_n``       Clears every core register: tile entries, slots (all
+                FREE), the credit counter (to ``RD_CREDITS``), the
+                outstanding count, the corner unit, the configuration and
+                camera models (staging and shadow), STATUS, the counters
+                and ``irq``. While it is asserted and until the core has
+                left reset, the tap is ignored, no request is issued,
+                responses are dropped and every AHB transfer ends in
+                ERROR. A transfer pending in the handshake when the core
+                enters reset ends in ERROR. SRAM contents are not cleared,
+                because no word is read before it is written.
+``hresetn``     Clears the AHB-Lite slave. A transfer in progress is
+                abandoned. An access that the core has already taken
+                completes in the core. The core state is unchanged.
+=============== ============================================================
+
+The minimum length of each reset is three cycles of the slower clock, 60 ns,
+for ``rst_n`` and for ``hresetn``. The fabric's end of the read link is reset
+by ``rst_n`` as well, so 60 ns must also satisfy the fabric. Both resets may be
+asserted together, in any order and at any time.
+
+The handshake tolerates a reset of either side at any point.
+
+* The request and acknowledge levels reset to 0. The slave starts a transfer
+  only after it has seen the acknowledge low.
+* The slave's synchronized copy of the acknowledge resets to 1, so after
+  ``hresetn`` the slave waits until it sees the real level.
+* The core's synchronized copy of the request resets to 1, and the core
+  serves no request after ``rst_n`` until it has seen the request low. A
+  request that was pending across a core reset is therefore never served.
+* The core drives a level ``core_ready`` that is 0 in reset and until the
+  core has seen the request low. The slave answers ERROR to a transfer that
+  finds ``core_ready`` low, and its synchronized copy resets to 1, so that a
+  core in reset is seen as not ready within three HCLK cycles.
+
+2.3 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift`` both ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 25 MHz. Scan is full, with eight
+chains of one clock each: chain 0 on ``hclk`` and chains 1 to 7 on ``clk``, so
+no lockup latches are needed. The chains are stitched after placement, and
+the RTL ties ``scan_out`` low.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper
+``gcv_clock_gate``, with the test enable driven from ``scan_en | test_mode``.
+The gated groups are the lanes and gather, the lens model, the capture stash
+and the configuration registers.
+
+3 Arithmetic
+============
+
+This section defines every computed value exactly. The reference model
+(``model/gcv_model.py``) implements it, and the RTL must match it bit for bit.
+All values are two's complement integers. ``>>>`` is an arithmetic shift to
+the right (the floor of a division by a power of two), and
+
+* ``mulr(a, b, s) = (a * b + 2^(s-1)) >>> s``, a product rounded half up,
+* ``sat(v, n)`` clamps v to the signed n-bit range.
+
+No intermediate value in this section wraps: the RTL gives each one enough
+bits for every register value.
+
+3.1 Lens model
+--------------
+
+The camera model maps an output corner (u, v), in output pixels, to a source
+point (sx, sy) in 1/16 source pixel (signed 12.4). Its parameters are the
+shadow copy of the camera's registers (section 5.1), with the formats of the
+interface description.
+
+Ray and rotation::
+
+    rx = 16*u - CXO            ry = 16*v - CYO            rz = FO
+    p[k] = (R[k][0]*rx + R[k][1]*ry + R[k][2]*rz + 2^13) >>> 14    for k = 0, 1, 2
+
+The rotated ray (px, py, pz) = (p[0], p[1], p[2]) is in 1/16 pixel.
+
+First vectoring, for the azimuth. All CORDIC stages run 16 iterations,
+i = 0 to 15::
+
+    x0 = 16*px   y0 = 16*py
+    flip = (x0 < 0)
+    if flip: x0 = -x0, y0 = -y0
+    d[i] = +1 if y[i] >= 0 else -1
+    x[i+1] = x[i] + d[i]*(y[i] >>> i)
+    y[i+1] = y[i] - d[i]*(x[i] >>> i)
+    rhok = x[16]
+
+Second vectoring, for the angle from the axis. KMUL = 26981 is the CORDIC
+gain K = 1.6467603 in 2^-14::
+
+    zk = mulr(pz, KMUL, 10)
+    if zk < 0: x0 = rhok, y0 = -zk, z0 = 102944      (pi/2 in 2^-16)
+    else:      x0 = zk,   y0 = rhok, z0 = 0
+    e[i] = +1 if y[i] >= 0 else -1
+    x[i+1] = x[i] + e[i]*(y[i] >>> i)
+    y[i+1] = y[i] - e[i]*(x[i] >>> i)
+    z[i+1] = z[i] + e[i]*A[i]
+    theta = z[16]                                  (radians in 2^-16)
+
+A[i] = round(atan(2^-i) * 2^16) for i = 0 to 15::
+
+    51472 30386 16055 8150 4091 2047 1024 512 256 128 64 32 16 8 4 2
+
+Angle polynomial, with K1 to K4 in 2^-20. ``sat(v, 32)`` is applied after each
+step::
+
+    t  = mulr(theta, theta, 16)
+    a  = K4
+    a  = sat(mulr(a, t, 16) + K3, 32)
+    a  = sat(mulr(a, t, 16) + K2, 32)
+    a  = sat(mulr(a, t, 16) + K1, 32)
+    q  = sat(mulr(a, t, 16) + 2^20, 32)
+    td = sat(mulr(theta, q, 20), 24)               (theta_d in 2^-16)
+    tk = mulr(td, KINV, 16)                        (KINV = 39797, 1/K in 2^-16)
+
+Rotation by the azimuth, reusing the directions d[i] of the first vectoring::
+
+    x0 = 16*tk   y0 = 0
+    x[i+1] = x[i] - d[i]*(y[i] >>> i)
+    y[i+1] = y[i] + d[i]*(x[i] >>> i)
+    xd = x[16], yd = y[16];  if flip: xd = -xd, yd = -yd
+
+Source intrinsics::
+
+    sx = sat(mulr(xd, FX, 20) + CX, 16)
+    sy = sat(mulr(yd, FY, 20) + CY, 16)
+
+The reference model also evaluates the same camera model in double precision
+(rotation, theta = atan2(rho, z), the polynomial, and f * theta_d * (cos phi,
+sin phi) + c). Over the camera models of the test cases, whose angles reach
+1.75 rad, the fixed-point result lies within 0.10 source pixel of it
+(``model/gcv_model.py --lens-error``).
+
+3.2 Sample positions
+--------------------
+
+The corners of a tile are C00 = corner (x, y), C10 = (x + 1, y),
+C01 = (x, y + 1) and C11 = (x + 1, y + 1), each a pair (sx, sy) in 1/16 pixel.
+The sample position of output pixel (i, j) of the tile, with column i and row
+j from 0 to 15, is, for each axis::
+
+    E = C11 - C10 - C01 + C00
+    s(i, j) = (256*C00 + 16*i*(C10 - C00) + 16*j*(C01 - C00) + i*j*E + 128) >>> 8
+
+The result is in 1/16 pixel. Its integer part is ``s >>> 4`` and its weight
+``f = s & 15``.
+
+3.3 Fit test and window
+-----------------------
+
+The fit test is applied once to each tile, from its four corners and the
+shadow frame size (W, H) of its camera. Because s is bilinear in i and j, its
+extremes lie at the samples (0, 0), (15, 0), (0, 15) and (15, 15). For each
+axis, with min and max over those four samples::
+
+    lo = min >>> 4
+    hi = (max >>> 4) + 1
+
+The footprint is the pixels lo to hi on both axes. The tile is left unchecked
+for the first of these reasons that applies:
+
+=========== ================================================================
+Reason      Condition
+=========== ================================================================
+SIZE        hi - lo + 1 > 24 on either axis
+EDGE        lo_x < 0, lo_y < 0, hi_x > W - 1 or hi_y > H - 1
+STEP        Si + Sj >= 496 on either axis, with
+            Si = max(abs(C10 - C00), abs(C11 - C01)) and
+            Sj = max(abs(C01 - C00), abs(C11 - C10))
+=========== ================================================================
+
+The STEP test bounds the spread of the rounded sample positions of any 2x2
+block to 31/16 pixel on each axis, so the integer parts of a block span at
+most three rows and three columns. This is what lets one gather serve every
+block (section 8.2). For an affine tile the SIZE test implies it.
+
+A tile that fits requests the window with the origin and row count::
+
+    X0   = min(lo_x, W - 24)
+    Y0   = lo_y
+    rows = hi_y - lo_y + 1           (2 to 24)
+
+The origin is clamped so that 24 bytes from X0 never leave the frame. W must
+be at least 24.
+
+3.4 Resampling
+--------------
+
+For output pixel (i, j) with sample position (sx, sy), the window-relative
+tap position is ``xr = (sx >>> 4) - X0`` and ``yr = (sy >>> 4) - Y0``, which the
+fit test keeps in 0 to 22. With W[r][c] the window byte at row r and column
+c, and weights fx = sx & 15, fy = sy & 15::
+
+    top    = W[yr][xr]   * (16 - fx) + W[yr][xr+1]   * fx
+    bottom = W[yr+1][xr] * (16 - fx) + W[yr+1][xr+1] * fx
+    b      = (top * (16 - fy) + bottom * fy + 128) >> 8
+
+b is the resampled pixel, 0 to 255.
+
+3.5 Sums and verdict
+--------------------
+
+With a the captured pixel and b the resampled pixel, each sum runs over the
+256 pixels of the tile::
+
+    Sa = sum(a)    Sb = sum(b)    Saa = sum(a*a)    Sbb = sum(b*b)    Sab = sum(a*b)
+
+The verdict uses the thresholds MEAN_DELTA, CORR_RHO2 (rho^2 in 2^-16) and
+VAR_FLOOR::
+
+    va  = 256*Saa - Sa*Sa
+    vb  = 256*Sbb - Sb*Sb
+    cov = 256*Sab - Sa*Sb
+
+    mean fault  = abs(Sa - Sb) > 256*MEAN_DELTA
+    low texture = va < VAR_FLOOR and vb < VAR_FLOOR
+    corr fault  = not low texture and
+                  (cov <= 0 or cov*cov < (CORR_RHO2 * va * vb) >> 16)
+
+Correlation is undefined for a flat tile, so the correlation test is skipped
+when both variances lie below the floor, and the tile is counted as low
+texture. A flat tile against a textured one still faults, because its
+covariance is zero. The mean test applies to every checked tile.
+
+4 Tile capture
+==============
+
+The tap delivers a tile as 128 beats of two pixels, in raster order: beat k
+holds pixels 2(k mod 8) and 2(k mod 8) + 1 of row k div 8. ``tap_first`` marks
+the first beat, on which ``tap_camera``, ``tap_tile_x`` and ``tap_tile_y`` are
+sampled. Beats are valid-only, without backpressure, and may have gaps.
+
+Even rows are held in a 128-bit stash. Each beat of an odd row forms one 2x2
+quad with two stashed pixels and writes it to the tile buffer, so a tile is
+stored as 64 quads, quad (qx, qy) at word 64e + 8qy + qx of entry e. A quad
+word holds pixel (2qx, 2qy) in bits 7:0, (2qx + 1, 2qy) in 15:8,
+(2qx, 2qy + 1) in 23:16 and (2qx + 1, 2qy + 1) in 31:24.
+
+The header takes the lowest free tile entry, as the entry states are
+registered at the start of that cycle. An entry freed in the same cycle is
+still busy for that header. A tile that finds all eight entries busy, or whose
+header lies outside the 80 x 50 tile grid, is dropped and counted, and its
+beats are ignored. A header that arrives before 128 beats of the previous tile
+abandons that tile, which is then counted as dropped. Beats after the 128th
+and beats without a header are ignored. With CTRL.ENABLE at 0 the tap is
+ignored entirely.
+
+The tile buffer is read by the lanes through its port 1, one quad a cycle,
+while port 0 takes the capture writes.
+
+5 Corner evaluation
+===================
+
+5.1 Order and cache
+-------------------
+
+The corner unit takes jobs in order: one for each accepted header, queued at
+its first beat, and one for each look-ahead (section 5.2). For each job it
+obtains the four corners of a tile, applies the fit test and, if the tile
+fits, queues its window request.
+
+Each camera has a corner cache of 81 entries in the corner memories (camera c
+at words 128 (c mod 2) to 128 (c mod 2) + 80 of memory c / 2), two left-corner
+registers, a raster position and two flags.
+
+* The expected tile of a camera is the raster successor of the last tile
+  whose job it processed: (x + 1, y) within a row and (0, y + 1) after
+  x = 79.
+* ``row_valid`` is set when a complete tile row 0 to 79 has been processed in
+  raster order, and means that cache entry n holds corner (n, y) for the
+  current row y. Any other tile clears it.
+* ``raster`` is set when the last job continued the raster order, or was a
+  tile (0, 0).
+
+A job for tile (x, y) that is the expected tile takes the corners it can
+reuse, as given in the table below. Every other corner is evaluated by the
+lens model.
+
+====================== ============================= =======================
+Tile                   Reused corners                New corners
+====================== ============================= =======================
+(0, 0)                 none                          4
+x > 0, y = 0           C00, C01 from the left pair   2
+x = 0, y > 0           C00, C10 from the cache       2
+                       (with ``row_valid``)
+x > 0, y > 0           C00, C01 from the left pair,  1
+                       C10 from cache entry x + 1
+                       (with ``row_valid``)
+====================== ============================= =======================
+
+A tile that is not the expected one takes all four corners from the lens model.
+In raster order every corner of a frame is therefore evaluated exactly once
+(81 x 51 per camera), which CNT_CORNERS shows. After each job the unit loads
+the left pair with (C10, C11) and writes C01 to cache entry x, and for x = 79
+also C11 to entry 80. Because entry x is written only after tile (x, y) has
+read entry x + 1, the cache never loses a corner that the row still needs.
+
+At the job for a tile (0, 0), the camera's shadow model is loaded from its
+staging registers if COMMIT[c] is set, and COMMIT[c] is cleared. A camera
+model written in mid-frame therefore takes effect at the next frame, and only
+once all of its registers have been written and committed. A frame whose tile
+(0, 0) is dropped keeps the previous model.
+
+5.2 Look-ahead
+--------------
+
+After the lane run of tile (x, y) of camera c has made its last gather read,
+the corner unit queues a look-ahead job for the camera's next tile in raster
+order if all of these hold:
+
+* CTRL.LOOKAHEAD is set,
+* the camera's ``raster`` flag is set,
+* no header of camera c has been accepted since tile (x, y),
+* (x, y) is not (79, 49), so no look-ahead crosses a frame end,
+* the camera has no look-ahead record.
+
+A look-ahead job obtains the corners and applies the fit test exactly as a
+header job would, and moves the camera's raster position, but it loads no
+model. It stores the corners, the fit result and the slot, if any, in the
+camera's look-ahead record.
+
+The next accepted header of camera c settles the record. If it names the
+predicted tile, the tile entry takes the record's corners, fit result and
+slot, and is counted in CNT_LOOKAHEAD_USED. Otherwise the record is discarded
+and counted in CNT_LOOKAHEAD_WASTED: its slot, if any, is marked for discard
+and is freed once its last word has been written into the banks, and the
+header's job runs as usual. A look-ahead never raises an unchecked pulse,
+because reasons are counted only when a captured tile is retired.
+
+The look-ahead leaves only after its tile's last gather read, so its beats
+never land during its own tile's lane run. A camera gets look-aheads only while
+its tiles arrive in raster order, so a scattered order wastes no fetches.
+
+5.3 Throughput
+--------------
+
+The lens model accepts one corner every 24 cycles or faster. In raster order a
+tile needs one new corner, a tile of row 0 or column 0 two, and tile (0, 0)
+four. In any other order a tile needs four corners, or 96 of its 128 cycles,
+so every order of arrival is sustained.
+
+6 Window fetch
+==============
+
+6.1 Slots
+---------
+
+The twelve window slots serve the eight tile entries and four look-ahead
+records. A slot goes FREE, REQUESTED, COMPLETE, IN_USE and FREE again, and its
+index is the request tag. A look-ahead slot that is discarded keeps its state
+and a discard mark, and goes from REQUESTED or COMPLETE to FREE once its last
+word has been written.
+
+A slot is COMPLETE when its last word has been written into the banks, not
+when its last beat arrives, because the words of a beat can wait in the bank
+write queues.
+
+6.2 Allocator
+-------------
+
+The allocator serves the queue of window requests in order. In one cycle it
+forms a single grant from a pending request, a free slot and a nonzero credit
+count. The grant registers ``rd_req_valid`` with the lowest free slot as the
+tag, marks that slot REQUESTED, spends one credit, increments the outstanding
+count and removes the request from the queue. Every one of these actions is
+taken from the one grant signal, so that a later change can hold all of them
+with one gate.
+
+The outstanding count is the number of REQUESTED slots. It is a register,
+updated on the same edge as the grant, and STATUS shows it.
+
+The credit counter resets to ``RD_CREDITS`` and is incremented by each
+``rd_credit`` pulse. A pulse and a grant in the same cycle leave it unchanged.
+A pulse that finds the counter at ``RD_CREDITS`` is ignored.
+
+6.3 Responses
+-------------
+
+Every row of a window returns three 64-bit beats, 24 bytes from X0, in order
+within a tag and in any order between tags, one beat per cycle at most. Beat
+k of a request carries row k div 3, pixels X0 + 8 (k mod 3) to
+X0 + 8 (k mod 3) + 7, with the lowest pixel in bits 7:0.
+
+A slot stores 24 rows of 6 words in row-major order. Word n of slot s holds
+the four pixels 4 (n mod 6) to 4 (n mod 6) + 3 of row n div 6, and lies in
+bank n mod 4 at address 36s + n div 4. Beat k of a request carries words 2k
+and 2k + 1, which lie in two different banks, and any two consecutive beats
+of one tag cover all four banks.
+
+Each word enters the write queue of its bank, and the queue writes it through
+port 0 when port 0 is not reading. A beat whose tag is not REQUESTED, or that
+arrives after the slot has received 3 x rows beats, is dropped.
+
+7 Scheduler
+===========
+
+The scheduler starts a lane run for a tile entry that is captured and whose
+slot is COMPLETE, taking the oldest such entry first. One run is in progress
+at a time, and the next can start as soon as the previous one has issued its
+last block. The slot is IN_USE during the run and goes FREE after the run's
+last gather read, and the tile entry is freed after its last tile-buffer read.
+
+A captured tile whose fit test failed is retired without a run. The
+scheduler then registers a one-cycle pulse for its reason (SIZE, EDGE or
+STEP), which the reason's counter takes. A look-ahead record is never
+retired, so it never raises these pulses.
+
+A checked tile is retired by the verdict unit, which counts the verdict, loads
+the last-tile and sum registers, and sets the STATUS bits.
+
+8 Gather and lanes
+==================
+
+8.1 Blocks
+----------
+
+A lane run visits the 64 2x2 output blocks of the tile in raster order, one a
+cycle. Lane l handles pixel (2bx + (l mod 2), 2by + (l div 2)) of block
+(bx, by). The lanes compute the sample positions of section 3.2.
+
+8.2 Gather
+----------
+
+For a block, the gather takes the smallest tap row r and the smallest tap
+column c over the four samples, and reads rows r to r + 3 and words c div 4
+and c div 4 + 1 of each row. These eight words always hold the block's
+sixteen taps (section 3.3). Because a row is six words, which is 2 mod 4, the
+eight words fall exactly twice into each bank, so every bank reads through
+both of its ports in the same cycle. A read past the end of the window (a row
+beyond ``rows`` or a word 6) returns data that no tap uses.
+
+The memories present read data after the falling edge. It is registered at
+the macro's pins, and the crossbar to the lanes takes the next cycle.
+
+8.3 Write queues and stalls
+---------------------------
+
+Port 0 of each bank takes both the window writes and the second gather read.
+A word waits in its bank's write queue until port 0 is free. The lanes stall
+for one cycle whenever a queue has one free entry left, and port 0 then writes,
+so no queue overflows.
+
+Contention means that another tile's window beats, capture or lane run overlap
+the interval from T0 to the verdict. Without contention no write is pending
+during a run, because a tile's own window is complete before its run and its
+look-ahead leaves after it, so the lanes never stall.
+
+9 Timing
+========
+
+9.1 Verdict latency
+-------------------
+
+T0 of a tile is the later of the clock edge that samples its last tap beat
+and the edge that samples the last response beat of its window. The verdict
+latency is counted from T0 to the first edge at which ``irq`` is seen high with
+IRQ_ENABLE.RETIRED set. Without contention it is at most 100 cycles, budgeted as
+follows.
+
+=================================== ========
+Step                                Cycles
+=================================== ========
+last write and COMPLETE             2
+dispatch                            2
+64 blocks                           64
+gather and lane pipeline            8
+resolving the sums                  2
+verdict arithmetic                  18
+STATUS and ``irq`` registers        2
+**Total**                           **98**
+=================================== ========
+
+9.2 Throughput
+--------------
+
+At one tile every 128 cycles the lanes need 64 cycles plus any write stalls,
+so the mean interval between verdicts equals the arrival interval, 128
+cycles, with no tile dropped.
+
+10 Memories
+===========
+
+The seven macros sit behind two wrappers, ``gcv_sram_512x32`` and
+``gcv_sram_256x32``, which also hold the read registers at the macro pins.
+Their use is given in the table below.
+
+================== ================================== ======================= =====================
+Instance           Macro                              Port 0 (read, write)    Port 1 (read)
+================== ================================== ======================= =====================
+u_win_bank0..3     sky130_sram_2kbyte_1rw1r_32x512_8  window writes, second   first gather read
+                                                      gather read
+u_tile_buf         sky130_sram_2kbyte_1rw1r_32x512_8  capture writes          lane reads
+u_corner_mem0..1   sky130_sram_1kbyte_1rw1r_32x256_8  cache writes            cache reads
+================== ================================== ======================= =====================
+
+A window bank holds 12 slots of 36 words, 432 of its 512 words. The tile
+buffer holds 8 tiles of 64 quads. Each corner memory holds the caches of two
+cameras, 81 words each at offsets 0 and 128.
+
+11 Respin provisions
+====================
+
+Stepping B0 is a metal-only change. A0 holds what its two changes need.
+
+* The allocator's grant is one preserved net that drives request valid, the
+  slot state, the credit, the outstanding count and the request queue. The
+  first change gates it with ``outstanding < 8``, which is bit 3 of the count
+  low, and the allocator path keeps 1 ns of slack for that gate.
+* The scheduler's registered SIZE and EDGE pulses exist in A0 and load their
+  counters, so synthesis keeps them. STATUS bit 4 is reserved and reads 0, and
+  the STATUS write-one-to-clear strobe is a preserved net. The second change
+  makes bit 4 a sticky bit set by either pulse, from one spare flop and a few
+  spare gates.
+* Spare groups sit near the allocator and the register file.

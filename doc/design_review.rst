@@ -1,0 +1,174 @@
+=======================
+GCV design review
+=======================
+
+1 Findings
+==========
+
+The plan was reviewed from the requirements alone, by working concrete cases
+through it. Each finding below was shown with a failing case, and the plan
+was corrected before design work. The table gives the failing case, the
+severity, the fix and the test or run that covers it. Testbench runs are
+named by their plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - An isolated tile whose window came from a look-ahead sends its own
+       look-ahead at its header. The 72 beats land during its lane run,
+       which uses port 0 of every bank, and the verdict comes at T0 + 132.
+     - serious
+     - The look-ahead leaves only after the tile's last gather read.
+       Contention is defined.
+     - ``+test=latency``: look-ahead windows, fabric latency 0 to 200
+       cycles, worst latency printed and bounded at 100.
+   * - R2
+     - A correctly dewarped flat tile (constant 16) has cov = 0 and
+       raises a correlation fault.
+     - serious
+     - The correlation test is skipped, and the tile counted as low
+       texture, when both variances lie below VAR_FLOOR.
+     - ``+test=faults``: flat, nearly flat and flat-against-textured
+       tiles.
+   * - R3
+     - A core reset with tags in flight lets a reused tag take old beats,
+       and a counter reset to zero can lose the initial credit grant.
+     - serious
+     - The fabric's end of the link shares ``rst_n``. The credit counter
+       resets to ``RD_CREDITS``.
+     - ``+test=resets``: core reset in mid-traffic with the fabric model
+       reset alongside, first request in the first cycle after release.
+   * - R4
+     - After an odd number of transfers both handshake toggles are 1. A
+       reset of one side alone replays the last write.
+     - serious
+     - A four-phase handshake with levels reset to 0, synchronized copies
+       reset to the busy value, and a core-ready level that ends a pending
+       transfer in ERROR.
+     - ``+test=ahb_resets``: each reset alone at each cycle of a write and
+       of a read, at the minimum length, and an access in the first cycle
+       after each reset.
+   * - R5
+     - A look-ahead past a camera's last emitted tile fails the edge test,
+       and a fit-test pulse would set the B0 unchecked bit every frame.
+     - serious
+     - The pulse comes from the scheduler retiring a captured tile, an A0
+       counter loads it, and spare flops are resettable.
+     - ``+test=unchecked`` (look-ahead at the frame edge mispredicted, the
+       counters unchanged); B0 gate simulation from a random start.
+   * - R6
+     - Tiles dropped in mid-row leave stale corners in the cache, and a
+       later tile takes a corner 16 rows off. A mid-frame model write mixes
+       corners of two models.
+     - serious
+     - A per-camera ``row_valid`` flag that any gap clears. Shadow models
+       loaded at the camera's tile (0, 0).
+     - ``+test=drops`` and ``+test=model_write``, against the reference
+       model.
+   * - R7
+     - Tiles in serpentine order need 192 lens cycles per 128-cycle tile
+       and 144 wasted beats, so one tile in three is dropped.
+     - serious
+     - Look-ahead only in raster order. The lens model delivers a corner
+       every 24 cycles.
+     - ``+test=scatter``: no tile dropped in a non-raster order.
+   * - R8
+     - Lanes, gather and correlator fill a 180 um channel to 76% before
+       the tree and repair.
+     - serious
+     - A 300 um channel, with the correlator allowed below the cluster.
+     - Placement run: density map of the channel and the global-route
+       overflow there (``runs/``).
+   * - R9
+     - Tile (5, 0) takes its top corners from the previous frame's row,
+       and tile (0, y) its left pair from tile (79, y - 1).
+     - moderate
+     - The corner counts are stated, with per-camera left-corner
+       registers.
+     - ``+test=frame``: a full 80 x 50 frame, every corner evaluated once
+       (CNT_CORNERS = 4131), the last row checked against the model.
+   * - R10
+     - A footprint at x = 1266 to 1279 fetches bytes up to 1289, past the
+       row's end.
+     - moderate
+     - The origin is clamped to W - 24, and the edge test uses the
+       footprint.
+     - ``+test=unchecked`` with the ``edges`` case: footprints just inside
+       and just outside each edge and corner.
+   * - R11
+     - A centered bank cluster leaves 577 um in the west for a 683 um tile
+       buffer and its capture strip.
+     - moderate
+     - The cluster is shifted east against the north edge, and the tile
+       buffer sits 150 um inside the west edge.
+     - Floorplan check in CI (overlap, keep-outs, orientation).
+   * - R12
+     - The core sized from 0.50 mm2 of synthesized cells reads 48% once
+       taps, spares, tree and repair are added.
+     - moderate
+     - The core is sized from the routed estimate, with the growth factor
+       stated.
+     - Utilization script on the placed and routed layout.
+
+2 Second review
+===============
+
+A second reading of the plan produced the cases below. Each held for the plan
+as written, and each is handled in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The look-ahead after a camera's tile (79, 49) fetches tile (0, 0)
+       of the next frame from the old frame, and evaluates its corners with
+       the old model.
+     - serious
+     - No look-ahead after a frame's last tile. Tile (0, 0) is evaluated
+       only after its header, once the shadow model is loaded.
+     - ``+test=frame`` (no look-ahead at the frame end) and
+       ``+test=model_write``.
+   * - S2
+     - A discarded look-ahead slot is freed at its last beat while its
+       words wait in the write queues, and the reused slot completes early
+       with old data.
+     - serious
+     - A discarded slot is freed when its last word has been written,
+       as for COMPLETE.
+     - Slot-pipeline model; ``+test=latency`` and ``+test=workload`` with
+       mispredicted look-aheads during runs.
+   * - S3
+     - A one-sided reset of the toggle handshake makes the toggles agree
+       and reports a lost write as OKAY, or replays the last access.
+     - serious
+     - A four-phase handshake, as for R4.
+     - ``+test=ahb_resets``.
+   * - S4
+     - A camera model written over several microseconds is loaded half
+       written at tile (0, 0) and used for a whole frame.
+     - serious
+     - A per-camera COMMIT bit. The shadow model loads only when it is
+       set, and then clears it.
+     - ``+test=model_write``.
+   * - S5
+     - Gating only ``rd_req_valid`` in B0 leaves the slot REQUESTED, the
+       credit spent and the request removed, so four such events stop the
+       link.
+     - serious
+     - One preserved grant net drives request valid, slot state, credit,
+       count and request removal. B0 gates that net.
+     - Slot-pipeline model (B0 variant); B0 sign-off and gate
+       simulation.

@@ -1,0 +1,70 @@
+========================
+GCV integration notes
+========================
+
+1 Connections
+=============
+
+The block is delivered as a hard macro with the views listed in the README.
+The tile tap enters on the west edge, the read link on the north edge, and
+AHB-Lite, the interrupt, clocks, resets and test ports on the south edge.
+
+The table below lists what the chip must provide at each interface.
+
+============= =================================================================
+Interface     Requirement
+============= =================================================================
+Tile tap      Flop-to-flop from the dewarp engine. The tap has no ready, so
+              the block never stalls the engine.
+Read link     Flop-to-flop with the frame-buffer fabric. The fabric's request
+              queue holds ``RD_CREDITS`` requests (parameter, 4 by default),
+              and the fabric returns a credit as it takes a request out.
+              The fabric's end of the link must be reset by ``rst_n``, so
+              that a core reset never leaves a tag in flight.
+AHB-Lite      Single 32-bit transfers. Each transfer crosses to the core
+              clock and takes about 8 to 12 HCLK cycles.
+Interrupt     ``irq`` is a level from a register, cleared by writing 1 to the
+              STATUS bits that raised it.
+Resets        ``rst_n`` and ``hresetn`` are asynchronous, active low, at least
+              60 ns long, and may be asserted in any order.
+Test          ``scan_en`` and ``test_mode`` are 0 in functional mode.
+============= =================================================================
+
+2 Timing
+========
+
+The port budgets of the table below count from the mean clock arrival at the
+block's registers, and assume that the neighbors' clock trees arrive near
+3 ns.
+
+============= ======== ============ ============
+Interface     Clock    Input (ns)   Output (ns)
+============= ======== ============ ============
+``tap_*``     clk      4.4
+``rd_*``      clk      6.3          6.3
+``ahb_*``     hclk     9.0          9.0
+``irq``       clk                   5.6
+============= ======== ============ ============
+
+The core clock tree of the block has an insertion delay of 2.6 to 3.2 ns at
+every flop and macro clock pin at the slow corner, with a skew of at most
+0.6 ns, so the chip's tree must deliver ``clk`` to the block's pin in phase
+with the neighbors' trees less that delay. HCLK is asynchronous to ``clk``
+and has its own tree.
+
+3 Power
+=======
+
+The supplies are ``vccd1`` and ``vssd1`` on met5 pins, which are the feed
+points of the block's grid. The static IR drop of the block is held to 3%
+per rail with 5 mW for each SRAM. The chip's grid adds its own drop to that
+of the block, so the two must be budgeted together.
+
+4 Software
+==========
+
+After reset, software writes the camera models, sets COMMIT for each camera,
+sets the thresholds and IRQ_ENABLE, and then sets CTRL.ENABLE. A camera model
+takes effect at the camera's next tile (0, 0) after its COMMIT bit was set.
+Software must not write a camera's model registers while its COMMIT bit is
+set.

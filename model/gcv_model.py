@@ -389,10 +389,10 @@ def corner_error(cam, u, v):
     return max(abs(sx / 16.0 - real_x), abs(sy / 16.0 - real_y)), real_x, real_y
 
 
-def frame_lens_error(cam):
+def frame_lens_error(cam, angle_limit=math.pi):
     """Largest per-axis error over the corners of a frame whose true point
-    lies within the 12.4 range, with the angle at that corner."""
-    worst = (0.0, 0, 0, 0.0)
+    lies within the 12.4 range and whose angle is at most angle_limit."""
+    worst = (0.0, 0, 0)
     largest_angle = 0.0
     for corner_y in range(GRID_HEIGHT + 1):
         for corner_x in range(GRID_WIDTH + 1):
@@ -402,9 +402,11 @@ def frame_lens_error(cam):
             if not (-2047.0 <= real_x <= 2047.0 and -2047.0 <= real_y <= 2047.0):
                 continue
             theta = lens_angles(cam, u, v)[0]
+            if theta > angle_limit:
+                continue
             largest_angle = max(largest_angle, theta)
             if error > worst[0]:
-                worst = (error, corner_x, corner_y, theta)
+                worst = (error, corner_x, corner_y)
     return worst, largest_angle
 
 
@@ -429,21 +431,24 @@ def harsh_models():
 
 def lens_error_report():
     import gen_cases
-    print("%-28s %10s %10s %10s" % ("camera model", "error px", "corner", "max theta"))
-    overall = 0.0
-    groups = (("case models", gen_cases.all_case_models()),
-              ("harsher models", [(p["name"], gen_cases.camera_registers(p)) for p in harsh_models()]))
+    print("%-22s %9s %9s %10s %14s" % ("camera model", "error px", "corner", "max theta",
+                                        "to 1.75 rad px"))
+    groups = (("cases", gen_cases.all_case_models()),
+              ("harsher", [(p["name"], gen_cases.camera_registers(p)) for p in harsh_models()]))
+    figures = []
     for title, models in groups:
         print("-- %s" % title)
         group_worst = 0.0
+        group_limited = 0.0
         for name, cam in models:
-            (error, corner_x, corner_y, _), largest_angle = frame_lens_error(cam)
-            print("%-28s %10.4f %10s %10.3f" % (name, error, "(%d,%d)" % (corner_x, corner_y),
-                                                largest_angle))
+            (error, corner_x, corner_y), largest_angle = frame_lens_error(cam)
+            (limited, _, _), _ = frame_lens_error(cam, 1.75)
+            print("%-22s %9.4f %9s %10.3f %14.4f" % (name, error, "(%d,%d)" % (corner_x, corner_y),
+                                                     largest_angle, limited))
             group_worst = max(group_worst, error)
-        print("%-28s %10.4f" % ("largest, " + title, group_worst))
-        overall = max(overall, group_worst)
-    return overall
+            group_limited = max(group_limited, limited)
+        figures.append("%s %.4f (to 1.75 rad %.4f)" % (title, group_worst, group_limited))
+    print("LENS_ERROR_PX " + ", ".join(figures))
 
 
 # -----------------------------------------------------------------------------
@@ -574,8 +579,7 @@ def self_check():
 
 def main(arguments):
     if "--lens-error" in arguments:
-        worst = lens_error_report()
-        print("LENS_ERROR_PX %.4f" % worst)
+        lens_error_report()
         return 0
     if "--self-check" in arguments:
         failures = self_check()

@@ -5,6 +5,7 @@
 
 import math
 import sys
+import zlib
 
 TILE = 16
 GRID_WIDTH = 80
@@ -470,7 +471,18 @@ PINNED_CAMERA = identity_camera(
     **rotation_registers(25.0, 30.0, 5.0),
     K1=(-20972) & 0xFFFFFF, K2=3146, K3=(-524) & 0xFFFFFF, K4=31)
 PINNED_CORNERS = ((0, 0), (640, 400), (1280, 800), (320, 96), (1104, 720))
+PINNED_SIGNATURE = 2961459394
 PINNED_VALUES = ((8325, 1213), (12626, 3841), (15446, 8020), (10147, 1295), (14983, 7360))
+
+
+def corner_signature(cam):
+    """CRC of every other corner of a frame, which catches a change of one
+    LSB in the arithmetic that the pinned corners may not."""
+    values = []
+    for corner_y in range(0, GRID_HEIGHT + 1, 2):
+        for corner_x in range(0, GRID_WIDTH + 1, 2):
+            values.extend(lens_corner(cam, TILE * corner_x, TILE * corner_y))
+    return zlib.crc32(",".join(str(value) for value in values).encode())
 
 
 def self_check():
@@ -478,7 +490,7 @@ def self_check():
 
     def expect(name, got, want):
         if got != want:
-            failures.append("%s: got %r, expected %r" % (name, got, want))
+            failures.append(("%s: got %r, expected %r" % (name, got, want))[:160])
 
     def expect_near(name, got, want, tolerance):
         if abs(got - want) > tolerance:
@@ -519,6 +531,7 @@ def self_check():
         expect_near("pinned y (%d,%d)" % (u, v), sy / 16.0, real_y, 0.1)
     for (u, v), want in zip(PINNED_CORNERS, PINNED_VALUES):
         expect("pinned (%d,%d)" % (u, v), lens_corner(PINNED_CAMERA, u, v), want)
+    expect("pinned frame signature", corner_signature(PINNED_CAMERA), PINNED_SIGNATURE)
 
     # affine tile: 10/16 pixel per column, 1/16 per row skew
     c00 = (1600, 3200)
@@ -536,6 +549,14 @@ def self_check():
     saddle = (c00, (1850, 3200), (1850, 3216), (1600, 3216))
     expect("saddle (15,15)", sample_position(saddle, 15, 15)[0], 1629)
     expect("step", fit_test(saddle, 1280, 800)[0], "STEP")
+    expect("step at 496", fit_test((c00, (1848, 3200), (1847, 3216), (1600, 3216)), 1280, 800)[0],
+           "STEP")
+    expect("step at 495", fit_test((c00, (1848, 3200), (1847, 3216), (1601, 3216)), 1280, 800)[0],
+           None)
+    expect("size 24", fit_test((c00, (1976, 3200), (1600, 3216), (1976, 3216)), 1280, 800)[0], None)
+    expect("size 25", fit_test((c00, (1993, 3200), (1600, 3216), (1993, 3216)), 1280, 800)[0],
+           "SIZE")
+    expect("on the right edge", fit_test(affine, 111, 800)[0], None)
     low_corner = ((-20, 3200), (140, 3216), (-36, 3360), (124, 3376))
     expect("left edge", fit_test(low_corner, 1280, 800)[0], "EDGE")
 

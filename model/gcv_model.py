@@ -48,7 +48,7 @@ OUTCOME = {None: 0, "SIZE": 4, "EDGE": 5, "STEP": 6}
 
 
 # -----------------------------------------------------------------------------
-# Integer helpers
+# Integer arithmetic
 # -----------------------------------------------------------------------------
 
 def mulr(a, b, shift):
@@ -496,7 +496,7 @@ def self_check():
         if abs(got - want) > tolerance:
             failures.append("%s: got %r, expected %r within %r" % (name, got, want, tolerance))
 
-    # integer helpers
+    # integer arithmetic
     expect("mulr half up", mulr(3, 1, 1), 2)
     expect("mulr negative half", mulr(-3, 1, 1), -1)
     expect("sat high", sat(40000, 16), 32767)

@@ -9,5 +9,6 @@ export BUILD
 all: place
 
 -include model/murphi/model.mk
+-include model/model_cases.mk
 -include tools/tools.mk
 -include flow/flow.mk

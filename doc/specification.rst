@@ -226,8 +226,11 @@ Source intrinsics::
 
 The reference model also evaluates the same camera model in double precision
 (rotation, theta = atan2(rho, z), the polynomial, and f * theta_d * (cos phi,
-sin phi) + c). Over the camera models of the test cases, whose angles reach
-1.75 rad, the fixed-point result lies within 0.10 source pixel of it
+sin phi) + c). The fixed-point result lies within 0.10 source pixel of it for
+source focal lengths up to 1265 pixels and angles up to 1.75 rad, and within
+0.062 pixel for the four camera models of the test cases. The error grows with
+the source focal length, mainly from the rotated ray's resolution of 1/16
+pixel, and reaches 1.74 pixels for a ray 3.13 rad from the axis
 (``model/gcv_model.py --lens-error``).
 
 3.2 Sample positions
@@ -387,7 +390,12 @@ x > 0, y > 0           C00, C01 from the left pair,  1
                        (with ``row_valid``)
 ====================== ============================= =======================
 
-A tile that is not the expected one takes all four corners from the lens model.
+Without ``row_valid``, the corners that the table takes from the cache are
+evaluated as well, so a tile (0, y) needs four new corners and a tile with
+x > 0 and y > 0 needs two. A tile that is not the expected one takes all four
+corners from the lens model. ``row_valid`` is set by a complete row processed
+in raster order from any tile (0, y), whether or not the row before it was
+complete.
 In raster order every corner of a frame is therefore evaluated exactly once
 (81 x 51 per camera), which CNT_CORNERS shows. After each job the unit loads
 the left pair with (C10, C11) and writes C01 to cache entry x, and for x = 79

@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------------------
+# tools.mk : synthesis, layout and equivalence tools
+# ------------------------------------------------------------------------------
+
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := /usr/local/bin/laypnr
+EQUIV_TOOL  := eqcheck
+
+FLOW_BUILD   ?= $(abspath $(BUILD))/flow
+FLOW_RESULTS ?= $(FLOW_BUILD)/orfs/results/sky130hd/gcv/base
+SYNTH_DIR    := $(FLOW_BUILD)/synth
+RTL_FILES    := $(sort $(wildcard rtl/*.v))
+KIT_LIB      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIBS    := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/gcv.v
+
+$(SYNTH_DIR)/gcv.v: $(RTL_FILES) constraints/gcv_func.sdc tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) constraints/gcv_func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+	tclsh flow/unit_cells.tcl $@ $(KIT_LIB) $(SRAM_LIBS) | tee $(SYNTH_DIR)/units.txt
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+
+# The checker refuses inputs in its working folder and paths through a link,
+# so it runs in the real build folder with its inputs one level down.
+EQUIV_DIR := $(realpath $(BUILD))/flow/equiv
+
+.PHONY: equiv
+equiv: $(FLOW_RESULTS)/3_place.odb $(SYNTH_DIR)/gcv.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/inputs
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	$(SYNTH_TOOL) ref --top gcv --lib $(KIT_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+		--remove-port scan_out -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	EQUIV_ODB=$(FLOW_RESULTS)/3_place.odb EQUIV_NETLIST=$(EQUIV_DIR)/inputs/placed.v \
+		$(LAYOUT_TOOL) -exit -no_splash flow/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+	sed -e 's|@KIT_LIB@|$(KIT_LIB)|' -e 's|@SRAM_LIBS@|$(subst $(space),$(comma) ,$(strip $(SRAM_LIBS)))|' \
+		tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+
+space := $(subst ,, )
+comma := ,

@@ -1,0 +1,13 @@
+# ------------------------------------------------------------------------------
+# gcv_flow.sdc : layout flow constraints, with test controls free
+# ------------------------------------------------------------------------------
+
+source constraints/gcv_func.sdc
+
+# The layout flow times one mode. Freeing the test controls lets repair see
+# the shift paths and the reset bypass as well as the functional paths.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+set_input_delay {*}$core_edge -max 5.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_en test_mode}]

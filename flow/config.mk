@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------------------
+# config.mk : layout flow settings for gcv
+# ------------------------------------------------------------------------------
+
+export FLOW_SCRIPTS := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
+FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow
+SRAM_VIEWS   := $(FLOW_BUILD)/views
+KIT_LIB      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export DESIGN_NAME     = gcv
+export DESIGN_NICKNAME = gcv
+export PLATFORM        = sky130hd
+export NUM_CORES       = 8
+
+# ------------------------------------------------------------------------------
+# Netlist, constraints and views
+# ------------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/gcv.v
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/gcv_flow.sdc
+
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAMS),$(SRAM_VIEWS)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAMS),$(SRAM_VIEWS)/$(macro)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS  = $(foreach macro,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The core area is the one figure that sets the outline, at 4:3.
+CORE_UM2 ?= 5227200
+export CORE_AREA := $(shell tclsh $(FLOW_SCRIPTS)/outline.tcl $(CORE_UM2) core)
+export DIE_AREA  := $(shell tclsh $(FLOW_SCRIPTS)/outline.tcl $(CORE_UM2) die)
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/check_sdc.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/check_supplies.tcl
+
+export MACRO_HALO_UM       = 10
+export MACRO_PLACE_HALO    = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
+export IO_PLACER_H         = met3
+export IO_PLACER_V         = met4
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.55
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
+export SCAN_CHAINS           = 8
+
+# Extra spare groups go beside the cells whose names match these patterns:
+# the fetch unit's slot allocator and the register file.
+export SPARE_EXTRA_CELLS = u_fetch.*alloc* u_regs.*
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4

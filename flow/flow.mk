@@ -1,0 +1,74 @@
+# ------------------------------------------------------------------------------
+# flow.mk : layout flow through placement, and its checks
+# ------------------------------------------------------------------------------
+
+FLOW_BUILD   ?= $(abspath $(BUILD))/flow
+FLOW_RESULTS ?= $(FLOW_BUILD)/orfs/results/sky130hd/gcv/base
+LAYOUT_DIR   := $(abspath $(BUILD))/gcv
+PLACED_DEF   := $(LAYOUT_DIR)/gcv_placed.def
+FLOW_STAGES  := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+                3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+# The netlist and constraints are copied in by hand and marked old, so that
+# the flow starts from this synthesis and never runs its own.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD)/orfs FLOW_BUILD=$(FLOW_BUILD) \
+	OPENROAD_EXE=$(LAYOUT_TOOL) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# ------------------------------------------------------------------------------
+# SRAM views
+# ------------------------------------------------------------------------------
+
+.PHONY: views
+views: $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+$(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef: flow/sram_views.sh
+	sh flow/sram_views.sh $(FLOW_BUILD)/views
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+.PHONY: place
+place: $(PLACED_DEF)
+
+$(FLOW_RESULTS)/3_place.odb: $(SYNTH_DIR)/gcv.v constraints/gcv_flow.sdc constraints/gcv_func.sdc \
+		$(wildcard flow/*.tcl) flow/config.mk $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+	rm -rf $(FLOW_BUILD)/orfs
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_DIR)/gcv.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/gcv_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) place
+
+# A DEF beside each stage's database, for the viewers and sign-off.
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
+	for stage in $(FLOW_STAGES); do \
+		FLOW_ODB=$(FLOW_RESULTS)/$$stage.odb FLOW_DEF=$(FLOW_RESULTS)/$$stage.def \
+			$(LAYOUT_TOOL) -exit -no_splash flow/write_def.tcl > /dev/null || exit 1; \
+	done
+	mkdir -p $(LAYOUT_DIR)
+	cp $(FLOW_RESULTS)/3_5_place_dp.def $@
+	cp $(FLOW_RESULTS)/3_place.sdc $(LAYOUT_DIR)/gcv_placed.sdc
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+.PHONY: early check-floorplan test-floorplan
+early: $(PLACED_DEF)
+	signoff run signoff/gcv.toml --early $(PLACED_DEF)
+
+FLOORPLAN_CHECK = FLOORPLAN_DEF=$(PLACED_DEF) FLOORPLAN_SETTINGS=flow/config.mk \
+	FLOORPLAN_VIEWS=$(FLOW_BUILD)/views openroad -exit -no_splash scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACED_DEF)
+	$(FLOORPLAN_CHECK)
+
+# The committed bad case must fail the same check.
+test-floorplan: $(PLACED_DEF)
+	@if FLOORPLAN_EDIT=tests/cases/floorplan_bad.tcl $(FLOORPLAN_CHECK) > $(LAYOUT_DIR)/floorplan_bad.log 2>&1; then \
+		cat $(LAYOUT_DIR)/floorplan_bad.log; echo "floorplan check passed a bad floorplan"; exit 1; \
+	else \
+		grep "^FAIL" $(LAYOUT_DIR)/floorplan_bad.log; echo "floorplan check failed the bad case, as it should"; \
+	fi

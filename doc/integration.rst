@@ -26,7 +26,10 @@ AHB-Lite      Single 32-bit transfers. Each transfer crosses to the core
 Interrupt     ``irq`` is a level from a register, cleared by writing 1 to the
               STATUS bits that raised it.
 Resets        ``rst_n`` and ``hresetn`` are asynchronous, active low, at least
-              60 ns long, and may be asserted in any order.
+              60 ns long, and may be asserted in any order. The AHB master
+              must not start a transfer in the two HCLK cycles after
+              ``hresetn`` rises, while the slave's reset synchronizer
+              releases.
 Test          ``scan_en`` and ``test_mode`` are 0 in functional mode.
 ============= =================================================================
 

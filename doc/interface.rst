@@ -100,15 +100,21 @@ beat of the last word of a discarded slot   slot FREE after the write
 
 The slave supports single 32-bit transfers (``ahb_hsize`` = 2) on word
 addresses. Every transfer inserts wait states while it crosses to the core
-clock, typically 8 to 12 HCLK cycles. Bursts are served as single transfers.
+clock, 6 to 9 HCLK cycles when undisturbed. The low address bits
+``ahb_haddr[1:0]`` are ignored. Bursts are served as single transfers.
 A transfer of another size, or any transfer while the core is not ready (in
 reset or leaving it), receives the two-cycle ERROR response and has no effect.
 An address that no register occupies reads 0 and ignores writes, with an OKAY
 response.
 
-After ``hresetn`` the slave waits until it has seen the core's acknowledge low
-before it starts a transfer, so a transfer in the first cycle after
-``hresetn`` is held in wait states and then completes normally. After
+The slave leaves reset two HCLK edges after ``hresetn`` rises, through its
+reset synchronizer, and the master must not start a transfer before then.
+After that the slave waits until it has seen the core's acknowledge low
+before it starts a transfer, so a transfer in the first cycle after the slave
+has left reset is held in wait states and then completes normally. A transfer
+pending when the core enters reset ends in ERROR, unless the slave has
+already seen its acknowledge, in which case it ends OKAY and the reset then
+clears what it wrote. If the two are seen in the same cycle, ERROR wins. After
 ``rst_n`` the core is not ready until it has left reset and seen the request
 low, so a transfer in the first cycle after ``rst_n`` ends in ERROR.
 
@@ -209,9 +215,12 @@ sign-extended from their width where they are used.
 ----------------
 
 LAST_TILE and FAULT_TILE share the layout in the table below. LAST_TILE is
-loaded whenever a tile is retired. FAULT_TILE is loaded by a faulting verdict
-that finds STATUS.MEAN_FAULT and STATUS.CORR_FAULT both clear, so it holds the
-first fault since software last cleared them.
+loaded whenever a tile is retired. A checked tile takes precedence over an
+unchecked one retired in the same cycle. The low-texture bit is 0 for an
+unchecked tile. FAULT_TILE is loaded by a faulting verdict
+that finds STATUS.MEAN_FAULT and STATUS.CORR_FAULT both clear as registered
+at the start of the cycle, so it holds the first fault since software last
+cleared them.
 
 ======== ==========================================================
 Bits     Field

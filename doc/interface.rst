@@ -168,7 +168,10 @@ Offset   Name                 Access Content
 0x280    CAM3                 RW     camera 3 model
 ======== ==================== ====== ==========================================
 
-Reset values are given in parentheses and are 0 elsewhere. W1C bits are
+Reset values are given in parentheses and are 0 elsewhere. A verdict reads
+CORR_RHO2 and the other two thresholds at different cycles of its arithmetic,
+so thresholds must be changed only while no tile is being checked
+(CTRL.ENABLE low and no tile pending). W1C bits are
 cleared by writing 1. W1S bits are set by writing 1 and cleared by the block.
 An RWC counter wraps at 2^16 and is cleared by a write of any value.
 

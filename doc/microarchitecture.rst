@@ -63,8 +63,9 @@ as the run has issued its last block.
 
 The gather registers its port 0 reads (``gather_p0_read``, ``gather_p0_addr``,
 one bit and nine address bits per bank). ``write_stall`` is a register of the
-bank writer. While it is high the gather issues no new block, so port 0 is
-free for writes in that cycle.
+bank writer. A cycle in which it is high is followed by a cycle in which the
+gather makes no read, so port 0 is free for writes then. The bank writer
+writes a bank in any cycle in which ``gather_p0_read`` of that bank is low.
 
 3.3 Verdicts and events
 -----------------------

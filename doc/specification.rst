@@ -141,8 +141,8 @@ the RTL ties ``scan_out`` low.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper
 ``gcv_clock_gate``, with the test enable driven from ``scan_en | test_mode``.
-The gated groups are the lanes and gather, the lens model, the capture stash
-and the configuration registers.
+The gated groups are the lanes, gather and correlator accumulators, the lens
+model, the capture stash and the configuration registers.
 
 3 Arithmetic
 ============

@@ -111,8 +111,6 @@ module gcv_corner_unit (
     wire [3:0]   row_valid;
     wire [3:0]   row_clean;
     wire [11:0]  last_entry;
-    wire [127:0] left_c00;
-    wire [127:0] left_c01;
     wire [7:0]   record_state;
     wire [3:0]   record_claimed;
     wire [27:0]  record_x;
@@ -120,7 +118,6 @@ module gcv_corner_unit (
     wire [7:0]   record_fit;
     wire [43:0]  record_x0;
     wire [43:0]  record_y0;
-    wire [511:0] record_corners;
     wire [3:0]   record_slot_valid;
     wire [15:0]  record_slot;
     wire [3:0]   record_forward;
@@ -455,8 +452,9 @@ module gcv_corner_unit (
     reg         job_settle;
     reg         job_hit;
     reg         job_left;
+    reg         job_cache_c00;
+    reg         job_cache_c10;
     reg [3:0]   waiting;
-    reg [1:0]   cache_need;
     reg [127:0] corners;
 
     assign pass_pop = (collect_state == COLLECT_IDLE) & (pass_count != 3'd0);
@@ -478,53 +476,69 @@ module gcv_corner_unit (
     assign record_slot_known = record_slot_valid[job_camera] | job_grant;
     assign record_slot_now = record_slot_valid[job_camera] ? record_slot[4*job_camera +: 4] : grant_slot;
 
-    // lens results and cache reads, C10 from entry x + 1 and C00 from entry x
+    // Each camera's region of its corner memory holds the cache in words 0
+    // to 80, the left pair in words 81 and 82 and the look-ahead record's
+    // corners in words 84 to 87.
+    reg [3:0]  read_need;
     reg        read_issue;
-    reg        read_c00;
+    reg [1:0]  read_index;
     reg [1:0]  read_stage;
-    reg [1:0]  read_stage_c00;
+    reg [3:0]  read_stage_index;
     reg [7:0]  read_address;
 
     wire        gather;
     wire        gather_done;
+    wire [1:0]  read_next;
+    wire [6:0]  read_word;
     wire [31:0] read_data;
 
     assign gather = collect_state == COLLECT_GATHER;
     assign result_pop = gather & (result_count != 3'd0);
     assign gather_done = gather
                        & (waiting == 4'd0)
-                       & (cache_need == 2'd0)
+                       & (read_need == 4'd0)
                        & ~read_issue
                        & (read_stage == 2'd0);
+
+    assign read_next = read_need[0] ? 2'd0 :
+                       read_need[1] ? 2'd1 :
+                       read_need[2] ? 2'd2 :
+                                      2'd3;
+
+    assign read_word = job_hit ? {5'b10101, read_next} :
+                       (read_next == 2'd1) ? job_x + 7'd1 :
+                       (read_next == 2'd2) ? 7'd82 :
+                       job_left ? 7'd81 :
+                                  job_x;
 
     assign read_data = job_camera[1] ? cm_p1_rdata[63:32] : cm_p1_rdata[31:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             waiting <= 4'd0;
-            cache_need <= 2'd0;
+            read_need <= 4'd0;
             read_issue <= 1'b0;
-            read_c00 <= 1'b0;
+            read_index <= 2'd0;
             read_stage <= 2'd0;
-            read_stage_c00 <= 2'd0;
+            read_stage_index <= 4'd0;
             read_address <= 8'd0;
         end else begin
             if (pass_pop) begin
                 waiting <= pass_head[6:3];
-                cache_need <= pass_head[1:0];
-            end else begin
-                if (result_pop) begin
-                    waiting <= waiting & ~(4'd1 << result_head[35:32]);
-                end
-                if (gather & (cache_need != 2'd0)) begin
-                    cache_need <= cache_need[0] ? {cache_need[1], 1'b0} : 2'b00;
-                end
+            end else if (result_pop) begin
+                waiting <= waiting & ~(4'd1 << result_head[35:32]);
             end
-            read_issue <= gather & (cache_need != 2'd0);
-            read_c00 <= ~cache_need[0];
-            read_address <= {job_camera[0], job_x + {6'd0, cache_need[0]}};
+
+            if (collect_state == COLLECT_SETTLE) begin
+                read_need <= job_hit ? 4'b1111 : {1'b0, job_left, job_cache_c10, job_left | job_cache_c00};
+            end else if (gather & (read_need != 4'd0)) begin
+                read_need <= read_need & ~(4'd1 << read_next);
+            end
+            read_issue <= gather & (read_need != 4'd0);
+            read_index <= read_next;
+            read_address <= {job_camera[0], read_word};
             read_stage <= {read_stage[0], read_issue};
-            read_stage_c00 <= {read_stage_c00[0], read_c00};
+            read_stage_index <= {read_stage_index[1:0], read_index};
         end
     end
 
@@ -532,21 +546,11 @@ module gcv_corner_unit (
     assign cm_p1_addr = {read_address, read_address};
 
     always @(posedge clk) begin
-        if (settle_hit) begin
-            corners <= record_corners[128*job_camera +: 128];
-        end else if ((collect_state == COLLECT_SETTLE) & job_left) begin
-            corners[31:0] <= left_c00[32*job_camera +: 32];
-            corners[95:64] <= left_c01[32*job_camera +: 32];
-        end else begin
-            if (result_pop) begin
-                corners[32*result_head[33:32] +: 32] <= result_head[31:0];
-            end
-            if (read_stage[1] & read_stage_c00[1]) begin
-                corners[31:0] <= read_data;
-            end
-            if (read_stage[1] & ~read_stage_c00[1]) begin
-                corners[63:32] <= read_data;
-            end
+        if (result_pop) begin
+            corners[32*result_head[33:32] +: 32] <= result_head[31:0];
+        end
+        if (read_stage[1]) begin
+            corners[32*read_stage_index[3:2] +: 32] <= read_data;
         end
     end
 
@@ -560,6 +564,7 @@ module gcv_corner_unit (
     reg        x_fail_edge;
     reg        x_fail_step;
     reg [10:0] x_origin;
+    reg [2:0]  write_step;
     reg        cache_write;
     reg [7:0]  cache_address;
     reg [31:0] cache_data;
@@ -574,6 +579,10 @@ module gcv_corner_unit (
     wire [4:0]  fit_rows;
     wire        fit_finish;
     wire [1:0]  fit_reason;
+    wire        write_last;
+    wire        write_enable;
+    wire [6:0]  write_word;
+    wire [31:0] write_data;
 
     // x axis in the first cycle of the state, y axis in the second
     assign fit_feed = (collect_state == COLLECT_FIT) & ~fit_started;
@@ -602,29 +611,50 @@ module gcv_corner_unit (
                         (fit_step_fail | x_fail_step) ? FIT_STEP :
                                                         FIT_PASS;
 
+    // Eight write steps cover the fit test's latency: entry x takes C01,
+    // entry 80 takes C11 after tile 79, the left pair takes C10 and C11,
+    // and a look-ahead job stores its four corners.
+    assign write_last = (collect_state == COLLECT_FIT) & (write_step == 3'd7);
+    assign write_enable = (collect_state == COLLECT_FIT)
+                        & ((write_step != 3'd1) | (job_x == 7'd79))
+                        & (~write_step[2] | job_la);
+    assign write_word = (write_step == 3'd0) ? job_x :
+                        (write_step == 3'd1) ? 7'd80 :
+                        (write_step == 3'd2) ? 7'd81 :
+                        (write_step == 3'd3) ? 7'd82 :
+                                               {5'b10101, write_step[1:0]};
+    assign write_data = (write_step == 3'd0) ? corners[95:64] :
+                        (write_step == 3'd1) ? corners[127:96] :
+                        (write_step == 3'd2) ? corners[63:32] :
+                        (write_step == 3'd3) ? corners[127:96] :
+                                               corners[32*write_step[1:0] +: 32];
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fit_step <= 1'b0;
             fit_started <= 1'b0;
+            write_step <= 3'd0;
             cache_write <= 1'b0;
             cache_address <= 8'd0;
         end else begin
             if (collect_state != COLLECT_FIT) begin
                 fit_step <= 1'b0;
                 fit_started <= 1'b0;
-            end else if (~fit_started) begin
-                fit_step <= ~fit_step;
-                fit_started <= fit_step;
+                write_step <= 3'd0;
+            end else begin
+                if (~fit_started) begin
+                    fit_step <= ~fit_step;
+                    fit_started <= fit_step;
+                end
+                write_step <= write_step + 3'd1;
             end
-
-            // entry x takes C01, and entry 80 takes C11 after tile 79
-            cache_write <= fit_feed & (~fit_step | (job_x == 7'd79));
-            cache_address <= {job_camera[0], fit_step ? 7'd80 : job_x};
+            cache_write <= write_enable;
+            cache_address <= {job_camera[0], write_word};
         end
     end
 
     always @(posedge clk) begin
-        cache_data <= fit_step ? corners[127:96] : corners[95:64];
+        cache_data <= write_data;
         if (fit_valid & ~fit_y) begin
             x_fail_size <= fit_size;
             x_fail_edge <= fit_edge;
@@ -709,6 +739,8 @@ module gcv_corner_unit (
             job_settle <= 1'b0;
             job_hit <= 1'b0;
             job_left <= 1'b0;
+            job_cache_c00 <= 1'b0;
+            job_cache_c10 <= 1'b0;
             ev_lookahead_used <= 1'b0;
             ev_lookahead_wasted <= 1'b0;
         end else begin
@@ -719,23 +751,21 @@ module gcv_corner_unit (
                     if (pass_pop) begin
                         {job_la, job_id, job_camera, job_x, job_settle, job_hit} <= pass_head[21:7];
                         job_left <= pass_head[2];
+                        job_cache_c00 <= pass_head[1];
+                        job_cache_c10 <= pass_head[0];
                         collect_state <= COLLECT_SETTLE;
                     end
                 end
                 COLLECT_SETTLE: begin
-                    if (job_hit) begin
-                        collect_state <= COLLECT_DONE;
-                    end else begin
-                        collect_state <= COLLECT_GATHER;
-                    end
+                    collect_state <= COLLECT_GATHER;
                 end
                 COLLECT_GATHER: begin
                     if (gather_done) begin
-                        collect_state <= COLLECT_FIT;
+                        collect_state <= job_hit ? COLLECT_DONE : COLLECT_FIT;
                     end
                 end
                 COLLECT_FIT: begin
-                    if (fit_finish) begin
+                    if (write_last) begin
                         collect_state <= COLLECT_DONE;
                     end
                 end
@@ -794,8 +824,6 @@ module gcv_corner_unit (
             reg         camera_row_valid;
             reg         camera_row_clean;
             reg [2:0]   camera_last_entry;
-            reg [31:0]  camera_left_c00;
-            reg [31:0]  camera_left_c01;
 
             reg [1:0]   camera_record_state;
             reg         camera_record_claimed;
@@ -804,7 +832,6 @@ module gcv_corner_unit (
             reg [1:0]   camera_record_fit;
             reg [10:0]  camera_record_x0;
             reg [10:0]  camera_record_y0;
-            reg [127:0] camera_record_corners;
             reg         camera_record_slot_valid;
             reg [3:0]   camera_record_slot;
             reg         camera_record_forward;
@@ -876,10 +903,6 @@ module gcv_corner_unit (
             end
 
             always @(posedge clk) begin
-                if (fit_feed & ~fit_step & collect_here) begin
-                    camera_left_c00 <= corners[63:32];
-                    camera_left_c01 <= corners[127:96];
-                end
                 if (settle_here) begin
                     camera_record_entry <= job_id;
                 end
@@ -890,7 +913,6 @@ module gcv_corner_unit (
                     camera_record_fit <= result_fit;
                     camera_record_x0 <= result_x0;
                     camera_record_y0 <= result_y0;
-                    camera_record_corners <= corners;
                 end
             end
 
@@ -901,8 +923,6 @@ module gcv_corner_unit (
             assign row_valid[camera] = camera_row_valid;
             assign row_clean[camera] = camera_row_clean;
             assign last_entry[3*camera +: 3] = camera_last_entry;
-            assign left_c00[32*camera +: 32] = camera_left_c00;
-            assign left_c01[32*camera +: 32] = camera_left_c01;
             assign record_state[2*camera +: 2] = camera_record_state;
             assign record_claimed[camera] = camera_record_claimed;
             assign record_x[7*camera +: 7] = camera_record_x;
@@ -910,7 +930,6 @@ module gcv_corner_unit (
             assign record_fit[2*camera +: 2] = camera_record_fit;
             assign record_x0[11*camera +: 11] = camera_record_x0;
             assign record_y0[11*camera +: 11] = camera_record_y0;
-            assign record_corners[128*camera +: 128] = camera_record_corners;
             assign record_slot_valid[camera] = camera_record_slot_valid;
             assign record_slot[4*camera +: 4] = camera_record_slot;
             assign record_forward[camera] = camera_record_forward;

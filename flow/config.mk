@@ -48,6 +48,7 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_SCRIPTS)/check_supplies.tcl
 
 export MACRO_HALO_UM       = 10
+export CHANNEL_MOUTH_UM    = 0
 export MACRO_PLACE_HALO    = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
 export IO_PLACER_H         = met3
 export IO_PLACER_V         = met4
@@ -64,8 +65,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 export SCAN_CHAINS           = 8
 
 # Extra spare groups go beside the cells whose names match these patterns:
-# the fetch unit's slot allocator and the register file.
-export SPARE_EXTRA_CELLS = u_fetch.*alloc* u_regs.*
+# the register that gates the slot allocator's grant, and the status register.
+export SPARE_EXTRA_CELLS = u_control.u_fetch.outstanding_count* u_regs.status*
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -72,3 +72,11 @@ test-floorplan: $(PLACED_DEF)
 	else \
 		grep "^FAIL" $(LAYOUT_DIR)/floorplan_bad.log; echo "floorplan check failed the bad case, as it should"; \
 	fi
+
+# A trial global route of the placed design, for the overflow at the channel mouths.
+.PHONY: congestion
+congestion: $(FLOW_RESULTS)/3_place.odb
+	CONGESTION_ODB=$< CONGESTION_REPORT=$(LAYOUT_DIR)/congestion.rpt \
+		$(LAYOUT_TOOL) -exit -no_splash flow/congestion.tcl > $(LAYOUT_DIR)/congestion.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/congestion.log; exit 1; }
+	grep -E "GRT-9010|^Congestion" $(LAYOUT_DIR)/congestion.log

@@ -122,3 +122,29 @@ set corner1_x [snap_x [expr {$middle + $pair_gap / 2.0}]]
 lassign $corner_mems corner0 corner1
 place_macro $corner0 [expr {$corner1_x - $pair_gap - $small_width}] $corner_y R0
 place_macro $corner1 $corner1_x $corner_y MY
+
+# ------------------------------------------------------------------------------
+# Channel mouths
+# ------------------------------------------------------------------------------
+
+# The placer fills the channels between the banks, and global routing then
+# overflows where the channels open. Soft blockages over the mouths keep the
+# cells there thin, so that the wires into the channels get through.
+set mouth $::env(CHANNEL_MOUTH_UM)
+if {$mouth > 0} {
+    set column_lx [expr {$left_x + $large_width}]
+    set row_ly    [expr {$lower_y + $large_height}]
+    set mouths [list \
+        [list [expr {$left_x - $mouth}] $row_ly [expr {$left_x + $mouth}] $top_y] \
+        [list $column_lx [expr {$top_y + $large_height - $mouth}] $right_x [expr {$top_y + $large_height + $mouth}]] \
+        [list $column_lx [expr {$top_y - $mouth}] $right_x [expr {$top_y + $mouth}]] \
+        [list $column_lx [expr {$row_ly - $mouth}] $right_x [expr {$row_ly + $mouth}]] \
+        [list $column_lx [expr {$lower_y - $mouth}] $right_x [expr {$lower_y + $mouth}]]]
+    foreach box $mouths {
+        lassign $box lx ly ux uy
+        set blockage [odb::dbBlockage_create $block [expr {round($lx * $::dbu)}] [expr {round($ly * $::dbu)}] \
+            [expr {round($ux * $::dbu)}] [expr {round($uy * $::dbu)}]]
+        $blockage setSoft
+        puts [format "Soft blockage over a channel mouth (%.0f, %.0f) to (%.0f, %.0f)" $lx $ly $ux $uy]
+    }
+}

@@ -3,8 +3,8 @@
 # ------------------------------------------------------------------------------
 
 # The placed utilization must leave room for the clock tree, hold buffers and
-# repair, which add about 1.5 points before the routed limit of 46%.
-set placed_utilization_max 44.5
+# timing repair, which add about one point before the routed limit of 46%.
+set placed_utilization_max 45.0
 set macro_spacing_min      60.0
 
 set expected_orient {

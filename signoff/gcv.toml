@@ -97,3 +97,13 @@ scheme = "other"
 from   = ["rst_n", "hresetn"]
 modes  = ["shift"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds both resets steady while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.state[0]", "u_ahb_slave.acknowledge", "u_ahb_slave.core_ready"]
+reason = "the AHB request (state bit 0), the core's acknowledge and its ready level are four-phase levels, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.transfer_word", "u_ahb_slave.transfer_write", "u_ahb_slave.transfer_wdata", "u_ahb_slave.read_hold"]
+reason = "the address, direction and write data stay in their AHB-clock registers while the request is high, and the read data in its core register while the acknowledge is high; each is loaded on the far side only once the synchronized level has arrived"

@@ -498,6 +498,34 @@ Each word enters the write queue of its bank, and the queue writes it through
 port 0 when port 0 is not reading. A beat whose tag is not REQUESTED, or that
 arrives after the slot has received 3 x rows beats, is dropped.
 
+6.4 Protocol rules
+------------------
+
+The read link and the slot life cycle were model-checked in Murphi before
+their RTL was written (``make model``, described in ``model/murphi/README.rst``).
+The models fixed the rules below, and each counterexample is a testbench
+case.
+
+* The grant uses only state registered at the start of the cycle: the credit
+  count, the slot table and the request queue. A slot freed in a cycle can be
+  granted from the next cycle, and a credit pulse that finds the count at 0
+  allows a grant only from the next cycle.
+* A slot is COMPLETE when its count of written words reaches 6 x rows. A mark
+  on the last beat or on the last word is not enough, because a later word of
+  the same slot can still wait in another bank's queue.
+* A discarded slot goes FREE under the same condition, never at its last
+  beat.
+* The outstanding count subtracts every slot that leaves REQUESTED in a cycle,
+  and counts discarded slots until they are free.
+* A mispredicted look-ahead request is never withdrawn from the request
+  queue. The record is settled by the camera's next accepted header even
+  before the grant, and the slot is handed to the entry, or marked for
+  discard, once it is granted.
+* A header of the camera accepted in the cycle of the last gather read
+  suppresses the look-ahead.
+* The fabric's end must be reset with ``rst_n``, and the credit counter resets
+  to ``RD_CREDITS``. Without either rule the models lose tags or credits.
+
 7 Scheduler
 ===========
 

@@ -97,6 +97,48 @@ T0                                           ``run_start``    4
 ``verdict_valid``                            ``irq`` high     2
 ============================================ ================ ======
 
+4.1 Unit pipelines
+------------------
+
+The pipelines of the two arithmetic units are summarized in the tables below.
+The lens model moves each corner through four stations, one per 24-cycle
+frame, and gives every product a fixed issue slot on its one multiplier, so
+corners in flight never compete for a resource.
+
+================ ==========================================================
+Cycles           Lens model step, after the accepting edge
+================ ==========================================================
+0 to 18          nine rotation products, then zk
+10 to 26         first vectoring (azimuth)
+27 to 43         second vectoring (angle from the axis)
+44 to 64         t, four Horner steps, td and tk
+65 to 81         rotation by the azimuth
+82 to 88         sx and sy
+90               ``done``
+================ ==========================================================
+
+The datapath counts from the edge that samples ``run_start``. Block k runs
+k cycles behind block 0, and each stall cycle adds one.
+
+================ ==========================================================
+Cycles           Datapath step
+================ ==========================================================
+0 to 1           corner differences, lane start positions
+2 to 3           block 0 sample positions, smallest tap row and word, bank
+                 addresses
+4                eight window-bank reads
+6                crossbar and tap select
+7 to 8           tile-buffer read, horizontal and vertical interpolation
+9 to 10          products and carry-save accumulation
+68, 71           slot release, entry release
+74               sums resolved with prefix adders
+75 to 87         verdict arithmetic on one shared multiplier
+88               ``verdict_valid``
+================ ==========================================================
+
+A new run can start in the cycle after the last block leaves the lanes, so
+back-to-back runs are 65 or 66 cycles apart.
+
 5 Preserved nets
 ================
 

@@ -878,8 +878,8 @@ module gcv_tb;
         used = int'(value[15:0]) - used_base;
         reg_read(CNT_LOOKAHEAD_WASTED, value);
         wasted = int'(value[15:0]) - wasted_base;
-        if (dropped != known + polled_drops)
-            fail($sformatf("%s: CNT_DROPPED %0d, expected %0d", case_name, dropped, known + polled_drops));
+        if (dropped != known)
+            fail($sformatf("%s: CNT_DROPPED %0d, expected %0d", case_name, dropped, known));
         $display("case %s: %0d dropped, look-ahead %0d used and %0d wasted", case_name, dropped, used, wasted);
 
         for (int n = 0; n < 7; n++) begin
@@ -1312,7 +1312,7 @@ module gcv_tb;
     task automatic test_scatter();
         first_reset(100.0);
         u_fabric.latency_max  = 120;
-        u_fabric.burst_hold   = 40;
+        u_fabric.burst_hold   = 300;
         u_fabric.junk_percent = 4;
         u_fabric.gap_percent  = 10;
         run_case("scatter");

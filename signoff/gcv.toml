@@ -60,13 +60,16 @@ output_ns = [0.0, 5.6]
 # ------------------------------------------------------------------------------
 
 # The layout used copies of the LEFs with a gate area on every input pin.
+# The simulation models keep the kit's timing and print nothing.
 [[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
 name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]

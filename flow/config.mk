@@ -33,8 +33,11 @@ export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONA
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The core area is the one figure that sets the outline, at 4:3.
-CORE_UM2 ?= 5227200
+# The core area is the one figure that sets the outline, at 4:3. It follows
+# from the synthesized cell area (0.489 mm2) grown by 1.44 for taps, scan
+# flops, spares, repair, clock tree and hold buffers, plus the SRAMs
+# (1.804 mm2), at the routed utilization of 46%: 5.45 mm2, rounded up.
+CORE_UM2 ?= 5500000
 export CORE_AREA := $(shell tclsh $(FLOW_SCRIPTS)/outline.tcl $(CORE_UM2) core)
 export DIE_AREA  := $(shell tclsh $(FLOW_SCRIPTS)/outline.tcl $(CORE_UM2) die)
 

@@ -80,3 +80,9 @@ congestion: $(FLOW_RESULTS)/3_place.odb
 		$(LAYOUT_TOOL) -exit -no_splash flow/congestion.tcl > $(LAYOUT_DIR)/congestion.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/congestion.log; exit 1; }
 	grep -E "GRT-9010|^Congestion" $(LAYOUT_DIR)/congestion.log
+
+# A picture of the placed cells and macros, without the grid and wires.
+.PHONY: picture
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_VIEWS=$(FLOW_BUILD)/views PICTURE_DEF=$(PLACED_DEF) \
+		PICTURE_PNG=$(LAYOUT_DIR)/gcv_placed.png openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1

@@ -19,5 +19,9 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
-report_checks -path_delay max -corner slow -group_path_count 8 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3
-report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1 -digits 3
+
+# worst endpoints, then the worst core clock path in full
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
+report_checks -path_delay max -corner slow -from [get_clocks clk] -to [get_clocks clk] \
+    -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end -digits 3

@@ -1,0 +1,30 @@
+.. ----------------------------------------------------------------------------
+.. README.rst : table of the gcv implementation runs
+.. ----------------------------------------------------------------------------
+
+================
+gcv runs
+================
+
+1 Runs
+======
+
+Each run that decided something has a record beside this table. Timing is
+at placement, with ideal clocks and placement parasitics, in functional mode:
+setup at the slow corner (ss, 1.60 V, 100 C) and hold at the fast corner.
+The SRAMs have a typical view only, so every figure on an SRAM path is an
+estimate. Overflow comes from a trial global route on met1 to met4. No run has
+reached detailed routing yet, so there is no DRC count.
+
+The table below lists the runs in order.
+
+===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
+Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overflow               DRC   Area
+===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
+1     ``synth_01.rst``          synthesis     +0.002    0        n/a       n/a                    n/a   44,283 cells, 0.489 mm2
+2     ``place_01.rst``          placement     +0.470    0        +0.060    7 edges, 7 tracks      n/a   47.0% of 5.23 mm2 core
+3     ``place_02.rst``          placement     +0.497    0        +0.052    14 edges, 15 tracks    n/a   44.8% of 5.50 mm2 core
+===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
+
+The WNS of run 1 is the synthesis estimate of the layout, not a timing
+analysis of a placed design.

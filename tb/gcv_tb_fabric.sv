@@ -187,9 +187,6 @@ module gcv_tb_fabric #(
     // The block's outputs mean nothing before its first reset.
     bit started = 1'b0;
 
-    always @(negedge rst_n)
-        started = 1'b1;
-
     always @(posedge clk or negedge rst_n) begin
         int chosen;
         int ready_count;
@@ -211,6 +208,7 @@ module gcv_tb_fabric #(
             junk_tag     = -1;
             for (int t = 0; t < 16; t++)
                 tag_busy[t] = 0;
+            started      = 1'b1;
         end else if (started) begin
             // Credits that the block has seen by this edge: a pulse driven two edges ago or earlier.
             returned = returned + credit_prev;

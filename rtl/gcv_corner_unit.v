@@ -493,7 +493,7 @@ module gcv_corner_unit (
     wire [31:0] read_data;
 
     assign gather = collect_state == COLLECT_GATHER;
-    assign result_pop = gather & (result_count != 3'd0);
+    assign result_pop = gather & (waiting != 4'd0) & (result_count != 3'd0);
     assign gather_done = gather
                        & (waiting == 4'd0)
                        & (read_need == 4'd0)

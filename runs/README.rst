@@ -24,7 +24,9 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 1     ``synth_01.rst``          synthesis     +0.002    0        n/a       n/a                    n/a   44,283 cells, 0.489 mm2
 2     ``place_01.rst``          placement     +0.470    0        +0.060    7 edges, 7 tracks      n/a   47.0% of 5.23 mm2 core
 3     ``place_02.rst``          placement     +0.497    0        +0.052    14 edges, 15 tracks    n/a   44.8% of 5.50 mm2 core
+4     ``equiv_01.rst``          equivalence   n/a       n/a      n/a       n/a                    n/a   no answer in 1420 s
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing
-analysis of a placed design.
+analysis of a placed design. The early sign-off run on the placement of run 3
+passed its lock, sdc, constrained, exceptions and tap checks.

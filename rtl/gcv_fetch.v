@@ -1,0 +1,328 @@
+// -----------------------------------------------------------------------------
+// gcv_fetch.v : window requests, slot allocator, credits and responses
+// -----------------------------------------------------------------------------
+
+module gcv_fetch #(
+    parameter RD_CREDITS = 4
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // window requests from the corner unit
+    input  wire        request_valid,
+    input  wire [3:0]  request_owner,
+    input  wire [1:0]  request_camera,
+    input  wire [10:0] request_x,
+    input  wire [10:0] request_y,
+    input  wire [4:0]  request_rows,
+    output wire        request_ready,
+
+    // read link
+    output reg         rd_req_valid,
+    output reg  [3:0]  rd_req_tag,
+    output reg  [1:0]  rd_req_camera,
+    output reg  [10:0] rd_req_x,
+    output reg  [10:0] rd_req_y,
+    output reg  [4:0]  rd_req_rows,
+    input  wire        rd_credit,
+    input  wire        rd_rsp_valid,
+    input  wire [3:0]  rd_rsp_tag,
+    input  wire [63:0] rd_rsp_data,
+
+    // slot owners
+    output reg         grant_valid,
+    output reg  [3:0]  grant_owner,
+    output reg  [3:0]  grant_slot,
+    input  wire [11:0] discard,
+    input  wire        run_start,
+    input  wire [3:0]  run_slot,
+    input  wire        run_slot_release,
+    input  wire [3:0]  run_release_slot,
+    output wire [11:0] slot_complete,
+
+    // response words to the bank writer
+    output wire        beat_push,
+    output wire        beat_upper,
+    output wire [8:0]  beat_address,
+    output wire [63:0] beat_data,
+    output wire [3:0]  beat_slot,
+    output wire        beat_final,
+    input  wire [3:0]  final_written,
+    input  wire [15:0] final_slot,
+
+    (* keep *)
+    output reg  [3:0]  outstanding_count,
+    output reg  [3:0]  credit_count
+);
+
+    localparam [1:0] SLOT_FREE      = 2'd0;
+    localparam [1:0] SLOT_REQUESTED = 2'd1;
+    localparam [1:0] SLOT_COMPLETE  = 2'd2;
+    localparam [1:0] SLOT_IN_USE    = 2'd3;
+
+    localparam [3:0] CREDITS_FULL = RD_CREDITS;
+
+    // -------------------------------------------------------------------------
+    // Request queue
+    // -------------------------------------------------------------------------
+
+    // {owner, camera, x, y, rows}. The corner unit waits while it is full,
+    // which costs nothing because the queue is served in order.
+    reg [131:0] queue;
+    reg [1:0]   queue_read;
+    reg [1:0]   queue_write;
+    reg [2:0]   queue_count;
+
+    wire [32:0] queue_head;
+    wire        queue_push;
+
+    (* keep *) wire alloc_grant;
+
+    assign request_ready = queue_count != 3'd4;
+    assign queue_push = request_valid & request_ready;
+    assign queue_head = queue[33*queue_read +: 33];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_read <= 2'd0;
+            queue_write <= 2'd0;
+            queue_count <= 3'd0;
+        end else begin
+            if (queue_push) begin
+                queue_write <= queue_write + 2'd1;
+            end
+            if (alloc_grant) begin
+                queue_read <= queue_read + 2'd1;
+            end
+            queue_count <= queue_count + {2'b00, queue_push} - {2'b00, alloc_grant};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (queue_push) begin
+            queue[33*queue_write +: 33] <= {request_owner, request_camera, request_x, request_y, request_rows};
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Allocator
+    // -------------------------------------------------------------------------
+
+    reg [23:0] slot_state;
+    reg [11:0] slot_discard;
+
+    wire [11:0] slot_free;
+    wire [3:0]  free_slot;
+    wire       any_free;
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 12; slot = slot + 1) begin : g_free
+            assign slot_free[slot] = slot_state[2*slot +: 2] == SLOT_FREE;
+            assign slot_complete[slot] = slot_state[2*slot +: 2] == SLOT_COMPLETE;
+        end
+    endgenerate
+
+    assign any_free = |slot_free;
+    assign free_slot = slot_free[0]  ? 4'd0  :
+                       slot_free[1]  ? 4'd1  :
+                       slot_free[2]  ? 4'd2  :
+                       slot_free[3]  ? 4'd3  :
+                       slot_free[4]  ? 4'd4  :
+                       slot_free[5]  ? 4'd5  :
+                       slot_free[6]  ? 4'd6  :
+                       slot_free[7]  ? 4'd7  :
+                       slot_free[8]  ? 4'd8  :
+                       slot_free[9]  ? 4'd9  :
+                       slot_free[10] ? 4'd10 :
+                                       4'd11;
+
+    // This one net drives the request, the slot state, the credit, the
+    // outstanding count and the queue, so B0 can hold them with one gate.
+    // Its path must keep 1 ns of slack for that gate.
+    assign alloc_grant = (queue_count != 3'd0) & any_free & (credit_count != 4'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_req_valid <= 1'b0;
+            rd_req_tag <= 4'd0;
+            rd_req_camera <= 2'd0;
+            rd_req_x <= 11'd0;
+            rd_req_y <= 11'd0;
+            rd_req_rows <= 5'd0;
+            grant_valid <= 1'b0;
+            grant_owner <= 4'd0;
+            grant_slot <= 4'd0;
+        end else begin
+            rd_req_valid <= alloc_grant;
+            grant_valid <= alloc_grant;
+            if (alloc_grant) begin
+                rd_req_tag <= free_slot;
+                {rd_req_camera, rd_req_x, rd_req_y, rd_req_rows} <= queue_head[28:0];
+                grant_owner <= queue_head[32:29];
+                grant_slot <= free_slot;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Credits
+    // -------------------------------------------------------------------------
+
+    // A pulse at RD_CREDITS breaks the protocol and is dropped.
+    reg  credit_pulse;
+    wire credit_return;
+
+    assign credit_return = credit_pulse & (credit_count != CREDITS_FULL);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            credit_pulse <= 1'b0;
+            credit_count <= CREDITS_FULL;
+        end else begin
+            credit_pulse <= rd_credit;
+            credit_count <= credit_count + {3'd0, credit_return} - {3'd0, alloc_grant};
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Responses
+    // -------------------------------------------------------------------------
+
+    reg        response_valid;
+    reg [3:0]  response_tag;
+    reg [63:0] response_data;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            response_valid <= 1'b0;
+        end else begin
+            response_valid <= rd_rsp_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        response_tag <= rd_rsp_tag;
+        response_data <= rd_rsp_data;
+    end
+
+    // per-slot beat count and length, 3 x rows beats
+    reg [83:0] slot_beats;
+    reg [83:0] slot_length;
+
+    wire [6:0] beat_index;
+    wire [6:0] beat_length;
+    wire       tag_known;
+    wire       beat_take;
+    wire [8:0] slot_base;
+
+    assign tag_known = response_tag < 4'd12;
+    assign beat_index = slot_beats[7*response_tag +: 7];
+    assign beat_length = slot_length[7*response_tag +: 7];
+    assign beat_take = response_valid
+                     & tag_known
+                     & (slot_state[2*response_tag +: 2] == SLOT_REQUESTED)
+                     & (beat_index < beat_length);
+
+    // Beat k holds words 2k and 2k + 1, both at address 36s + k/2. The last
+    // two beats hold the slot's last word in each of the four banks.
+    assign slot_base = {response_tag, 5'd0} + {3'd0, response_tag, 2'd0};
+    assign beat_push = beat_take;
+    assign beat_upper = beat_index[0];
+    assign beat_address = slot_base + {3'd0, beat_index[6:1]};
+    assign beat_data = response_data;
+    assign beat_slot = response_tag;
+    assign beat_final = beat_index >= beat_length - 7'd2;
+
+    // -------------------------------------------------------------------------
+    // Slot table
+    // -------------------------------------------------------------------------
+
+    reg  [47:0] slot_banks;
+    wire [11:0] slot_leave;
+    wire [2:0]  leave_count;
+
+    generate
+        for (slot = 0; slot < 12; slot = slot + 1) begin : g_slot
+            wire       granted;
+            wire       beat_here;
+            wire [3:0] final_here;
+            wire [3:0] banks_next;
+            wire       words_done;
+            wire [1:0] state;
+
+            assign granted = alloc_grant & (free_slot == slot);
+            assign beat_here = beat_take & (response_tag == slot);
+            assign final_here[0] = final_written[0] & (final_slot[3:0] == slot);
+            assign final_here[1] = final_written[1] & (final_slot[7:4] == slot);
+            assign final_here[2] = final_written[2] & (final_slot[11:8] == slot);
+            assign final_here[3] = final_written[3] & (final_slot[15:12] == slot);
+            assign banks_next = slot_banks[4*slot +: 4] | final_here;
+            assign state = slot_state[2*slot +: 2];
+
+            // Complete once every bank has written the slot's last word in
+            // that bank. Each bank writes in order, so the slot's earlier
+            // words in that bank are then written too.
+            assign words_done = (state == SLOT_REQUESTED) & (banks_next == 4'b1111);
+            assign slot_leave[slot] = words_done;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    slot_state[2*slot +: 2] <= SLOT_FREE;
+                    slot_discard[slot] <= 1'b0;
+                    slot_beats[7*slot +: 7] <= 7'd0;
+                    slot_banks[4*slot +: 4] <= 4'd0;
+                end else begin
+                    if (granted) begin
+                        slot_state[2*slot +: 2] <= SLOT_REQUESTED;
+                        slot_discard[slot] <= 1'b0;
+                        slot_beats[7*slot +: 7] <= 7'd0;
+                        slot_banks[4*slot +: 4] <= 4'd0;
+                    end else begin
+                        if (beat_here) begin
+                            slot_beats[7*slot +: 7] <= slot_beats[7*slot +: 7] + 7'd1;
+                        end
+                        slot_banks[4*slot +: 4] <= banks_next;
+                        if (words_done) begin
+                            slot_state[2*slot +: 2] <= (slot_discard[slot] | discard[slot]) ? SLOT_FREE : SLOT_COMPLETE;
+                        end else if (discard[slot] & (state == SLOT_COMPLETE)) begin
+                            slot_state[2*slot +: 2] <= SLOT_FREE;
+                        end else if (run_start & (run_slot == slot) & (state == SLOT_COMPLETE)) begin
+                            slot_state[2*slot +: 2] <= SLOT_IN_USE;
+                        end else if (run_slot_release & (run_release_slot == slot) & (state == SLOT_IN_USE)) begin
+                            slot_state[2*slot +: 2] <= SLOT_FREE;
+                        end
+                        if (discard[slot] & (state == SLOT_REQUESTED)) begin
+                            slot_discard[slot] <= 1'b1;
+                        end
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (granted) begin
+                    slot_length[7*slot +: 7] <= {queue_head[4:0], 1'b0} + {2'd0, queue_head[4:0]};
+                end
+            end
+        end
+    endgenerate
+
+    // -------------------------------------------------------------------------
+    // Outstanding count
+    // -------------------------------------------------------------------------
+
+    // Up to four slots can leave REQUESTED in one cycle, one per bank.
+    assign leave_count = {2'd0, slot_leave[0]} + {2'd0, slot_leave[1]} + {2'd0, slot_leave[2]}
+                       + {2'd0, slot_leave[3]} + {2'd0, slot_leave[4]} + {2'd0, slot_leave[5]}
+                       + {2'd0, slot_leave[6]} + {2'd0, slot_leave[7]} + {2'd0, slot_leave[8]}
+                       + {2'd0, slot_leave[9]} + {2'd0, slot_leave[10]} + {2'd0, slot_leave[11]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            outstanding_count <= 4'd0;
+        end else begin
+            outstanding_count <= outstanding_count + {3'd0, alloc_grant} - {1'b0, leave_count};
+        end
+    end
+
+endmodule

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// gcv_fit_test.v : window fit test of one tile, one axis per cycle
+// gcv_fit_test.v : window fit test, one axis per cycle
 // -----------------------------------------------------------------------------
 
 module gcv_fit_test (

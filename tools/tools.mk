@@ -32,8 +32,15 @@ $(SYNTH_DIR)/gcv.v: $(RTL_FILES) constraints/gcv_func.sdc tools/synth.tcl
 # ------------------------------------------------------------------------------
 
 # The checker refuses inputs in its working folder and paths through a link,
-# so it runs in the real build folder with its inputs one level down.
-EQUIV_DIR := $(realpath $(BUILD))/flow/equiv
+# so it runs in the real build folder with its inputs one level down. The
+# folder is resolved when the recipe runs, after placement has made it.
+EQUIV_DIR = $(realpath $(BUILD))/flow/equiv
+
+# Unknown values of the reference that the job lets stand for any value: the
+# arms that case chains never reach, and the reads past the end of the fetch's
+# and scheduler's slot vectors. Any other stops the check for review.
+EQUIV_X_NETS  := x (Const|Index) in gcv|x u_control\.u_fetch\.beat_(index|length)
+EQUIV_X_READS := slot_beats|slot_length|slot_state|slot_complete
 
 .PHONY: equiv
 equiv: $(FLOW_RESULTS)/3_place.odb $(SYNTH_DIR)/gcv.v
@@ -41,8 +48,12 @@ equiv: $(FLOW_RESULTS)/3_place.odb $(SYNTH_DIR)/gcv.v
 	mkdir -p $(EQUIV_DIR)/inputs
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
 	$(SYNTH_TOOL) ref --top gcv --lib $(KIT_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
-		--remove-port scan_out -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
-		|| { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+		--remove-port scan_out --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/inputs/reference.v \
+		$(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	{ grep -E '^(x|z|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/findings.txt | grep -vxE '$(EQUIV_X_NETS)'; \
+		grep SV-276 $(EQUIV_DIR)/reference.log | grep -vE 'read of ($(EQUIV_X_READS)) '; } > $(EQUIV_DIR)/unknowns.txt || true
+	@if [ -s $(EQUIV_DIR)/unknowns.txt ]; then \
+		cat $(EQUIV_DIR)/unknowns.txt; echo "equiv: the reference holds unknown values that the job does not list"; exit 1; fi
 	EQUIV_ODB=$(FLOW_RESULTS)/3_place.odb EQUIV_NETLIST=$(EQUIV_DIR)/inputs/placed.v \
 		$(LAYOUT_TOOL) -exit -no_splash flow/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }

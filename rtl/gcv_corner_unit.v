@@ -175,23 +175,28 @@ module gcv_corner_unit (
     assign queue_second = queue_write + {3'b000, header_valid};
     assign queue_pushes = {1'b0, header_valid} + {1'b0, lookahead_push};
 
-    integer position;
+    genvar position;
+
+    generate
+        for (position = 0; position < 16; position = position + 1) begin : g_queue
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    queue[4*position +: 4] <= 4'd0;
+                end else if (lookahead_push & (queue_second == position)) begin
+                    queue[4*position +: 4] <= {2'b10, lookahead_camera};
+                end else if (header_valid & (queue_write == position)) begin
+                    queue[4*position +: 4] <= {1'b0, header_entry};
+                end
+            end
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            queue <= 64'd0;
             queue_read <= 4'd0;
             queue_write <= 4'd0;
             queue_count <= 5'd0;
         end else begin
-            for (position = 0; position < 16; position = position + 1) begin
-                if (header_valid & (queue_write == position[3:0])) begin
-                    queue[4*position +: 4] <= {1'b0, header_entry};
-                end
-                if (lookahead_push & (queue_second == position[3:0])) begin
-                    queue[4*position +: 4] <= {2'b10, lookahead_camera};
-                end
-            end
             queue_write <= queue_write + {2'b00, queue_pushes};
             if (queue_pop) begin
                 queue_read <= queue_read + 4'd1;
@@ -402,11 +407,19 @@ module gcv_corner_unit (
         end
     end
 
-    always @(posedge clk) begin
-        if (decide) begin
-            pass_queue[PASS_WIDTH*pass_write +: PASS_WIDTH] <= pass_in;
+    // Each entry is written by its own process, because a store through a
+    // variable part-select was read differently by two front ends.
+    genvar pass_entry;
+
+    generate
+        for (pass_entry = 0; pass_entry < 4; pass_entry = pass_entry + 1) begin : g_pass
+            always @(posedge clk) begin
+                if (decide & (pass_write == pass_entry)) begin
+                    pass_queue[PASS_WIDTH*pass_entry +: PASS_WIDTH] <= pass_in;
+                end
+            end
         end
-    end
+    endgenerate
 
     // result queue: lens results in start order, {tag, sy, sx}
     reg [143:0] result_queue;
@@ -434,11 +447,17 @@ module gcv_corner_unit (
         end
     end
 
-    always @(posedge clk) begin
-        if (lens_done) begin
-            result_queue[36*result_write +: 36] <= {lens_done_tag, lens_sy, lens_sx};
+    genvar result_entry;
+
+    generate
+        for (result_entry = 0; result_entry < 4; result_entry = result_entry + 1) begin : g_result
+            always @(posedge clk) begin
+                if (lens_done & (result_write == result_entry)) begin
+                    result_queue[36*result_entry +: 36] <= {lens_done_tag, lens_sy, lens_sx};
+                end
+            end
         end
-    end
+    endgenerate
 
     // -------------------------------------------------------------------------
     // Collect stage: corners, fit test, results
@@ -545,14 +564,20 @@ module gcv_corner_unit (
     assign cm_p1_cs = read_issue ? {job_camera[1], ~job_camera[1]} : 2'b00;
     assign cm_p1_addr = {read_address, read_address};
 
-    always @(posedge clk) begin
-        if (result_pop) begin
-            corners[32*result_head[33:32] +: 32] <= result_head[31:0];
+    // A cache read wins over a lens result for the same corner.
+    genvar corner;
+
+    generate
+        for (corner = 0; corner < 4; corner = corner + 1) begin : g_corner
+            always @(posedge clk) begin
+                if (read_stage[1] & (read_stage_index[3:2] == corner)) begin
+                    corners[32*corner +: 32] <= read_data;
+                end else if (result_pop & (result_head[33:32] == corner)) begin
+                    corners[32*corner +: 32] <= result_head[31:0];
+                end
+            end
         end
-        if (read_stage[1]) begin
-            corners[32*read_stage_index[3:2] +: 32] <= read_data;
-        end
-    end
+    endgenerate
 
     // -------------------------------------------------------------------------
     // Fit test and cache writes

@@ -98,11 +98,19 @@ module gcv_fetch #(
         end
     end
 
-    always @(posedge clk) begin
-        if (queue_push) begin
-            queue[33*queue_write +: 33] <= {request_owner, request_camera, request_x, request_y, request_rows};
+    // Each entry is written by its own process, because a store through a
+    // variable part-select was read differently by two front ends.
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_queue
+            always @(posedge clk) begin
+                if (queue_push & (queue_write == entry)) begin
+                    queue[33*entry +: 33] <= {request_owner, request_camera, request_x, request_y, request_rows};
+                end
+            end
         end
-    end
+    endgenerate
 
     // -------------------------------------------------------------------------
     // Allocator

@@ -647,3 +647,73 @@ Stepping B0 is a metal-only change. A0 holds what its two changes need.
   makes bit 4 a sticky bit set by either pulse, from one spare flop and a few
   spare gates.
 * Spare groups sit near the allocator and the register file.
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+Utilization counts standard cells, taps included, and macros over the core
+area, without fill or decap. The seven macros cover 1.804 mm2. The first
+synthesis of the complete RTL gave 0.489 mm2 of standard cells (run 1 in
+``runs/``). Scan flops, spare cells, taps, the clock tree and repair are
+expected to grow that by a factor of 1.44 to about 0.70 mm2 routed, so 46%
+utilization calls for a core of 5.45 mm2. The core is set to 5.50 mm2, or
+2708 x 2031 um at 4:3, in the one variable ``CORE_UM2`` of
+``flow/config.mk``. Placed utilization on it is 44.8% (run 3).
+
+12.2 Macros
+-----------
+
+The placement of the macros follows the data flow, as given in the table
+below.
+
+================== ============= ==============================================
+Instance           Orientation   Place
+================== ============= ==============================================
+u_win_bank0        MX            north-west of the cluster, against the north
+                                 band
+u_win_bank1        R180          north-east, against the east edge
+u_win_bank2        R0            south-west of the cluster
+u_win_bank3        MY            south-east, against the east edge
+u_tile_buf         R0            west, about 150 um inside the west edge
+u_corner_mem0..1   R0, MY        south, next to the AHB pins
+================== ============= ==============================================
+
+The window banks form a 2x2 cluster shifted east, with a channel of 315 um
+between the rows and 60 um between the columns. The top banks are mirrored,
+so that all four port 1 edges face the row channel, where the lanes, the
+gather and the coordinate arithmetic are placed. The fetch unit and the top
+banks' port 0 registers use the band of about 100 um along the north edge
+under the read-link pins. Each macro top edge lies 0.8 um above a multiple of
+6.9 um, the global router's cell pitch, because macro pins routed cleanly
+there. Macros keep a 10 um halo.
+
+12.3 Pins
+---------
+
+The tap pins are on the west edge, the read-link pins on the north edge, and
+the AHB-Lite, interrupt, clock, reset and test pins on the south edge, on
+met3 and met4.
+
+12.4 Power grid
+---------------
+
+The grid uses met1 rails, met4 vertical straps of 1.6 um at a pitch of
+27.6 um, and met5 horizontal straps of 1.6 um at a pitch of 27.2 um. The
+met5 straps run across the macros and join the SRAM rings on their met4
+sides. The met5 straps are the block's supply pins (``vccd1``, ``vssd1``) and
+the feed points of the IR analysis. Signals use met1 to met4 only.
+
+13 Clock tree
+=============
+
+``clk`` enters at the south edge. A placed trunk with delay buffers takes it
+to the centre of the core, and a balanced tree reaches every flop and all
+fourteen macro clock pins with a target insertion delay of 2.9 ns at the
+slow corner, inside the window of 2.6 to 3.2 ns, with a skew of at most
+0.6 ns. The trunk is drawn with the macro positions in view, because the
+window does not let the tree reach distant macro pins by growing late. HCLK
+has its own tree. The tree has not been built yet, so none of these figures
+is measured.

@@ -25,6 +25,7 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 2     ``place_01.rst``          placement     +0.470    0        +0.060    7 edges, 7 tracks      n/a   47.0% of 5.23 mm2 core
 3     ``place_02.rst``          placement     +0.497    0        +0.052    14 edges, 15 tracks    n/a   44.8% of 5.50 mm2 core
 4     ``equiv_01.rst``          equivalence   n/a       n/a      n/a       n/a                    n/a   no answer in 1420 s
+5     ``equiv_02.rst``          equivalence   n/a       n/a      n/a       n/a                    n/a   proved equal in 26 s
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

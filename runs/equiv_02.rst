@@ -17,6 +17,10 @@ after ``make place`` as CI runs it. As in run 4, the scan enable was held at
 0, both clocks were listed, the check started from both resets and the seven
 SRAMs were compared at their pins.
 
+The queue writes of the fetch and the corner unit were then split into one
+process per entry (44,202 cells), and the same target proved that netlist
+equal to the RTL in 22 s.
+
 2 Cause
 =======
 

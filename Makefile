@@ -12,3 +12,25 @@ all: place
 -include model/model_cases.mk
 -include tools/tools.mk
 -include flow/flow.mk
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Every step runs even when an earlier one fails, and the last line counts
+# them, so one run shows every failure.
+CI_STEPS = model-check function place check-floorplan test-floorplan equiv early
+
+.PHONY: ci function
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+function:
+	signoff run signoff/gcv.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function

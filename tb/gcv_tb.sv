@@ -66,6 +66,7 @@ module gcv_tb;
     logic        hclk    = 1'b0;
     logic        rst_n   = 1'b1;
     logic        hresetn = 1'b1;
+    logic        test_mode = 1'b0;
 
     logic        tap_valid  = 1'b0;
     logic        tap_first  = 1'b0;
@@ -131,7 +132,7 @@ module gcv_tb;
         .ahb_hresp     (ahb_hresp),
         .irq           (irq),
         .scan_en       (1'b0),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_in       (8'd0),
         .scan_out      (scan_out)
     );
@@ -1218,6 +1219,7 @@ module gcv_tb;
         ie_pattern = '{32'h3, 32'h0, 32'h1, 32'h2, 32'hB};
         run_case("faults");
         ie_pattern = {};
+        check_threshold_edges();
 
         // headers outside the tile grid are dropped and counted, and raise irq through DROPPED
         reg_write(STATUS, 32'hF);
@@ -1510,6 +1512,153 @@ module gcv_tb;
             reg_write(MEAN_DELTA, old_value);
     endtask
 
+
+    // -------------------------------------------------------------------------
+    // Threshold edges
+    // -------------------------------------------------------------------------
+
+    // Sends tile k once more and checks the outcome and low-texture bit of its verdict.
+    task automatic resend_expect(input int k, input int outcome, input bit low, input string what);
+        logic [31:0] word;
+        logic [31:0] status;
+        int start;
+        reg_write(STATUS, 32'hF);
+        send_tile(k);
+        start = cycle;
+        do begin
+            reg_read(STATUS, status);
+        end while (status[3] !== 1'b1 && cycle - start < 20000);
+        reg_read(LAST_TILE, word);
+        if (status[3] !== 1'b1 || outcome_of(word) != outcome || word[23] !== low)
+            fail($sformatf("threshold edge, %s: LAST_TILE 0x%08h, expected outcome %0d and low texture %0d",
+                           what, word, outcome, low));
+    endtask
+
+    // Puts each threshold of the verdict exactly on its edge for one passing, textured tile of the
+    // loaded case, and checks that one step across the edge flips the verdict.
+    task automatic check_threshold_edges();
+        logic [31:0] delta_old;
+        logic [31:0] rho_old;
+        logic [31:0] floor_old;
+        logic signed [127:0] sa;
+        logic signed [127:0] sb;
+        logic signed [127:0] va;
+        logic signed [127:0] vb;
+        logic signed [127:0] cov;
+        logic signed [127:0] diff;
+        int k;
+        int low;
+        int high;
+        int middle;
+        int delta_edge;
+
+        k = -1;
+        for (int j = 0; j < tile_count && k < 0; j++)
+            if (t_single[j] != 0 && outcome_of(expected_word(j, 0)) == 0 && expected_word(j, 0)[23] == 1'b0)
+                k = j;
+        if (k < 0) begin
+            fail("threshold edge: the case has no passing textured tile");
+            return;
+        end
+
+        sa  = expected_word(k, 1);
+        sb  = expected_word(k, 2);
+        va  = 256 * $signed({96'd0, expected_word(k, 3)}) - sa * sa;
+        vb  = 256 * $signed({96'd0, expected_word(k, 4)}) - sb * sb;
+        cov = 256 * $signed({96'd0, expected_word(k, 5)}) - sa * sb;
+        diff = sa > sb ? sa - sb : sb - sa;
+
+        reg_read(MEAN_DELTA, delta_old);
+        reg_read(CORR_RHO2, rho_old);
+        reg_read(VAR_FLOOR, floor_old);
+
+        // correlation: the largest rho^2 that still passes
+        low = 0;
+        high = 65535;
+        while (low < high) begin
+            middle = (low + high + 1) / 2;
+            if (cov * cov >= ((128'(middle) * va * vb) >>> 16))
+                low = middle;
+            else
+                high = middle - 1;
+        end
+        if (low < 65535) begin
+            reg_write(CORR_RHO2, 32'(low));
+            resend_expect(k, 0, 1'b0, $sformatf("CORR_RHO2 0x%04h on the edge", low));
+            reg_write(CORR_RHO2, 32'(low + 1));
+            resend_expect(k, 2, 1'b0, $sformatf("CORR_RHO2 0x%04h past the edge", low + 1));
+        end else begin
+            fail("threshold edge: the tile passes every CORR_RHO2");
+        end
+        reg_write(CORR_RHO2, rho_old);
+
+        // mean: the smallest delta that still passes
+        if (diff > 0) begin
+            delta_edge = int'((diff + 255) / 256);
+            reg_write(MEAN_DELTA, 32'(delta_edge));
+            resend_expect(k, 0, 1'b0, $sformatf("MEAN_DELTA %0d on the edge", delta_edge));
+            reg_write(MEAN_DELTA, 32'(delta_edge - 1));
+            resend_expect(k, 1, 1'b0, $sformatf("MEAN_DELTA %0d past the edge", delta_edge - 1));
+        end
+        reg_write(MEAN_DELTA, delta_old);
+
+        // texture floor: low texture once both variances lie below it
+        reg_write(CORR_RHO2, 32'hFFFF);
+        reg_write(VAR_FLOOR, 32'(va > vb ? va : vb));
+        resend_expect(k, 2, 1'b0, "VAR_FLOOR at the larger variance");
+        reg_write(VAR_FLOOR, 32'((va > vb ? va : vb) + 1));
+        resend_expect(k, 0, 1'b1, "VAR_FLOOR just above the larger variance");
+        reg_write(CORR_RHO2, rho_old);
+        reg_write(VAR_FLOOR, floor_old);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Entries and test mode
+    // -------------------------------------------------------------------------
+
+    // Eight tiles waiting for windows fill the eight entries, so the ninth is dropped.
+    task automatic check_entry_count();
+        logic [31:0] value;
+        int base;
+        core_reset(60.0);
+        start_case("basic");
+        u_fabric.stall_from = cycle;
+        u_fabric.stall_to   = cycle + 1000000;
+        reg_read(CNT_DROPPED, value);
+        base = int'(value[15:0]);
+        for (int k = 0; k < 8; k++)
+            send_tile(k % tile_count);
+        tap_idle(40);
+        reg_expect(CNT_DROPPED, 32'hFFFF, 32'(base), "CNT_DROPPED with eight tiles waiting for windows");
+        send_tile(8 % tile_count);
+        tap_idle(40);
+        reg_expect(CNT_DROPPED, 32'hFFFF, 32'(base + 1), "CNT_DROPPED after a ninth tile");
+        u_fabric.stall_to = cycle;
+        core_reset(60.0);
+    endtask
+
+    // In test mode the reset synchronizers are bypassed, so the core leaves reset with rst_n.
+    task automatic check_test_mode_reset();
+        logic [31:0] data;
+        int resp;
+        test_mode = 1'b1;
+        repeat (4) @(posedge clk);
+        rst_n = 1'b0;
+        repeat (8) @(posedge hclk);
+        ahb_transfer(1'b0, ID, 32'd0, 3'd2, data, resp);
+        if (resp != ERROR)
+            fail($sformatf("test mode: read of ID with rst_n low answered %0d, not ERROR", resp));
+        rst_n = 1'b1;
+        core_reset_state();
+        repeat (8) @(posedge hclk);
+        ahb_transfer(1'b0, ID, 32'd0, 3'd2, data, resp);
+        if (resp != OKAY || data !== ID_VALUE)
+            fail($sformatf("test mode: read of ID after rst_n answered %0d with 0x%08h", resp, data));
+        test_mode = 1'b0;
+        repeat (4) @(posedge clk);
+        core_reset(60.0);
+    endtask
+
     task automatic test_resets();
         int start;
 
@@ -1571,6 +1720,10 @@ module gcv_tb;
         wait (check_single != 0);
         wait_core_ready();
         check_reset_values("after both resets in mid-traffic");
+        run_case("basic");
+
+        check_entry_count();
+        check_test_mode_reset();
         run_case("basic");
     endtask
 

@@ -26,6 +26,8 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 3     ``place_02.rst``          placement     +0.497    0        +0.052    14 edges, 15 tracks    n/a   44.8% of 5.50 mm2 core
 4     ``equiv_01.rst``          equivalence   n/a       n/a      n/a       n/a                    n/a   no answer in 1420 s
 5     ``equiv_02.rst``          equivalence   n/a       n/a      n/a       n/a                    n/a   proved equal in 26 s
+6     ``bench_01.rst``          testbench     n/a       n/a      n/a       n/a                    n/a   11 runs pass, 27 s
+7     ``mutants_01.rst``        mutants       n/a       n/a      n/a       n/a                    n/a   26 of 30 and control pass
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

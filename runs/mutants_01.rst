@@ -35,21 +35,20 @@ that no run sees them.
 ===== ========================================== ==================================
 No.   Mutant                                     Why no run sees it
 ===== ========================================== ==================================
-0     scheduler entry ``busy`` loses its reset   not found; the entry-count check
-                                                 passes with it
+0     scheduler entry ``busy`` loses its reset   not analysed; the entry-count
+                                                 check passes with it
 10    slot 10's last-word compare uses slot 8    no run keeps eleven slots busy at
                                                  once
 25    one clock gate's test enable stuck at 0    shows only while shifting scan
                                                  chains, which the RTL lacks
 32    bit 3 of entry 5's bound slot inverted     needs a look-ahead slot of 8 or
                                                  more bound to entry 5
-92    fit start held in the fit stage            the fit result is the same when
-                                                 the stage restarts
-95    camera 0's expected row not updated        not found
-103   bank 2's port 0 read strobe stuck low      port 0 data of a window bank is
-                                                 read only during lane runs, and
-                                                 the register then loads anyway
-104   entry 2 always counted as running          not found
+92    fit start held in the fit stage            not analysed
+95    camera 0's expected row not updated        not analysed
+103   bank 2's port 0 read strobe stuck low      by reasoning only: the read
+                                                 register then also loads after
+                                                 writes, whose data no lane uses
+104   entry 2 always counted as running          not analysed
 ===== ========================================== ==================================
 
 Survivors 10 and 32 call for a run in which all twelve slots are in use,

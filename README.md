@@ -18,9 +18,12 @@ west and the corner memories in the south.
 ## Status
 
 The block is **not signed off**. The RTL, the testbench and the flow through
-placement exist at full size. Clock tree, routing, GDS and the whole sign-off
-run have not been done, and the B0 respin has not started. Open items stand
-in `signoff/pending`.
+placement exist at full size, and `signoff run --only
+lock,design,bench,coverage,mutants` passes (runs 6 and 7). The placed netlist
+is proved equal to the RTL (run 5). The clock tree, routing, GDS and the whole
+sign-off run have not been made, so no layout, timing, power, DRC or LVS check
+of the sign-off command has run yet, and the B0 respin has not started. The
+RTL is not frozen.
 
 The table below compares the targets of the requirements with the measured
 results. Each figure names the run or check that made it.
@@ -31,13 +34,16 @@ results. Each figure names the run or check that made it.
 | Hold | at ff, 0.05 ns uncertainty | +0.052 ns after placement, ideal clocks | run 3 |
 | Size | about 38,000 cells, ceiling 76,000 | 44,283 cells, 0.489 mm2 of standard cells | run 1, `runs/synth_01.rst` |
 | Utilization | 46%, near 4:3 | 44.8% placed on a 2708 x 2031 um core | run 3 |
-| Verdict latency | at most 100 cycles | 94 cycles | bench `+test=latency` |
-| Tile interval | at most 128 cycles | 127.4 cycles | bench `+test=workload` |
+| Verdict latency | at most 100 cycles | 94 cycles | run 6, bench `+test=latency` |
+| Tile interval | at most 128 cycles | 127.16 cycles | run 6, bench `+test=workload` |
 | Spare cells | groups at most 150 um apart, at least 2% | 177 groups on a 143 x 145 um grid, 2.77% | run 3 |
 | Insertion delay, skew | 2.6 to 3.2 ns, 0.6 ns | not measured, no clock tree yet | |
 | Static IR drop | 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run, no routing yet | |
-| Sign-off | SIGNOFF PASS | lock, design and bench pass; the rest not run | |
+| Equivalence | placed netlist equal to the RTL | proved in 22 s | run 5, `runs/equiv_02.rst` |
+| Coverage | 90% of lines and branches | passes | run 7, `runs/mutants_01.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control | pass | run 7 |
+| Sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; the rest not run | |
 
 ## Test
 
@@ -46,7 +52,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's self-check, `signoff run` on the function
-checks (lock, design, bench and mutants), synthesis and the layout flow
+checks (lock, design, bench, coverage and mutants), synthesis and the layout flow
 through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), the
 floorplan check and its failing case, the equivalence of the placed netlist

@@ -23,7 +23,8 @@ lock,design,bench,coverage,mutants` passes (runs 6 and 7). The placed netlist
 is proved equal to the RTL (run 5). The clock tree, routing, GDS and the whole
 sign-off run have not been made, so no layout, timing, power, DRC or LVS check
 of the sign-off command has run yet, and the B0 respin has not started. The
-RTL is not frozen.
+RTL is not frozen. The targets that are missed or not yet measured stand in
+`signoff/pending`.
 
 The table below compares the targets of the requirements with the measured
 results. Each figure names the run or check that made it.

@@ -62,8 +62,6 @@ export IO_PLACER_V         = met4
 
 export PLACE_DENSITY         = 0.55
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 export SCAN_CHAINS           = 8
 
@@ -72,8 +70,28 @@ export SCAN_CHAINS           = 8
 export SPARE_EXTRA_CELLS = u_control.u_fetch.outstanding_count* u_regs.status*
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The trunk runs from the clk pin through the channel between the corner
+# memories and ends west of the south-west window bank, next to the core
+# centre, which the bank covers. Points are in um after the pin.
+export CLOCK_TRUNK_PATH   = 1364 60 1364 650 1275 780 1275 1027
+export CLOCK_TRUNK_CELL   = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TRUNK_STAGES = 3
+export PRE_CTS_TCL        = $(FLOW_SCRIPTS)/clock_trunk.tcl
+
+# Timing repair waits for the constraints to be read again on the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export GCV_SDC                = $(PROJECT_ROOT)/constraints/gcv_flow.sdc
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = met1
-export MAX_ROUTING_LAYER = met4
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met4
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl

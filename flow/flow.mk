@@ -1,11 +1,14 @@
 # ------------------------------------------------------------------------------
-# flow.mk : layout flow through placement, and its checks
+# flow.mk : layout flow stages and their checks
 # ------------------------------------------------------------------------------
 
 FLOW_BUILD   ?= $(abspath $(BUILD))/flow
 FLOW_RESULTS ?= $(FLOW_BUILD)/orfs/results/sky130hd/gcv/base
+FLOW_LOGS    := $(FLOW_BUILD)/orfs/logs/sky130hd/gcv/base
 LAYOUT_DIR   := $(abspath $(BUILD))/gcv
 PLACED_DEF   := $(LAYOUT_DIR)/gcv_placed.def
+FINAL_DEF    := $(LAYOUT_DIR)/gcv_final.def
+FINAL_GDS    := $(LAYOUT_DIR)/gcv_final.gds
 FLOW_STAGES  := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
                 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
@@ -33,8 +36,14 @@ $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef: flow/sram_views.sh
 .PHONY: place
 place: $(PLACED_DEF)
 
+# The hooks of later stages are left out, so that a change to one restarts
+# the flow from its own stage.
+LATE_HOOKS  := flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_report.tcl flow/global_route.tcl \
+               flow/antennas.tcl flow/check_global_route.tcl
+PLACE_HOOKS := $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl))
+
 $(FLOW_RESULTS)/3_place.odb: $(SYNTH_DIR)/gcv.v constraints/gcv_flow.sdc constraints/gcv_func.sdc \
-		$(wildcard flow/*.tcl) flow/config.mk $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+		$(PLACE_HOOKS) flow/config.mk $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 	rm -rf $(FLOW_BUILD)/orfs
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_DIR)/gcv.v $(FLOW_RESULTS)/1_2_yosys.v
@@ -50,6 +59,60 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 	mkdir -p $(LAYOUT_DIR)
 	cp $(FLOW_RESULTS)/3_5_place_dp.def $@
 	cp $(FLOW_RESULTS)/3_place.sdc $(LAYOUT_DIR)/gcv_placed.sdc
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+STAGE_DEF = FLOW_ODB=$(FLOW_RESULTS)/$(1).odb FLOW_DEF=$(FLOW_RESULTS)/$(1).def \
+	$(LAYOUT_TOOL) -exit -no_splash flow/write_def.tcl > /dev/null
+
+.PHONY: cts
+cts: $(LAYOUT_DIR)/gcv_cts.def
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_report.tcl
+	$(ORFS) do-cts
+
+$(LAYOUT_DIR)/gcv_cts.def: $(FLOW_RESULTS)/4_cts.odb
+	$(call STAGE_DEF,4_1_cts)
+	cp $(FLOW_RESULTS)/4_1_cts.def $@
+	grep -E "^Clock (trunk|tree)" $(FLOW_LOGS)/4_1_cts.log
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Detailed routing starts only from a global route without overflow and with
+# setup nearly met.
+.PHONY: grt route
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl flow/antennas.tcl
+	$(ORFS) do-5_1_grt
+	$(call STAGE_DEF,5_1_grt)
+	tclsh flow/check_global_route.tcl $(FLOW_LOGS)/5_1_grt.log $(FLOW_LOGS)/5_1_grt.json
+
+route: $(LAYOUT_DIR)/gcv_routed.def
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(LAYOUT_DIR)/gcv_routed.def: $(FLOW_RESULTS)/5_route.odb
+	$(call STAGE_DEF,5_2_route)
+	$(call STAGE_DEF,5_route)
+	cp $(FLOW_RESULTS)/5_route.def $@
+
+# ------------------------------------------------------------------------------
+# Fill and GDS
+# ------------------------------------------------------------------------------
+
+.PHONY: gds
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FLOW_RESULTS)/6_final.gds $@
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -6,6 +6,10 @@ SYNTH_TOOL  := gatesyn
 LAYOUT_TOOL := /usr/local/bin/laypnr
 EQUIV_TOOL  := eqcheck
 
+# The router's tree builder trades skew for slack unless a bound is given.
+# Copies of the clock gates are allowed, to shorten the long gated branches.
+export CLOCK_TREE_OPTIONS := -max_skew 0.5 -clone_clock_gates
+
 FLOW_BUILD   ?= $(abspath $(BUILD))/flow
 FLOW_RESULTS ?= $(FLOW_BUILD)/orfs/results/sky130hd/gcv/base
 SYNTH_DIR    := $(FLOW_BUILD)/synth

@@ -1,0 +1,84 @@
+========================
+GCV verification plan
+========================
+
+1 Testbench
+===========
+
+The self-checking testbench ``tb/gcv_tb.sv`` drives the block through its
+ports only. It holds a tap driver fed from the case files, an AHB-Lite master
+on HCLK, and a model of the read-link fabric (``tb/gcv_tb_fabric.sv``) with a
+request queue of ``RD_CREDITS`` entries, a random latency per request, beats
+interleaved between tags and protocol checks on every request. The fabric
+returns the source pattern of the case files, and it is reset by ``rst_n``
+with the block. The SRAM macros are simulated by models with the kit's ports
+and timing (``tb/models/``), which return an unknown value for a read of the
+word that port 0 writes in the same cycle.
+
+Expected results come from the bit-exact reference model
+(``model/gcv_model.py``) through the generated cases in ``tests/cases/``. A
+tile marked for a check of its own is sent alone, and LAST_TILE, the five sums,
+STATUS, FAULT_TILE and ``irq`` are compared once it is retired. Every case
+ends with the counters compared against the model's totals, and with the link
+idle: no slot requested and every credit returned.
+
+2 Runs
+======
+
+The runs are listed in ``design.json`` and in the table below, with the
+requirements and review findings that each covers.
+
+================================ ============================================ ==================
+Run                              Content                                      Covers
+================================ ============================================ ==================
+``+test=basic +seed=1``          reset values, register access, sizes other   registers, AHB
+                                 than a word, tap ignored while disabled,
+                                 12 tiles one by one
+``+test=faults +seed=2``         mean and correlation faults, flat, nearly    R2, ``irq``
+                                 flat and flat-against-textured tiles,
+                                 FAULT_TILE, ``irq`` under five enable
+                                 patterns, each threshold on its edge
+``+test=unchecked +seed=3``      SIZE and EDGE at every edge and corner, a    R5, R10
+                                 look-ahead onto an edge tile, clamped
+                                 origins
+``+test=workload +seed=4``       160 tiles of four interleaved cameras, one   throughput,
+                                 every 128 cycles; prints                     power activity
+                                 ``FIGURE tile_interval_cycles``
+``+test=latency +seed=5``        isolated tiles on look-ahead windows,        R1
+                                 fabric latency 0 to 200; prints
+                                 ``FIGURE verdict_latency_cycles``
+``+test=scatter +seed=6``        non-raster order, credit bursts, stray and   R7
+                                 surplus beats, a surplus credit
+``+test=drops +seed=7``          stalled fabric, tiles dropped in mid-row,    R6, S2
+                                 no false fault
+``+test=model_write +seed=8``    model rewritten and committed in mid-frame,  R6, S1, S4
+                                 registers written without COMMIT
+``+test=frame +seed=9``          a full 80 x 50 frame, 4131 corners, no       R9, S1
+                                 look-ahead past the frame end
+``+test=resets +seed=10``        resets at 60 ns from a random start, an      R3, reset rules
+                                 access after each reset, ``rst_n`` alone in
+                                 mid-traffic, ``hresetn`` alone, both
+                                 together, eight entries against a ninth
+                                 tile, the reset bypass in test mode
+``+test=ahb_resets +seed=11``    each reset swept over every cycle of a       R4, S3
+                                 write and a read
+================================ ============================================ ==================
+
+The sign-off command runs the bench in the simulator for the bench,
+coverage, mutant and gate-level checks. The runs take about 27 s together,
+18 s of it the full frame.
+
+3 Gaps
+======
+
+The checks that the testbench does not make are listed below.
+
+* No test tile is unchecked for STEP alone, because no physical camera model
+  produces one. The STEP path is covered by the reference model's self-check
+  only.
+* No run keeps all twelve slots busy at once, which mutant survivors 10 and
+  32 call for.
+* The B0 sticky bit and the B0 outstanding gate do not exist in A0, so their
+  cases wait for the respin.
+* Scan shift and the four-state check of the netlist after reset have no
+  script yet.

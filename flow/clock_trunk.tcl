@@ -75,4 +75,4 @@ puts [format "Clock trunk: %d x %s over %.0f um, tap at %.0f %.0f um" $stages [$
 # The tree is built from the clk and hclk ports. Listing nets with -clk_nets
 # instead leaves the gated branches unbalanced against the rest.
 set options [expr {[info exists ::env(CLOCK_TREE_OPTIONS)] ? $::env(CLOCK_TREE_OPTIONS) : ""}]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets {*}$options]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CLOCK_TREE_CELLS) {*}$options]

@@ -81,6 +81,10 @@ export CLOCK_TRUNK_CELL   = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TRUNK_STAGES = 3
 export PRE_CTS_TCL        = $(FLOW_SCRIPTS)/clock_trunk.tcl
 
+# The tree is built of clock buffers, which the builder would otherwise leave
+# for the plain buffer family, about 0.5 ns slower at the slow corner.
+export CLOCK_TREE_CELLS   = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+
 # Timing repair waits for the constraints to be read again on the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl

@@ -13,8 +13,10 @@ Each run that decided something has a record beside this table. Timing is
 at placement, with ideal clocks and placement parasitics, in functional mode:
 setup at the slow corner (ss, 1.60 V, 100 C) and hold at the fast corner.
 The SRAMs have a typical view only, so every figure on an SRAM path is an
-estimate. Overflow comes from a trial global route on met1 to met4. No run has
-reached detailed routing yet, so there is no DRC count.
+estimate. Overflow comes from a trial global route on met1 to met4. Run 8
+is timed with propagated clocks and the router's extracted parasitics, its
+overflow is that of the flow's global route, and its DRC count is the
+router's.
 
 The table below lists the runs in order.
 
@@ -28,6 +30,7 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 5     ``equiv_02.rst``          equivalence   n/a       n/a      n/a       n/a                    n/a   proved equal in 26 s
 6     ``bench_01.rst``          testbench     n/a       n/a      n/a       n/a                    n/a   11 runs pass, 27 s
 7     ``mutants_01.rst``        mutants       n/a       n/a      n/a       n/a                    n/a   26 of 30 and control pass
+8     ``route_01.rst``          GDS           +0.710    0        +0.092    0 edges                0     45.5% of 5.50 mm2 core
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

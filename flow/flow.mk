@@ -39,7 +39,7 @@ place: $(PLACED_DEF)
 # The hooks of later stages are left out, so that a change to one restarts
 # the flow from its own stage.
 LATE_HOOKS  := flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_report.tcl flow/global_route.tcl \
-               flow/antennas.tcl flow/check_global_route.tcl
+               flow/antennas.tcl
 PLACE_HOOKS := $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl))
 
 $(FLOW_RESULTS)/3_place.odb: $(SYNTH_DIR)/gcv.v constraints/gcv_flow.sdc constraints/gcv_func.sdc \
@@ -90,7 +90,7 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl flow/antennas.tcl
 	$(ORFS) do-5_1_grt
 	$(call STAGE_DEF,5_1_grt)
-	tclsh flow/check_global_route.tcl $(FLOW_LOGS)/5_1_grt.log $(FLOW_LOGS)/5_1_grt.json
+	tclsh tools/check_global_route.tcl $(FLOW_LOGS)/5_1_grt.log $(FLOW_LOGS)/5_1_grt.json
 
 route: $(LAYOUT_DIR)/gcv_routed.def
 

@@ -9,22 +9,24 @@ correlation or mean-difference threshold sets a sticky fault and raises
 `irq`. The block is one flat level in sky130hd at 80 MHz, with about 44,000
 cells, four resampling lanes and seven SRAM macros.
 
-<img src="runs/place_02.png" width="360" alt="placed gcv, run 3">
+<img src="runs/route_01.png" width="360" alt="routed gcv, run 8">
 
-The picture shows the placed block of run 3 (`runs/place_02.rst`): the four
+The picture shows the routed block of run 8 (`runs/route_01.rst`): the four
 window banks in a 2x2 cluster against the north edge, the tile buffer in the
 west and the corner memories in the south.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench and the flow through
-placement exist at full size, and `signoff run --only
+The block is **not signed off**. The RTL, the testbench and the flow from
+synthesis to a first GDS exist at full size, and `signoff run --only
 lock,design,bench,coverage,mutants` passes (runs 6 and 7). The placed netlist
-is proved equal to the RTL (run 5). The clock tree, routing, GDS and the whole
-sign-off run have not been made, so no layout, timing, power, DRC or LVS check
-of the sign-off command has run yet, and the B0 respin has not started. The
-RTL is not frozen. The targets that are missed or not yet measured stand in
-`signoff/pending`.
+is proved equal to the RTL (run 5). The first routed layout (run 8) meets
+setup and hold in the flow's own analysis, has no router violations, and
+passes the sign-off command's placement, routing and antenna checks, but its
+clk insertion delay misses the window. The whole sign-off run (timing with
+its own extraction, power, IR drop, DRC, LVS) has not been made, the RTL is
+not frozen, and the B0 respin has not started. The targets that are missed or
+not yet measured stand in `signoff/pending`.
 
 The table below compares the targets of the requirements with the measured
 results. Each figure names the run or check that made it.
@@ -38,9 +40,13 @@ results. Each figure names the run or check that made it.
 | Verdict latency | at most 100 cycles | 94 cycles | run 6, bench `+test=latency` |
 | Tile interval | at most 128 cycles | 127.16 cycles | run 6, bench `+test=workload` |
 | Spare cells | groups at most 150 um apart, at least 2% | 177 groups on a 143 x 145 um grid, 2.77% | run 3 |
-| Insertion delay, skew | 2.6 to 3.2 ns, 0.6 ns | not measured, no clock tree yet | |
+| Routed timing | setup and hold met at both corners | setup +0.710 ns, hold +0.092 ns, flow's extraction | run 8, `runs/route_01.rst` |
+| Insertion delay | 2.6 to 3.2 ns at every flop and macro pin | **4.52 to 4.98 ns** at flops, 4.53 to 4.87 ns at SRAM pins (missed) | run 8 |
+| Skew | at most 0.6 ns | 0.462 ns | run 8 |
+| Routed utilization | 46% | 45.5% | run 8 |
+| Routing, antennas | clean | 0 router violations; placement, routing and antenna checks pass | run 8 |
 | Static IR drop | 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run, no routing yet | |
+| DRC, LVS | clean | not run | |
 | Equivalence | placed netlist equal to the RTL | proved in 22 s | run 5, `runs/equiv_02.rst` |
 | Coverage | 90% of lines and branches | passes | run 7, `runs/mutants_01.rst` |
 | Mutants | 26 of 30, and 14 of 20 in control | pass | run 7 |
@@ -60,7 +66,8 @@ floorplan check and its failing case, the equivalence of the placed netlist
 with the RTL, and `signoff run --early` on the placed DEF. The last line
 counts the steps that passed and failed.
 
-Other targets: `make synth`, `make place`, `make equiv`, `make early`,
+Other targets: `make synth`, `make place`, `make cts`, `make route`,
+`make gds`, `make equiv`, `make early`,
 `make cases` (regenerates `tests/cases/`), `make model` (the Murphi models,
 outside CI).
 

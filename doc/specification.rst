@@ -16,8 +16,8 @@ threshold sets a sticky fault and can raise ``irq``.
 The block is one flat level, ``gcv``, in sky130hd at 80 MHz. It contains four
 resampling lanes, twelve window slots, eight tile entries and four camera
 models, and uses seven SRAM macros. The ports and registers are specified in
-the interface description (``doc/interface.rst``), and the integration
-requirements in the integration notes (``doc/integration.rst``).
+the GCV interface description, and the integration requirements in the GCV
+integration notes.
 
 The output frame of each camera is 1280 x 800 pixels, or 80 x 50 tiles. A tile
 at (x, y) covers output pixels 16x to 16x + 15 and 16y to 16y + 15. Its four
@@ -502,7 +502,8 @@ arrives after the slot has received 3 x rows beats, is dropped.
 ------------------
 
 The read link and the slot life cycle were model-checked in Murphi before
-their RTL was written (``make model``, described in ``model/murphi/README.rst``).
+their RTL was written (``make model``, described in the notes on the Murphi
+models of the read link and slots).
 The models fixed the rules below, and each counterexample is a testbench
 case.
 

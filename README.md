@@ -11,7 +11,7 @@ cells, four resampling lanes and seven SRAM macros.
 
 <img src="runs/route_01.png" width="360" alt="routed gcv, run 8">
 
-The picture shows the routed block of run 8 (`runs/route_01.rst`): the four
+The picture shows the routed block of run 8: the four
 window banks in a 2x2 cluster against the north edge, the tile buffer in the
 west and the corner memories in the south.
 
@@ -29,26 +29,27 @@ not frozen, and the B0 respin has not started. The targets that are missed or
 not yet measured stand in `signoff/pending`.
 
 The table below compares the targets of the requirements with the measured
-results. Each figure names the run or check that made it.
+results. Each figure names the run or check that made it, and each run has a
+record in `runs/`.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock | 12.5 ns at ss, 1.60 V, 100 C, 0.38 ns uncertainty, 5% OCV | setup +0.497 ns after placement, ideal clocks | run 3, `runs/place_02.rst` |
+| Core clock | 12.5 ns at ss, 1.60 V, 100 C, 0.38 ns uncertainty, 5% OCV | setup +0.497 ns after placement, ideal clocks | run 3 |
 | Hold | at ff, 0.05 ns uncertainty | +0.052 ns after placement, ideal clocks | run 3 |
-| Size | about 38,000 cells, ceiling 76,000 | 44,283 cells, 0.489 mm2 of standard cells | run 1, `runs/synth_01.rst` |
+| Size | about 38,000 cells, ceiling 76,000 | 44,283 cells, 0.489 mm2 of standard cells | run 1 |
 | Utilization | 46%, near 4:3 | 44.8% placed on a 2708 x 2031 um core | run 3 |
 | Verdict latency | at most 100 cycles | 94 cycles | run 6, bench `+test=latency` |
 | Tile interval | at most 128 cycles | 127.16 cycles | run 6, bench `+test=workload` |
 | Spare cells | groups at most 150 um apart, at least 2% | 177 groups on a 143 x 145 um grid, 2.77% | run 3 |
-| Routed timing | setup and hold met at both corners | setup +0.710 ns, hold +0.092 ns, flow's extraction | run 8, `runs/route_01.rst` |
+| Routed timing | setup and hold met at both corners | setup +0.710 ns, hold +0.092 ns, flow's extraction | run 8 |
 | Insertion delay | 2.6 to 3.2 ns at every flop and macro pin | **4.52 to 4.98 ns** at flops, 4.53 to 4.87 ns at SRAM pins (missed) | run 8 |
 | Skew | at most 0.6 ns | 0.462 ns | run 8 |
 | Routed utilization | 46% | 45.5% | run 8 |
 | Routing, antennas | clean | 0 router violations; placement, routing and antenna checks pass | run 8 |
 | Static IR drop | 3% per rail | not measured | |
 | DRC, LVS | clean | not run | |
-| Equivalence | placed netlist equal to the RTL | proved in 22 s | run 5, `runs/equiv_02.rst` |
-| Coverage | 90% of lines and branches | passes | run 7, `runs/mutants_01.rst` |
+| Equivalence | placed netlist equal to the RTL | proved in 22 s | run 5 |
+| Coverage | 90% of lines and branches | passes | run 7 |
 | Mutants | 26 of 30, and 14 of 20 in control | pass | run 7 |
 | Sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; the rest not run | |
 
@@ -77,7 +78,7 @@ The project needs the installed sign-off command `signoff`, whose
 `SIGNOFF PASS` alone signs the block off, OpenROAD-flow-scripts with the
 sky130hd platform and sky130A, OpenROAD, Verilator, Python 3.11, Tcl, and
 rumur for the protocol models. Synthesis, layout, simulation and equivalence
-run on the tools named in `tools/README.rst`, which also gives their
+run on the tools named in the notes in `tools/`, which also give their
 versions and the step that each runs.
 
 ## Contents

@@ -5,6 +5,14 @@
 BUILD ?= build
 export BUILD
 
+# Stages depend on the content of their inputs, not on their dates, because
+# a new checkout gives every file a new date. $(call content,NAME,FILES) names
+# a stamp whose date changes only when the content of FILES changes.
+STAMP_DIR := $(abspath $(BUILD))/stamps
+content = $(shell mkdir -p $(STAMP_DIR) && sha256sum $(2) > $(STAMP_DIR)/$(1).new && \
+	{ cmp -s $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1).sha || mv $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1).sha; } && \
+	echo $(STAMP_DIR)/$(1).sha || echo $(STAMP_DIR)/$(1).unreadable-input)
+
 .PHONY: all
 all: place
 

@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: views
 views: $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-$(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef: flow/sram_views.sh
+$(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef: $(call content,views,flow/sram_views.sh)
 	sh flow/sram_views.sh $(FLOW_BUILD)/views
 
 # ------------------------------------------------------------------------------
@@ -38,12 +38,12 @@ place: $(PLACED_DEF)
 
 # The hooks of later stages are left out, so that a change to one restarts
 # the flow from its own stage.
-LATE_HOOKS  := flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_report.tcl flow/global_route.tcl \
-               flow/antennas.tcl
+CTS_HOOKS   := flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_report.tcl
+LATE_HOOKS  := $(CTS_HOOKS) flow/global_route.tcl flow/antennas.tcl
 PLACE_HOOKS := $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl))
 
-$(FLOW_RESULTS)/3_place.odb: $(SYNTH_DIR)/gcv.v constraints/gcv_flow.sdc constraints/gcv_func.sdc \
-		$(PLACE_HOOKS) flow/config.mk $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+$(FLOW_RESULTS)/3_place.odb: $(SYNTH_DIR)/gcv.v $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+		$(call content,place,constraints/gcv_flow.sdc constraints/gcv_func.sdc $(PLACE_HOOKS) flow/config.mk)
 	rm -rf $(FLOW_BUILD)/orfs
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_DIR)/gcv.v $(FLOW_RESULTS)/1_2_yosys.v
@@ -70,7 +70,7 @@ STAGE_DEF = FLOW_ODB=$(FLOW_RESULTS)/$(1).odb FLOW_DEF=$(FLOW_RESULTS)/$(1).def 
 .PHONY: cts
 cts: $(LAYOUT_DIR)/gcv_cts.def
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_report.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call content,cts,$(CTS_HOOKS))
 	$(ORFS) do-cts
 
 $(LAYOUT_DIR)/gcv_cts.def: $(FLOW_RESULTS)/4_cts.odb
@@ -87,7 +87,7 @@ $(LAYOUT_DIR)/gcv_cts.def: $(FLOW_RESULTS)/4_cts.odb
 .PHONY: grt route
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route.tcl flow/antennas.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call content,grt,flow/global_route.tcl flow/antennas.tcl)
 	$(ORFS) do-5_1_grt
 	$(call STAGE_DEF,5_1_grt)
 	tclsh tools/check_global_route.tcl $(FLOW_LOGS)/5_1_grt.log $(FLOW_LOGS)/5_1_grt.json

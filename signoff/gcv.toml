@@ -5,10 +5,15 @@
 include = "signoff/gcv.limits.toml"
 design  = "design.json"
 
+# A saved layout can be judged while the flow works on the next one, with
+# -D layout=FOLDER.
+[vars]
+layout = "build/gcv"
+
 [files]
 synth = "build/flow/synth/gcv.v"
-def   = "build/gcv/gcv_final.def"
-gds   = "build/gcv/gcv_final.gds"
+def   = "$layout/gcv_final.def"
+gds   = "$layout/gcv_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -70,32 +70,12 @@ export SCAN_CHAINS           = 8
 export SPARE_EXTRA_CELLS = u_control.u_fetch.outstanding_count* u_regs.status*
 
 # ------------------------------------------------------------------------------
-# Clock tree
-# ------------------------------------------------------------------------------
-
-# The trunk runs from the clk pin through the channel between the corner
-# memories and ends west of the south-west window bank, next to the core
-# centre, which the bank covers. Points are in um after the pin.
-export CLOCK_TRUNK_PATH   = 1364 60 1364 650 1275 780 1275 1027
-export CLOCK_TRUNK_CELL   = sky130_fd_sc_hd__clkbuf_16
-export CLOCK_TRUNK_STAGES = 3
-export PRE_CTS_TCL        = $(FLOW_SCRIPTS)/clock_trunk.tcl
-
-# The tree is built of clock buffers, which the builder would otherwise leave
-# for the plain buffer family, about 0.5 ns slower at the slow corner.
-export CLOCK_TREE_CELLS   = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-
-# Timing repair waits for the constraints to be read again on the tree.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
-export GCV_SDC                = $(PROJECT_ROOT)/constraints/gcv_flow.sdc
-export HOLD_SLACK_MARGIN      = 0.1
-
-# ------------------------------------------------------------------------------
-# Routing
+# Routing layers
 # ------------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+
+# The clock tree and routing stages have settings of their own, so that a
+# change to them leaves the placement standing.
+include $(FLOW_SCRIPTS)/late_stages.mk

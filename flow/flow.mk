@@ -36,11 +36,12 @@ $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef: $(call content,views,
 .PHONY: place
 place: $(PLACED_DEF)
 
-# The hooks of later stages are left out, so that a change to one restarts
-# the flow from its own stage.
-CTS_HOOKS   := flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_report.tcl
-LATE_HOOKS  := $(CTS_HOOKS) flow/global_route.tcl flow/antennas.tcl
-PLACE_HOOKS := $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl))
+# Each stage depends on its own hooks, so that a change to one restarts the
+# flow from that stage.
+PLACE_HOOKS := $(addprefix flow/,check_sdc.tcl scan_swap.tcl pins.tcl macros.tcl check_macros.tcl \
+               tapcell.tcl pdn.tcl check_supplies.tcl outline.tcl padding.tcl post_place.tcl \
+               spares.tcl scan_stitch.tcl check_timing_setup.tcl)
+CTS_HOOKS   := flow/clock_tree.tcl flow/post_cts.tcl flow/clock_report.tcl flow/late_stages.mk
 
 $(FLOW_RESULTS)/3_place.odb: $(SYNTH_DIR)/gcv.v $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 		$(call content,place,constraints/gcv_flow.sdc constraints/gcv_func.sdc $(PLACE_HOOKS) flow/config.mk)
@@ -87,7 +88,7 @@ $(LAYOUT_DIR)/gcv_cts.def: $(FLOW_RESULTS)/4_cts.odb
 .PHONY: grt route
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call content,grt,flow/global_route.tcl flow/antennas.tcl)
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call content,grt,flow/global_route.tcl flow/antennas.tcl flow/late_stages.mk)
 	$(ORFS) do-5_1_grt
 	$(call STAGE_DEF,5_1_grt)
 	tclsh tools/check_global_route.tcl $(FLOW_LOGS)/5_1_grt.log $(FLOW_LOGS)/5_1_grt.json
@@ -112,6 +113,9 @@ gds: $(FINAL_GDS)
 $(FINAL_GDS): $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FLOW_RESULTS)/6_final.v $(LAYOUT_DIR)/gcv_final.v
+	cp $(FLOW_RESULTS)/6_final.spef $(LAYOUT_DIR)/gcv_final.spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(LAYOUT_DIR)/gcv_final.sdc
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
 # ------------------------------------------------------------------------------

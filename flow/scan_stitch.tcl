@@ -86,7 +86,8 @@ proc port_net {name} {
 }
 
 # The scan output was tied low through a buffer, which now takes the chain's
-# last flop instead. Ties left driving nothing go.
+# last flop instead, or a new buffer at the pin does. Ties left driving
+# nothing go.
 proc drive_scan_out {name net} {
     set port [port_net $name]
     set driver NULL
@@ -104,11 +105,11 @@ proc drive_scan_out {name net} {
             set old $port
             $driver disconnect
         }
-        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] ${name}_buffer]
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] [scan_name $name buffer]]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $port
-        lassign [center [[lindex [$net getITerms] 0] getInst]] x y
-        $buffer setLocation $x $y
+        set pin_box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+        $buffer setLocation [$pin_box xCenter] [$pin_box yMax]
         $buffer setPlacementStatus PLACED
     }
     if {[info exists old] && $old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
@@ -122,6 +123,27 @@ proc drive_scan_out {name net} {
             if {!$used} { odb::dbInst_destroy $tie }
         }
     }
+}
+
+# New names carry no brackets, which parasitics readers take for bus bits:
+# scan_in[2] gives scan_in_buffer_2.
+proc scan_name {port kind} {
+    regexp {^(\w+)\[(\d+)\]$} $port whole base index
+    return ${base}_${kind}_$index
+}
+
+# Each scan input reaches its chain through a buffer at the pin, so that no
+# port drives a flop directly.
+proc scan_in_net {name} {
+    set port [port_net $name]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] [scan_name $name buffer]]
+    [$buffer findITerm A] connect $port
+    set net [odb::dbNet_create $::block [scan_name $name buffered]]
+    [$buffer findITerm X] connect $net
+    set pin_box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xCenter] [$pin_box yMax]
+    $buffer setPlacementStatus PLACED
+    return $net
 }
 
 # ------------------------------------------------------------------------------
@@ -157,7 +179,7 @@ for {set strip 0} {$strip < $strips} {incr strip} {
 
 set index 0
 foreach chain $chains {
-    set previous [port_net "scan_in\[$index\]"]
+    set previous [scan_in_net "scan_in\[$index\]"]
     foreach flop $chain {
         set data [$flop findITerm SCD]
         $data disconnect

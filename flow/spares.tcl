@@ -15,7 +15,7 @@ foreach name {nand2_1 nor2_1 inv_1 mux2_1 a21oi_1} {
 }
 set ::clock_net [$::block findNet clk]
 
-# Grid points that fall on a macro or its halo are left out.
+# Macros with their halo, where no group may go.
 set halo [expr {round($::env(MACRO_HALO_UM) * $::dbu)}]
 set ::blocked {}
 foreach inst [$::block getInsts] {
@@ -37,6 +37,7 @@ proc is_blocked {x y} {
 # all tied off by a tie cell of their own. The flops' resets sit on the tie's
 # high output, which a metal change can move to the core reset.
 set ::group_count 0
+set ::group_places {}
 proc add_group {x y} {
     set name spare_[incr ::group_count]
     set tie [odb::dbInst_create $::block $::tie_master ${name}_tie]
@@ -71,6 +72,7 @@ proc add_group {x y} {
         $cell setPlacementStatus PLACED
         incr offset [[$cell getMaster] getWidth]
     }
+    lappend ::group_places [list [expr {$x + $offset / 2.0 / $::dbu}] $y]
 }
 
 # ------------------------------------------------------------------------------
@@ -86,16 +88,66 @@ set columns [expr {int(ceil(($ux - $lx) / $pitch))}]
 set rows    [expr {int(ceil(($uy - $ly) / $pitch))}]
 set step_x  [expr {($ux - $lx) / $columns}]
 set step_y  [expr {($uy - $ly) / $rows}]
+
+# A grid point on a macro or its halo moves to the nearest free point of its
+# own grid cell, on a 5 um raster, so that the channels and bands beside the
+# macros keep a group. A cell that is covered whole gets none.
+proc free_point {x y half_x half_y} {
+    set best {}
+    set best_distance inf
+    for {set dx [expr {-$half_x}]} {$dx <= $half_x} {set dx [expr {$dx + 5.0}]} {
+        for {set dy [expr {-$half_y}]} {$dy <= $half_y} {set dy [expr {$dy + 5.0}]} {
+            set px [expr {$x + $dx}]
+            set py [expr {$y + $dy}]
+            set distance [expr {abs($dx) + abs($dy)}]
+            if {$distance < $best_distance && ![is_blocked [expr {round($px * $::dbu)}] [expr {round($py * $::dbu)}]]} {
+                set best [list $px $py]
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+set moved 0
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
         set x [expr {$lx + ($column + 0.5) * $step_x}]
         set y [expr {$ly + ($row + 0.5) * $step_y}]
         if {![is_blocked [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]]} {
             add_group $x $y
+            continue
+        }
+        set point [free_point $x $y [expr {$step_x / 2.0}] [expr {$step_y / 2.0}]]
+        if {[llength $point]} {
+            add_group {*}$point
+            incr moved
         }
     }
 }
+
 set grid_groups $::group_count
+
+# Any free point of the core still more than half a pitch from the centre of
+# every group along either axis, such as in the column channel between the window banks,
+# gets a group of its own, on a 25 um raster.
+set added 0
+for {set x [expr {$lx + 12.5}]} {$x < $ux} {set x [expr {$x + 25.0}]} {
+    for {set y [expr {$ly + 12.5}]} {$y < $uy} {set y [expr {$y + 25.0}]} {
+        if {[is_blocked [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]]} continue
+        set reached 0
+        foreach place $::group_places {
+            if {abs([lindex $place 0] - $x) <= $pitch / 2.0 - 2.0 && abs([lindex $place 1] - $y) <= $pitch / 2.0 - 2.0} {
+                set reached 1
+                break
+            }
+        }
+        if {!$reached} {
+            add_group $x $y
+            incr added
+        }
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Extra groups at the crowded places
@@ -140,8 +192,8 @@ foreach inst [$::block getInsts] {
     }
 }
 set share [expr {100.0 * $spare_area / $cell_area}]
-puts [format "Spare cells: %d groups (%d on a %.0f x %.0f um grid), %.0f um2, %.2f%% of cell area" \
-    $::group_count $grid_groups $step_x $step_y $spare_area $share]
+puts [format "Spare cells: %d groups (%d on a %.0f x %.0f um grid, %d of them moved off a macro, %d in gaps), %.0f um2, %.2f%% of cell area" \
+    $::group_count $grid_groups $step_x $step_y $moved $added $spare_area $share]
 if {$share < 2.0} {
     error "spare cells are [format %.2f $share]% of cell area, below 2%"
 }

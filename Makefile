@@ -9,8 +9,9 @@ export BUILD
 # a new checkout gives every file a new date. $(call content,NAME,FILES) names
 # a stamp whose date changes only when the content of FILES changes.
 STAMP_DIR := $(abspath $(BUILD))/stamps
-content = $(shell mkdir -p $(STAMP_DIR) && sha256sum $(2) > $(STAMP_DIR)/$(1).new && \
-	{ cmp -s $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1).sha || mv $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1).sha; } && \
+content = $(shell mkdir -p $(STAMP_DIR) && sha256sum $(2) > $(STAMP_DIR)/$(1).$$$$ && \
+	{ cmp -s $(STAMP_DIR)/$(1).$$$$ $(STAMP_DIR)/$(1).sha || mv $(STAMP_DIR)/$(1).$$$$ $(STAMP_DIR)/$(1).sha; } && \
+	rm -f $(STAMP_DIR)/$(1).$$$$ && \
 	echo $(STAMP_DIR)/$(1).sha || echo $(STAMP_DIR)/$(1).unreadable-input)
 
 .PHONY: all
@@ -20,6 +21,8 @@ all: place
 -include model/model_cases.mk
 -include tools/tools.mk
 -include flow/flow.mk
+-include tb/gate.mk
+-include flow/checks.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,74 @@
+# ------------------------------------------------------------------------------
+# checks.mk : clock tree, utilization and spare checks of a layout
+# ------------------------------------------------------------------------------
+
+# A saved layout is checked with DEF=FOLDER/gcv_final.def, and its SPEF is
+# taken from beside the DEF unless SPEF is given.
+DEF       ?= $(FINAL_DEF)
+SPEF      ?= $(patsubst %.def,%.spef,$(DEF))
+CLOCK_SDC ?= constraints/gcv_func.sdc
+CHECK_DIR := $(abspath $(BUILD))/checks
+CHECK_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(FLOW_BUILD)/views/$(macro)_TT_1p8V_25C.lib)
+
+# A run that hangs is stopped and counts as a failure.
+CHECK_RUN = timeout 1800 openroad -exit -no_splash -threads 4
+
+CLOCK_CHECK = CLOCK_DEF=$(abspath $(DEF)) CLOCK_SPEF=$(abspath $(SPEF)) CLOCK_SDC=$(abspath $(CLOCK_SDC)) \
+	CLOCK_LIBS="$(CHECK_LIBS)" CLOCK_VIEWS=$(FLOW_BUILD)/views CLOCK_SCRATCH=$(CHECK_DIR) \
+	$(CHECK_RUN) scripts/check_clock_tree.tcl
+
+LAYOUT_CHECK = LAYOUT_DEF=$(abspath $(DEF)) LAYOUT_VIEWS=$(FLOW_BUILD)/views LAYOUT_SETTINGS=flow/config.mk \
+	$(CHECK_RUN) scripts/check_layout.tcl
+
+# $(call run_check,NAME,COMMAND) keeps the log and shows all but the tool's
+# own messages.
+run_check = mkdir -p $(CHECK_DIR); $(2) > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
+	grep -v -E '^\[(INFO|WARNING) ' $(CHECK_DIR)/$(1).log; \
+	test $$status -eq 0 || { echo "$(1) check: exit $$status, log in $(CHECK_DIR)/$(1).log"; exit 1; }
+
+# $(call bad_case,CASE,COMMAND,FINDINGS) fails unless COMMAND fails with each
+# of the FINDINGS on a FAIL line.
+bad_case = if $(2) > $(CHECK_DIR)/$(1).log 2>&1; then \
+		echo "$(1): the check passed it"; failed=1; \
+	else \
+		for finding in $(3); do \
+			grep "^FAIL" $(CHECK_DIR)/$(1).log | grep -q -F "$$finding" \
+				|| { echo "$(1): no FAIL line with '$$finding'"; failed=1; }; \
+		done; \
+		grep "^FAIL" $(CHECK_DIR)/$(1).log | sed "s/^/$(1): /"; \
+	fi;
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+.PHONY: check-clock test-clock-check
+check-clock:
+	@$(call run_check,clock,$(CLOCK_CHECK))
+
+clock_bad.expect := "register clock pins without a clock" "hclk reaches no flop"
+
+test-clock-check:
+	@mkdir -p $(CHECK_DIR); failed=0; \
+	$(call bad_case,clock_bad,CLOCK_EDIT=$(CURDIR)/tests/cases/clock_bad.tcl $(CLOCK_CHECK),$(clock_bad.expect)) \
+	test $$failed -eq 0 && echo "clock check failed the bad case, as it should"
+
+# ------------------------------------------------------------------------------
+# Utilization and spare cells
+# ------------------------------------------------------------------------------
+
+.PHONY: check-layout test-layout-checks
+check-layout:
+	@$(call run_check,layout,$(LAYOUT_CHECK))
+
+LAYOUT_CASES := utilization_bad spare_group_bad spare_spacing_bad spare_share_bad
+utilization_bad.expect   := "utilization" "aspect"
+spare_group_bad.expect   := "spare_10: no nor2" "clocked by hclk" "reset from sky130_fd_sc_hd__conb_1/LO"
+spare_spacing_bad.expect := "nearest neighbour" "standard-cell points"
+spare_share_bad.expect   := "of the cell area" "0 resettable scan flops"
+
+test-layout-checks:
+	@mkdir -p $(CHECK_DIR); failed=0; \
+	$(foreach case,$(LAYOUT_CASES),$(call bad_case,$(case),LAYOUT_EDIT=$(CURDIR)/tests/cases/$(case).tcl $(LAYOUT_CHECK),$($(case).expect))) \
+	test $$failed -eq 0 && echo "layout check failed every bad case, as it should"

@@ -61,7 +61,8 @@
       "+test=model_write +seed=8",
       "+test=frame +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2",
-      "+test=ahb_resets +seed=11"
+      "+test=ahb_resets +seed=11",
+      "+test=slots +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,11 +9,12 @@ The self-checking testbench ``tb/gcv_tb.sv`` drives the block through its
 ports only. It holds a tap driver fed from the case files, an AHB-Lite master
 on HCLK, and a model of the read-link fabric (``tb/gcv_tb_fabric.sv``) with a
 request queue of ``RD_CREDITS`` entries, a random latency per request, beats
-interleaved between tags and protocol checks on every request. The fabric
-returns the source pattern of the case files, and it is reset by ``rst_n``
-with the block. The SRAM macros are simulated by models with the kit's ports
-and timing (``tb/models/``), which return an unknown value for a read of the
-word that port 0 writes in the same cycle.
+interleaved between tags, a mask that holds back the beats of chosen tags and
+protocol checks on every request. The fabric returns the source pattern of the
+case files, and it is reset by ``rst_n`` with the block. The SRAM macros are
+simulated by models with the kit's ports and timing (``tb/models/``), which
+return an unknown value for a read of the word that port 0 writes in the same
+cycle.
 
 Expected results come from the bit-exact reference model
 (``model/gcv_model.py``) through the generated cases in ``tests/cases/``. A
@@ -62,7 +63,18 @@ Run                              Content                                      Co
                                  tile, the reset bypass in test mode
 ``+test=ahb_resets +seed=11``    each reset swept over every cycle of a       R4, S3
                                  write and a read
+``+test=slots +seed=12``         four cameras in raster order against held    slots, S2
+                                 responses, abandoned tiles, all twelve
+                                 slots in use with slot 10 granted after
+                                 the last word of slot 8, twelve
+                                 outstanding, eight entries waiting; prints
+                                 ``FIGURE outstanding_slots``
 ================================ ============================================ ==================
+
+In the slots run the fabric holds back the beats of chosen tags, so the slots
+fill in the order that the allocator gives (section 6.2 of the
+specification), and the run fails unless STATUS shows twelve slots
+outstanding at once.
 
 The sign-off command runs the bench in the simulator for the bench,
 coverage, mutant and gate-level checks. The runs take about 27 s together,
@@ -76,8 +88,6 @@ The checks that the testbench does not make are listed below.
 * No test tile is unchecked for STEP alone, because no physical camera model
   produces one. The STEP path is covered by the reference model's self-check
   only.
-* No run keeps all twelve slots busy at once, which mutant survivors 10 and
-  32 call for.
 * The B0 sticky bit and the B0 outstanding gate do not exist in A0, so their
   cases wait for the respin.
 * Scan shift and the four-state check of the netlist after reset have no

@@ -1431,6 +1431,121 @@ module gcv_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Twelve slots
+    // -------------------------------------------------------------------------
+
+    // Waits until the fabric has taken exactly this many requests in the pass, and has answered the
+    // last of them unless it is held.
+    task automatic wait_requests(input int count, input bit answered, input string what);
+        int start;
+        start = cycle;
+        while ((u_fabric.requests - requests_base < count
+                || (answered && u_fabric.answered(requests_base + count - 1) == 0)) && cycle - start < 4000)
+            @(posedge clk);
+        repeat (20) @(posedge clk);
+        if (u_fabric.requests - requests_base != count)
+            fail($sformatf("slots, %s: %0d requests, expected %0d", what, u_fabric.requests - requests_base, count));
+        else if (answered && u_fabric.answered(requests_base + count - 1) == 0)
+            fail($sformatf("slots, %s: request %0d not answered", what, count - 1));
+    endtask
+
+    task automatic expect_tag(input int n, input int tag, input string what);
+        if (u_fabric.requests - requests_base > n && u_fabric.request_tag(requests_base + n) != tag)
+            fail($sformatf("slots, %s: request %0d has tag %0d, expected %0d", what, n,
+                           u_fabric.request_tag(requests_base + n), tag));
+    endtask
+
+    task automatic expect_outstanding(input int count, input string what);
+        logic [31:0] status;
+        reg_read(STATUS, status);
+        if (int'(status[11:8]) != count || status[15:12] !== 4'(RD_CREDITS))
+            fail($sformatf("slots, %s: STATUS shows %0d outstanding and %0d credits, expected %0d and %0d",
+                           what, status[11:8], status[15:12], count, RD_CREDITS));
+    endtask
+
+    // The workload case sends tile x of camera c as tile 4x + c, so every camera runs in raster order.
+    // Tags held at the fabric fill slots 0 to 7 with four waiting tiles and four abandoned ones, slot 8
+    // with an answered look-ahead and slots 9 to 11 with waiting tiles, so slot 10 is granted after the
+    // last word of slot 8. The next request for slot 8 then makes twelve outstanding.
+    task automatic test_slots();
+        logic [31:0] value;
+
+        first_reset(100.0);
+        u_fabric.latency_min = 10;
+        u_fabric.latency_max = 40;
+        start_case("workload");
+        for (int k = 12; k < 16; k++) begin
+            t_beats[k] = 64;
+            t_drop[k]  = 1;
+        end
+
+        // tiles 0, and look-aheads for tiles 1
+        stream(0, 4);
+        wait_requests(8, 1'b1, "look-aheads for tiles 1");
+
+        // tiles 1 run, and the look-aheads for tiles 2 are held
+        u_fabric.hold_mask = 12'hEFF;
+        stream(4, 8);
+        wait_requests(12, 1'b0, "look-aheads for tiles 2");
+
+        // tiles 2 wait, tiles 3 are abandoned with their windows held
+        stream(8, 16);
+        wait_requests(16, 1'b0, "windows of tiles 3");
+
+        // tile 4 of camera 0 runs on slot 8, and its look-ahead takes slot 8 again
+        stream(16, 17);
+        wait_requests(18, 1'b1, "look-ahead of camera 0 for tile 5");
+        expect_tag(16, 8, "window of camera 0 tile 4");
+        expect_tag(17, 8, "look-ahead of camera 0 for tile 5");
+
+        // tiles 4 of cameras 1 to 3 wait on slots 9 to 11
+        stream(17, 20);
+        wait_requests(21, 1'b0, "windows of tiles 4");
+        for (int n = 18; n < 21; n++)
+            expect_tag(n, n - 9, "window of a tile 4");
+        expect_outstanding(11, "all slots in use");
+
+        // tile 5 of camera 0 runs, and its look-ahead takes slot 8, held
+        u_fabric.hold_mask = 12'hFFF;
+        stream(20, 21);
+        wait_requests(22, 1'b0, "look-ahead of camera 0 for tile 6");
+        expect_tag(21, 8, "look-ahead of camera 0 for tile 6");
+        reg_read(STATUS, value);
+        $display("slots: %0d outstanding, %0d in flight at the fabric", value[11:8], u_fabric.in_flight);
+        $display("FIGURE outstanding_slots %0d", value[11:8]);
+        if (value[11:8] != 4'd12 || u_fabric.in_flight != 12)
+            fail($sformatf("slots: %0d outstanding and %0d in flight, expected twelve", value[11:8], u_fabric.in_flight));
+
+        // every window answered but slot 8's
+        u_fabric.hold_mask = 12'h100;
+        drain(6000);
+        wait_requests(25, 1'b1, "look-aheads for tiles 5");
+        expect_outstanding(1, "windows answered but slot 8's");
+
+        // the rest in order, then tiles 10 run and 11 and 12 wait in the eight entries
+        u_fabric.hold_mask = 12'h0;
+        stream(21, 40);
+        wait_requests(44, 1'b1, "look-aheads for tiles 10");
+        u_fabric.hold_mask = 12'hFFF;
+        reg_read(CNT_DROPPED, value);
+        stream(40, 52);
+        wait_requests(52, 1'b0, "windows of tiles 12");
+        reg_expect(CNT_DROPPED, 32'hFFFF, value, "slots: CNT_DROPPED with tiles waiting in eight entries");
+        expect_outstanding(8, "tiles waiting in eight entries");
+        u_fabric.hold_mask = 12'h0;
+
+        // tiles 1, 2 and 5 to 11 take look-ahead windows, 36 in all
+        drain(20000);
+        check_link_idle();
+        check_counters(0, 52, 0);
+        reg_expect(CNT_LOOKAHEAD_USED, 32'hFFFF, 32'(used_base + 36), "slots: CNT_LOOKAHEAD_USED");
+        reg_expect(CNT_LOOKAHEAD_WASTED, 32'hFFFF, 32'(wasted_base), "slots: CNT_LOOKAHEAD_WASTED");
+        reg_expect(STATUS, 32'h3, 32'h0, "slots: fault bits");
+        if (u_fabric.requests - requests_base != 56)
+            fail($sformatf("slots: %0d requests, expected 56", u_fabric.requests - requests_base));
+    endtask
+
+    // -------------------------------------------------------------------------
     // Reset tests
     // -------------------------------------------------------------------------
 
@@ -1904,7 +2019,7 @@ module gcv_tb;
 
         started = 1;
         if (!(test inside {"basic", "faults", "unchecked", "workload", "latency", "scatter", "drops", "model_write",
-                           "frame", "resets", "ahb_resets"})) begin
+                           "frame", "resets", "ahb_resets", "slots"})) begin
             fail({"unknown test ", test});
             finish_run();
         end
@@ -1995,6 +2110,14 @@ module gcv_tb;
         wait (started != 0);
         if (test == "ahb_resets") begin
             test_ahb_resets();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (started != 0);
+        if (test == "slots") begin
+            test_slots();
             finish_run();
         end
     end

@@ -34,6 +34,7 @@ module gcv_tb_fabric #(
     int stall_from    = -1;      // no dequeue and no beat in this interval of cycles
     int stall_to      = -1;
     int surplus       = 0;       // one credit pulse with every credit home
+    int hold_mask     = 0;       // tags whose beats wait while their bit is set, with requests still taken
     int width [4]     = '{1280, 1280, 1280, 1280};
     int height [4]    = '{800, 800, 800, 800};
 
@@ -127,6 +128,10 @@ module gcv_tb_fabric #(
 
     function automatic int stalled();
         return cycle >= stall_from && cycle < stall_to;
+    endfunction
+
+    function automatic int ready(input int tag);
+        return tag_busy[tag] != 0 && tag_ready[tag] >= 0 && tag_ready[tag] <= cycle && hold_mask[tag] == 0;
     endfunction
 
     task automatic take_request();
@@ -255,12 +260,12 @@ module gcv_tb_fabric #(
             if (junk_tag < 0 && !stalled() && int'($urandom % 100) >= gap_percent) begin
                 ready_count = 0;
                 for (int t = 0; t < 12; t++)
-                    if (tag_busy[t] != 0 && tag_ready[t] >= 0 && tag_ready[t] <= cycle)
+                    if (ready(t) != 0)
                         ready_count++;
                 if (ready_count > 0) begin
                     pick = interleave != 0 ? int'($urandom % ready_count) : 0;
                     for (int t = 0; t < 12; t++)
-                        if (tag_busy[t] != 0 && tag_ready[t] >= 0 && tag_ready[t] <= cycle) begin
+                        if (ready(t) != 0) begin
                             if (interleave == 0 && (chosen < 0 || tag_order[t] < tag_order[chosen]))
                                 chosen = t;
                             else if (interleave != 0 && pick == 0 && chosen < 0)
@@ -311,6 +316,15 @@ module gcv_tb_fabric #(
 
     function automatic int idle();
         return in_flight == 0 && queue_count == 0;
+    endfunction
+
+    // Tag of request n since time zero, and whether its last beat has been sent.
+    function automatic int request_tag(input int n);
+        return log_tag[n % LOG];
+    endfunction
+
+    function automatic int answered(input int n);
+        return log_last[n % LOG] >= 0;
     endfunction
 
 endmodule

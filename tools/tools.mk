@@ -1,14 +1,10 @@
 # ------------------------------------------------------------------------------
-# tools.mk : synthesis, layout and equivalence tools
+# tools.mk : synthesis, layout, simulation and equivalence tools
 # ------------------------------------------------------------------------------
 
 SYNTH_TOOL  := gatesyn
 LAYOUT_TOOL := /usr/local/bin/laypnr
 EQUIV_TOOL  := eqcheck
-
-# The router's tree builder trades skew for slack unless a bound is given.
-# Copies of the clock gates are allowed, to shorten the long gated branches.
-export CLOCK_TREE_OPTIONS := -max_skew 0.5 -clone_clock_gates
 
 FLOW_BUILD   ?= $(abspath $(BUILD))/flow
 FLOW_RESULTS ?= $(FLOW_BUILD)/orfs/results/sky130hd/gcv/base
@@ -67,3 +63,35 @@ equiv: $(FLOW_RESULTS)/3_place.odb $(SYNTH_DIR)/gcv.v
 
 space := $(subst ,, )
 comma := ,
+
+# ------------------------------------------------------------------------------
+# Gate-level simulation
+# ------------------------------------------------------------------------------
+
+# $(call GATE_SIM,TOP,FILES) compiles and runs a testbench on a netlist with
+# the kit's functional cell models, four-state from X and without timing.
+GATE_SIM = poppy sim -nospecify --threads 1 --build-threads 1 -DFUNCTIONAL -DUNIT_DELAY= \
+	$(foreach model,$(KIT_MODELS),-v $(model)) --top $(1) $(2)
+
+# $(call four_state,FOLDER) resets FOLDER/gcv.v from X and lists the outputs
+# left unknown.
+four_state = $(call GATE_SIM,gcv_reset_tb,tb/gcv_reset_tb.sv $(1)/gcv.v $(SRAM_MODELS)) > $(1)/reset.log 2>&1; \
+	status=$$?; sed -n '/ns after release/,/^FOUR-STATE/p' $(1)/reset.log; \
+	if [ $$status -eq 0 ] && grep -q '^FOUR-STATE PASSED' $(1)/reset.log; then exit 0; fi; \
+	tail -3 $(1)/reset.log; echo "FOUR-STATE FAILED: simulator exit $$status, log $(1)/reset.log"; exit 1
+
+.PHONY: four-state test-four-state
+four-state:
+	@$(call gate_netlist,$(GATE_DIR)/reset)
+	@$(call four_state,$(GATE_DIR)/reset)
+
+# The committed bad case must leave a control output unknown, not merely stop the run.
+test-four-state:
+	@$(call gate_netlist,$(GATE_DIR)/reset_bad,tests/cases/four_state_bad.sed)
+	@if ( $(call four_state,$(GATE_DIR)/reset_bad) ) > $(GATE_DIR)/reset_bad.log 2>&1; then \
+		cat $(GATE_DIR)/reset_bad.log; echo "four-state check passed a netlist with an unknown output"; exit 1; \
+	elif grep '^UNKNOWN ' $(GATE_DIR)/reset_bad.log; then \
+		echo "four-state check failed the bad case, as it should"; \
+	else \
+		cat $(GATE_DIR)/reset_bad.log; echo "four-state check stopped on the bad case without an unknown output"; exit 1; \
+	fi

@@ -48,10 +48,13 @@ irq               out   1      clk      fault interrupt, level
 scan_en           in    1               scan shift enable
 test_mode         in    1               test mode, bypasses reset synchronizers
 scan_in           in    8               chain inputs, chain 0 on hclk
-scan_out          out   8               chain outputs, low until stitched
+scan_out          out   8               chain outputs, see below
 ================= ===== ====== ======== ===========================================
 
 The request fields hold their last values while ``rd_req_valid`` is low.
+The RTL ties ``scan_out`` low. Once the chains are stitched, each scan
+output shows the last flop of its chain, so in functional mode its value
+carries no meaning and may be unknown after reset.
 ``irq`` is the registered OR of STATUS[3:0] and IRQ_ENABLE[3:0].
 
 2 Tile tap

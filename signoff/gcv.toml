@@ -81,6 +81,15 @@ name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit drives; the design's 1.5 ns limit holds instead"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "the slave serves single word transfers, so the byte address bits are ignored and htrans[0], which tells SEQ from NONSEQ, changes nothing"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

@@ -215,8 +215,6 @@ module gcv_tb;
         if (reset_seen != 0) begin
             if ($isunknown({irq, rd_req_valid}))
                 fail("irq or rd_req_valid unknown");
-            if (scan_out !== 8'd0)
-                fail("scan_out not low");
             if (rst_n === 1'b0 && rd_req_valid === 1'b1)
                 fail("request issued while rst_n is asserted");
             if (ie_value == 0 && cycle - ie_stable_since > 4 && irq === 1'b1)

@@ -14,9 +14,9 @@
 # levels of fanout:span in um.
 export PRE_CTS_TCL         = $(FLOW_SCRIPTS)/clock_tree.tcl
 export CLOCK_GATE_CELL     = sky130_fd_sc_hd__sdlclkp_*
-export CLOCK_GATE_SINKS    = 12
+export CLOCK_GATE_SINKS    = 8
 export CLOCK_LEAF_CELL     = sky130_fd_sc_hd__clkbuf_8
-export CLOCK_LEAF_SINKS    = 20
+export CLOCK_LEAF_SINKS    = 16
 export CLOCK_LEAF_SPAN_UM  = 100
 export CLOCK_BRANCH_CELL   = sky130_fd_sc_hd__clkinv_16
 export CLOCK_BUFFER_CELL   = sky130_fd_sc_hd__clkbuf_16

@@ -45,3 +45,29 @@ ci:
 
 function:
 	signoff run signoff/gcv.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# The layout from synthesis, every check of the sign-off command in both
+# modes and at every corner, the project's own checks with their bad cases,
+# and the hand-off views. It runs outside CI. The clock check reads the
+# sign-off extraction of the slow corner. Every step runs even when an
+# earlier one fails, and the last line counts them.
+OWN_CHECKS = check-clock check-layout scan-shift four-state \
+             test-clock-check test-layout-checks test-scan-shift test-four-state
+
+.PHONY: signoff
+signoff: gds
+	@passed=0; failed=0; \
+	echo "=== signoff run"; \
+	if signoff run signoff/gcv.toml --out $(SIGNOFF_DIR); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "=== signoff run FAILED"; fi; \
+	for step in $(OWN_CHECKS) handoff; do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step SPEF=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef; \
+		then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -153,3 +153,36 @@ congestion: $(FLOW_RESULTS)/3_place.odb
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_VIEWS=$(FLOW_BUILD)/views PICTURE_DEF=$(PLACED_DEF) \
 		PICTURE_PNG=$(LAYOUT_DIR)/gcv_placed.png openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The views take the sign-off extraction of each corner, so they follow a
+# sign-off run of the same layout.
+SIGNOFF_DIR    := $(abspath $(BUILD))/signoff/gcv
+HANDOFF_DIR    := $(abspath $(BUILD))/handoff
+HANDOFF_SRAMS  := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(FLOW_BUILD)/views/$(macro)_TT_1p8V_25C.lib)
+HANDOFF_KIT    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_RUN     = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb \
+	HANDOFF_SDC=$(CURDIR)/constraints/gcv_func.sdc $(LAYOUT_TOOL) -exit -no_splash flow/handoff.tcl
+
+.PHONY: handoff
+handoff: $(FINAL_GDS)
+	@for corner in $(HANDOFF_CORNERS); do \
+		test -f $(SIGNOFF_DIR)/parasitics/$$corner.spef \
+			|| { echo "handoff: no sign-off extraction $(SIGNOFF_DIR)/parasitics/$$corner.spef; run make signoff"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/gcv.gds
+	cp constraints/gcv_func.sdc constraints/gcv_shift.sdc $(HANDOFF_DIR)/
+	HANDOFF_CORNER=none $(HANDOFF_RUN) > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+		cp $(SIGNOFF_DIR)/parasitics/$$corner.spef $(HANDOFF_DIR)/gcv_$$corner.spef; \
+		HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_DIR)/gcv_$$corner.spef \
+			HANDOFF_LIBS="$(HANDOFF_KIT)$$corner.lib $(HANDOFF_SRAMS)" \
+			$(HANDOFF_RUN) > $(HANDOFF_DIR)/timing_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/timing_$$corner.log; exit 1; }; \
+	done
+	ls -l $(HANDOFF_DIR)

@@ -231,6 +231,12 @@ proc is_gate {inst} {
 # cluster of them and placed at its centre, so that every gate drives its
 # registers directly and gated registers sit as deep in the tree as the rest.
 proc split_gate {gate size span} {
+    # Every gate is the strongest size, since each drives its registers as a
+    # leaf buffer does.
+    set strongest [$::db findMaster $::env(CLOCK_GATE_LEAF_CELL)]
+    if {[$gate getMaster] ne $strongest} {
+        $gate swapMaster $strongest
+    }
     set gated_net [[$gate findITerm GCLK] getNet]
     set points [sink_points $gated_net]
     set groups [cluster $points $size $span]

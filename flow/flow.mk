@@ -75,6 +75,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call content,cts,$(CTS_
 	$(ORFS) do-cts
 
 $(LAYOUT_DIR)/gcv_cts.def: $(FLOW_RESULTS)/4_cts.odb
+	mkdir -p $(LAYOUT_DIR)
 	$(call STAGE_DEF,4_1_cts)
 	cp $(FLOW_RESULTS)/4_1_cts.def $@
 	grep -E "^Clock (trunk|tree)" $(FLOW_LOGS)/4_1_cts.log
@@ -99,6 +100,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(LAYOUT_DIR)/gcv_routed.def: $(FLOW_RESULTS)/5_route.odb
+	mkdir -p $(LAYOUT_DIR)
 	$(call STAGE_DEF,5_2_route)
 	$(call STAGE_DEF,5_route)
 	cp $(FLOW_RESULTS)/5_route.def $@
@@ -112,6 +114,7 @@ gds: $(FINAL_GDS)
 
 $(FINAL_GDS): $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
+	mkdir -p $(LAYOUT_DIR)
 	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(FLOW_RESULTS)/6_final.v $(LAYOUT_DIR)/gcv_final.v
 	cp $(FLOW_RESULTS)/6_final.spef $(LAYOUT_DIR)/gcv_final.spef

@@ -15,6 +15,7 @@
 export PRE_CTS_TCL         = $(FLOW_SCRIPTS)/clock_tree.tcl
 export CLOCK_GATE_CELL     = sky130_fd_sc_hd__sdlclkp_*
 export CLOCK_GATE_SINKS    = 8
+export CLOCK_GATE_LEAF_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_LEAF_CELL     = sky130_fd_sc_hd__clkbuf_8
 export CLOCK_LEAF_SINKS    = 16
 export CLOCK_LEAF_SPAN_UM  = 100
@@ -46,6 +47,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export GCV_SDC                = $(PROJECT_ROOT)/constraints/gcv_flow.sdc
 export HOLD_SLACK_MARGIN      = 0.1
+export PORT_BUFFER_CELL       = sky130_fd_sc_hd__buf_8
+export PORT_BUFFER_REACH_UM   = 400
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -55,8 +55,8 @@ function:
 # and the hand-off views. It runs outside CI. The clock check reads the
 # sign-off extraction of the slow corner. Every step runs even when an
 # earlier one fails, and the last line counts them.
-OWN_CHECKS = check-clock check-layout scan-shift four-state \
-             test-clock-check test-layout-checks test-scan-shift test-four-state
+OWN_CHECKS = check-clock check-layout check-b0 scan-shift four-state \
+             test-clock-check test-layout-checks test-b0-check test-scan-shift test-four-state
 
 .PHONY: signoff
 signoff: gds

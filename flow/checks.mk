@@ -72,3 +72,21 @@ test-layout-checks:
 	@mkdir -p $(CHECK_DIR); failed=0; \
 	$(foreach case,$(LAYOUT_CASES),$(call bad_case,$(case),LAYOUT_EDIT=$(CURDIR)/tests/cases/$(case).tcl $(LAYOUT_CHECK),$($(case).expect))) \
 	test $$failed -eq 0 && echo "layout check failed every bad case, as it should"
+
+# ------------------------------------------------------------------------------
+# Respin sites
+# ------------------------------------------------------------------------------
+
+B0_CHECK = B0_DEF=$(abspath $(DEF)) B0_SPEF=$(abspath $(SPEF)) B0_SDC=$(abspath $(CLOCK_SDC)) \
+	B0_LIBS="$(CHECK_LIBS)" B0_VIEWS=$(FLOW_BUILD)/views $(CHECK_RUN) scripts/check_b0_sites.tcl
+
+.PHONY: check-b0 test-b0-check
+check-b0:
+	@$(call run_check,b0,$(B0_CHECK))
+
+b0_sites_bad.expect := "spare groups within" "net u_regs.status_read_select"
+
+test-b0-check:
+	@mkdir -p $(CHECK_DIR); failed=0; \
+	$(call bad_case,b0_sites_bad,B0_EDIT=$(CURDIR)/tests/cases/b0_sites_bad.tcl $(B0_CHECK),$(b0_sites_bad.expect)) \
+	test $$failed -eq 0 && echo "B0 site check failed the bad case, as it should"

@@ -698,23 +698,80 @@ The tap pins are on the west edge, the read-link pins on the north edge, and
 the AHB-Lite, interrupt, clock, reset and test pins on the south edge, on
 met3 and met4.
 
-12.4 Power grid
+12.4 Spare cells
+----------------
+
+A spare group holds two resettable scan flops on ungated ``clk`` leaves, with
+their resets on a tie cell's high output that a metal change can move to the
+core reset, and a NAND2, NOR2, inverter, MUX2 and AOI21 tied low. The groups
+lie on a grid of 143 x 145 um over the core. A grid point on a macro or its
+halo moves to the nearest free point of its grid cell, and any free point
+still more than 73 um from every group along either axis gets a group of its
+own. Two more groups sit beside the outstanding count and two beside the
+STATUS register, the places of the B0 changes. The groups total at least 2%
+of the cell area without taps.
+
+12.5 Power grid
 ---------------
 
 The grid uses met1 rails, met4 vertical straps of 1.6 um at a pitch of
 27.6 um, and met5 horizontal straps of 1.6 um at a pitch of 27.2 um. The
 met5 straps run across the macros and join the SRAM rings on their met4
-sides. The met5 straps are the block's supply pins (``vccd1``, ``vssd1``) and
-the feed points of the IR analysis. Signals use met1 to met4 only.
+sides. The met5 straps are the block's supply pins (``VDD``, ``VSS``) and the
+feed points of the IR analysis. Signals use met1 to met4 only.
 
 13 Clock tree
 =============
 
-``clk`` enters at the south edge. A placed trunk with delay buffers takes it
-to the centre of the core, and a balanced tree reaches every flop and all
-fourteen macro clock pins with a target insertion delay of 2.9 ns at the
-slow corner, inside the window of 2.6 to 3.2 ns, with a skew of at most
-0.6 ns. The trunk is drawn with the macro positions in view, because the
-window does not let the tree reach distant macro pins by growing late. HCLK
-has its own tree. The tree has not been built yet, so none of these figures
-is measured.
+13.1 Window
+-----------
+
+``clk`` reaches every flop and all fourteen SRAM clock pins with an insertion
+delay of 2.6 to 3.2 ns and a skew of at most 0.6 ns at the slow corner (ss,
+1.60 V, 100 C), read as late arrivals with the 5% derate of the constraints
+and the sign-off extraction. The neighbours' trees sit near 3 ns, which sets
+this window. HCLK has a tree of its own and no window.
+
+13.2 Structure
+--------------
+
+The tree is built by the flow's own script before the tree step, which then
+keeps it. From the pin down, every sink lies under the same cells:
+
+* the root, a ``clkinv_16`` at the ``clk`` pin on the south edge, behind a
+  short delay chain that sets the insertion delay;
+* five levels of ``clkinv_16`` branches with fanouts of 2, 2, 4, 4 and 4;
+* one leaf cell: a ``clkbuf_8`` over at most 16 ungated registers within
+  100 um, a ``clkbuf_8`` for each macro clock pin, or a clock gate.
+
+The root and the branches are inverters, six in every path, so that every
+sink sees the rising edge. At the slow corner a ``clkinv_16`` takes about
+0.07 ns unloaded against 0.19 ns for a ``clkbuf_16``, and the pin lies up to
+3.8 mm of wire from the farthest sinks, so a buffered tree could not reach the
+window. Each branch level cuts the leaves below a branch into parts at
+medians and places each part's inverter halfway from the part's point nearest
+the parent to its centre, on a load. A path therefore heads about straight
+for its leaf.
+
+Every clock gate is copied once for each cluster of at most 8 of its
+registers and placed at that cluster, and every copy is a ``sdlclkp_4``. A
+gate then drives its registers directly, and gated registers lie exactly as
+deep as the rest. The copies share the gate's enable and test enable.
+
+13.3 Balance
+------------
+
+Branches near the pin come out early. The script times the tree with
+placement parasitics, then adds clock delay cells at the input of every last
+branch, and then of every leaf, whose latest sink is more than 0.15 ns (0.10
+ns for leaves) ahead of the latest sink of the tree. Last it inserts delay
+cells ahead of the root until the latest sink reaches 3.20 ns in that
+estimate. The routed tree comes out about 0.1 ns earlier in the sign-off
+extraction, near the middle of the window. The figures of each layout are in
+``runs/``.
+
+13.4 HCLK
+---------
+
+The 84 flops of the AHB slave sit under leaf buffers of their own, driven by
+one ``clkbuf_16`` at their centre from the ``hclk`` pin.

@@ -77,10 +77,30 @@ specification), and the run fails unless STATUS shows twelve slots
 outstanding at once.
 
 The sign-off command runs the bench in the simulator for the bench,
-coverage, mutant and gate-level checks. The runs take about 27 s together,
-18 s of it the full frame.
+coverage, mutant and gate-level checks. The twelve runs took 19 s together in
+the sign-off run of run 11, most of it the full frame.
 
-3 Gaps
+3 Netlist simulations
+=====================
+
+Two simulations of the routed netlist are the project's own, in
+``tb/gate.mk`` and ``tools/tools.mk``, and run in ``make signoff``.
+
+* ``make scan-shift`` traces each scan chain from its scan input through
+  the scan data pins, buffers and inverter pairs to its scan output, then
+  shifts a pseudo-random pattern through all chains at 25 MHz in shift mode
+  and checks every bit at the traced length.
+* ``make four-state`` starts the netlist from unknown values, asserts both
+  resets for their minimum length, and fails if ``irq``, ``rd_req_valid``,
+  ``ahb_hreadyout`` or ``ahb_hresp`` is unknown afterwards. Data outputs are
+  defined only with their valid, and ``scan_out`` only in shift mode, so
+  they are listed without failing the check.
+
+Each has a committed bad case in ``tests/cases/`` that its test target must
+see fail. Both run with the kit's functional cell models and no delays, so
+hold in the chains is left to the shift-mode timing of the sign-off command.
+
+4 Gaps
 ======
 
 The checks that the testbench does not make are listed below.
@@ -90,5 +110,7 @@ The checks that the testbench does not make are listed below.
   only.
 * The B0 sticky bit and the B0 outstanding gate do not exist in A0, so their
   cases wait for the respin.
-* Scan shift and the four-state check of the netlist after reset have no
-  script yet.
+* The four-state check covers one reset case only: both resets together,
+  with idle inputs.
+* Chains 2 and 4 end on flops without reset, so their scan outputs are
+  unknown after reset in functional mode, which the interface allows.

@@ -14,7 +14,7 @@
 # levels of fanout:span in um.
 export PRE_CTS_TCL         = $(FLOW_SCRIPTS)/clock_tree.tcl
 export CLOCK_GATE_CELL     = sky130_fd_sc_hd__sdlclkp_*
-export CLOCK_GATE_SINKS    = 8
+export CLOCK_GATE_SINKS    = 6
 export CLOCK_GATE_LEAF_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_LEAF_CELL     = sky130_fd_sc_hd__clkbuf_8
 export CLOCK_LEAF_SINKS    = 16

@@ -85,7 +85,7 @@ named by their plusargs in ``design.json``.
      - serious
      - A 300 um channel, with the correlator allowed below the cluster.
      - Placement run: density map of the channel and the global-route
-       overflow there (``runs/``).
+       overflow there (``runs/``); run 13 routed without overflow.
    * - R9
      - Tile (5, 0) takes its top corners from the previous frame's row,
        and tile (0, y) its left pair from tile (79, y - 1).
@@ -115,7 +115,8 @@ named by their plusargs in ``design.json``.
      - moderate
      - The core is sized from the routed estimate, with the growth factor
        stated.
-     - Utilization script on the placed and routed layout.
+     - The floorplan check on the placed layout in CI, and ``make
+       check-layout`` on the routed layout (45.9% in run 13).
 
 2 Second review
 ===============

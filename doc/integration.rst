@@ -52,13 +52,14 @@ Interface     Clock    Input (ns)   Output (ns)
 The core clock tree of the block has an insertion delay of 2.6 to 3.2 ns at
 every flop and macro clock pin at the slow corner, with a skew of at most
 0.6 ns, so the chip's tree must deliver ``clk`` to the block's pin in phase
-with the neighbors' trees less that delay. HCLK is asynchronous to ``clk``
+with the neighbors' trees less that delay. Run 13 measured 2.77 to 3.23 ns
+with a mean near 2.99 ns, the latest sinks 0.03 ns over the window. HCLK is asynchronous to ``clk``
 and has its own tree.
 
 3 Power
 =======
 
-The supplies are ``vccd1`` and ``vssd1`` on met5 pins, which are the feed
+The supplies are ``VDD`` and ``VSS`` on met5 pins, which are the feed
 points of the block's grid. The static IR drop of the block is held to 3%
 per rail with 5 mW for each SRAM. The chip's grid adds its own drop to that
 of the block, so the two must be budgeted together.

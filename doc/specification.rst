@@ -753,7 +753,7 @@ medians and places each part's inverter halfway from the part's point nearest
 the parent to its centre, on a load. A path therefore heads about straight
 for its leaf.
 
-Every clock gate is copied once for each cluster of at most 8 of its
+Every clock gate is copied once for each cluster of at most 6 of its
 registers and placed at that cluster, and every copy is a ``sdlclkp_4``. A
 gate then drives its registers directly, and gated registers lie exactly as
 deep as the rest. The copies share the gate's enable and test enable.

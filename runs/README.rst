@@ -16,7 +16,8 @@ The SRAMs have a typical view only, so every figure on an SRAM path is an
 estimate. Overflow comes from a trial global route on met1 to met4. Run 8
 is timed with propagated clocks and the router's extracted parasitics, its
 overflow is that of the flow's global route, and its DRC count is the
-router's.
+router's. Runs 9 and 11 to 13 are timed by the whole sign-off run, with its
+own extraction, and their DRC column gives the sign-off DRC check.
 
 The table below lists the runs in order.
 
@@ -31,6 +32,13 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 6     ``bench_01.rst``          testbench     n/a       n/a      n/a       n/a                    n/a   11 runs pass, 27 s
 7     ``mutants_01.rst``        mutants       n/a       n/a      n/a       n/a                    n/a   26 of 30 and control pass
 8     ``route_01.rst``          GDS           +0.710    0        +0.092    0 edges                0     45.5% of 5.50 mm2 core
+9     ``whole_01.rst``          sign-off      +0.970    0        +0.086    0 edges                pass  netlist unreadable, 10 fail
+10    ``clock_01.rst``          clock tree    n/a       n/a      n/a       n/a                    n/a   2.74 to 3.00 ns estimated
+11    ``route_02.rst``          sign-off      +1.085    0        +0.074    0 edges                pass  45.8%, 5 checks fail
+12    ``route_02.rst``          sign-off      met       0        met       0 edges                n/a   45.9%, 2 checks fail
+13    ``route_02.rst``          sign-off      +0.722    0        +0.078    0 edges                pass  46.1%, 2 checks fail
+14    ``bench_02.rst``          testbench     n/a       n/a      n/a       n/a                    n/a   12 runs pass, mutants pass
+15    ``checks_01.rst``         own checks    n/a       n/a      n/a       n/a                    n/a   3 of 5 pass, bad cases fail
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

@@ -9,24 +9,28 @@ correlation or mean-difference threshold sets a sticky fault and raises
 `irq`. The block is one flat level in sky130hd at 80 MHz, with about 44,000
 cells, four resampling lanes and seven SRAM macros.
 
-<img src="runs/route_01.png" width="360" alt="routed gcv, run 8">
+<img src="runs/route_02.png" width="360" alt="routed gcv, run 13">
 
-The picture shows the routed block of run 8: the four
-window banks in a 2x2 cluster against the north edge, the tile buffer in the
-west and the corner memories in the south.
+The picture shows the cells and macros of the routed block of run 13: the
+four window banks in a 2x2 cluster against the north edge, the tile buffer
+in the west and the corner memories in the south, with the spare groups as
+small marks on their grid.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench and the flow from
-synthesis to a first GDS exist at full size, and `signoff run --only
-lock,design,bench,coverage,mutants` passes (runs 6 and 7). The placed netlist
-is proved equal to the RTL (run 5). The first routed layout (run 8) meets
-setup and hold in the flow's own analysis, has no router violations, and
-passes the sign-off command's placement, routing and antenna checks, but its
-clk insertion delay misses the window. The whole sign-off run (timing with
-its own extraction, power, IR drop, DRC, LVS) has not been made, the RTL is
-not frozen, and the B0 respin has not started. The targets that are missed or
-not yet measured stand in `signoff/pending`.
+The block is **not signed off**. The last whole sign-off run (run 13, `make
+signoff`) ended `SIGNOFF FAIL gcv: 28 passed; failed: electrical, record`: one
+SRAM address pin has 1.602 ns of slew against 1.5 ns, and the recorded figures
+were then renewed from run 13. DRC, LVS, equivalence, crossings, gate
+simulation, power, IR drop, slack in both modes at all three corners, clocks,
+coverage and mutants pass. Three of the project's own checks miss by small
+margins: the clk insertion delay, the routed utilization and the reach of the
+spare groups (see the table). The targets that are missed stand in
+`signoff/pending` with their figures.
+
+The RTL is **frozen** at commit 0ba96aa, whose RTL every layout since run 8
+was built from. A later RTL change needs a reason from a report, a review or
+a failing test, recorded in `runs/`. The B0 respin has not started.
 
 The table below compares the targets of the requirements with the measured
 results. Each figure names the run or check that made it, and each run has a
@@ -34,24 +38,23 @@ record in `runs/`.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock | 12.5 ns at ss, 1.60 V, 100 C, 0.38 ns uncertainty, 5% OCV | setup +0.497 ns after placement, ideal clocks | run 3 |
-| Hold | at ff, 0.05 ns uncertainty | +0.052 ns after placement, ideal clocks | run 3 |
-| Size | about 38,000 cells, ceiling 76,000 | 44,283 cells, 0.489 mm2 of standard cells | run 1 |
-| Utilization | 46%, near 4:3 | 44.8% placed on a 2708 x 2031 um core | run 3 |
-| Verdict latency | at most 100 cycles | 94 cycles | run 6, bench `+test=latency` |
-| Tile interval | at most 128 cycles | 127.16 cycles | run 6, bench `+test=workload` |
-| Spare cells | groups at most 150 um apart, at least 2% | 177 groups on a 143 x 145 um grid, 2.77% | run 3 |
-| Routed timing | setup and hold met at both corners | setup +0.710 ns, hold +0.092 ns, flow's extraction | run 8 |
-| Insertion delay | 2.6 to 3.2 ns at every flop and macro pin | **4.52 to 4.98 ns** at flops, 4.53 to 4.87 ns at SRAM pins (missed) | run 8 |
-| Skew | at most 0.6 ns | 0.462 ns | run 8 |
-| Routed utilization | 46% | 45.5% | run 8 |
-| Routing, antennas | clean | 0 router violations; placement, routing and antenna checks pass | run 8 |
-| Static IR drop | 3% per rail | not measured | |
-| DRC, LVS | clean | not run | |
-| Equivalence | placed netlist equal to the RTL | proved in 22 s | run 5 |
-| Coverage | 90% of lines and branches | passes | run 7 |
-| Mutants | 26 of 30, and 14 of 20 in control | pass | run 7 |
-| Sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; the rest not run | |
+| Core clock | 12.5 ns at ss, 1.60 V, 100 C, 0.38 ns uncertainty, 5% OCV | setup +0.722 ns | run 13, sign-off |
+| Hold | at ff, 0.05 ns uncertainty | +0.078 ns | run 13, sign-off |
+| Scan shift | 25 MHz | setup and hold met in shift mode; all 8 chains shift | run 13, sign-off and `make scan-shift` |
+| Size | about 38,000 cells, ceiling 76,000 | 44,195 cells after synthesis | run 13, sign-off |
+| Outline | near 4:3 at 46% | 2708 x 2032 um core, **46.1%** (missed by 0.1 point) routed | run 13, `make check-layout` |
+| Insertion delay | 2.6 to 3.2 ns at every flop and macro pin | **2.768 to 3.232** (latest sink 0.032 ns late) ns | run 13, `make check-clock` |
+| Skew | at most 0.6 ns | 0.464 ns | run 13, `make check-clock` |
+| Input and output delays | tap 4.4, read link 6.3, AHB 9, irq 5.6 ns | met | run 13, sign-off |
+| Layers | met1 to met4 signals, met5 power | met | run 13, sign-off routing |
+| Static IR drop | 3% per rail at 5 mW per SRAM | 0.05% (0.84 mV), fed over the 74 met5 pin shapes of each rail | run 13, sign-off |
+| Spare cells | groups at most 150 um apart, at least 2% | 249 groups, 3.47%; **50 of 142,185 points up to 81.5 um from a group** (limit 75) | run 13, `make check-layout` |
+| B0 sites | 1 ns of slack on the allocator, spares near it and the register file | 2.02 ns of slack; 6 and 5 groups within 150 um | run 13, `make check-b0` |
+| Verdict latency | at most 100 cycles | 94 cycles | run 13, bench `+test=latency` |
+| Tile interval | at most 128 cycles | 127.16 cycles | run 13, bench `+test=workload` |
+| DRC, LVS | clean | DRC and LVS pass | run 13, sign-off |
+| Equivalence | netlist equal to the RTL | placed netlist proved in CI; final netlist passes sign-off | run 13 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | pass | run 13, sign-off |
 
 ## Test
 
@@ -67,8 +70,18 @@ floorplan check and its failing case, the equivalence of the placed netlist
 with the RTL, and `signoff run --early` on the placed DEF. The last line
 counts the steps that passed and failed.
 
+`make signoff` runs outside CI. It builds the layout from synthesis to GDS,
+runs the whole `signoff run` in both modes at every corner, then the
+project's own checks for what the sign-off command does not measure, each
+with its bad case: insertion delay and skew (`check-clock`), utilization,
+outline and spare groups (`check-layout`), the respin sites (`check-b0`), the
+scan shift through every chain (`scan-shift`) and the four-state simulation
+after reset (`four-state`). It ends with the hand-off views in
+`build/handoff/` (GDS, LEF, netlist, SDC of both modes, and SPEF and Liberty
+for each corner). It takes about an hour and 30 GB.
+
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
-`make gds`, `make equiv`, `make early`,
+`make gds`, `make equiv`, `make early`, `make handoff`,
 `make cases` (regenerates `tests/cases/`), `make model` (the Murphi models,
 outside CI).
 

@@ -53,8 +53,8 @@ The core clock tree of the block has an insertion delay of 2.6 to 3.2 ns at
 every flop and macro clock pin at the slow corner, with a skew of at most
 0.6 ns, so the chip's tree must deliver ``clk`` to the block's pin in phase
 with the neighbors' trees less that delay. Run 13 measured 2.77 to 3.23 ns
-with a mean near 2.99 ns, the latest sinks 0.03 ns over the window. HCLK is asynchronous to ``clk``
-and has its own tree.
+with a mean near 2.99 ns, the latest sinks 0.03 ns over the window. HCLK is
+asynchronous to ``clk`` and has its own tree.
 
 3 Power
 =======
@@ -72,3 +72,15 @@ sets the thresholds and IRQ_ENABLE, and then sets CTRL.ENABLE. A camera model
 takes effect at the camera's next tile (0, 0) after its COMMIT bit was set.
 Software must not write a camera's model registers while its COMMIT bit is
 set.
+
+5 Views
+=======
+
+``make handoff`` writes the views of the routed block into
+``build/handoff/``: the GDS, an abstract LEF, the netlist, the SDC of both
+modes, and a SPEF and a Liberty timing model for each corner, taken from the
+sign-off extraction. Each timing model is written in a session of its own and
+without the port drivers of the SDC, which the chip's own drivers replace.
+The models leave out the block's path exceptions with ``-through`` or
+``-to``, so they can be tighter than the block's own timing. The SRAMs have
+typical views only, so every SRAM arc in the models is an estimate.

@@ -39,7 +39,7 @@ export CLOCK_BRANCH_DELAY_CELLS CLOCK_LEAF_DELAY_CELLS CLOCK_ROOT_DELAY_CELLS
 export CLOCK_PAD_TOLERANCE_NS  = 0.15
 export CLOCK_LEAF_TOLERANCE_NS = 0.10
 export CLOCK_PAD_ROUNDS        = 4
-export CLOCK_LATE_TARGET_NS    = 3.20
+export CLOCK_LATE_TARGET_NS    = 3.12
 export CLOCK_BRANCH_LEVELS = 8:250 4:600
 
 # Timing repair waits for the constraints to be read again on the tree.

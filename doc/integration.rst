@@ -52,8 +52,8 @@ Interface     Clock    Input (ns)   Output (ns)
 The core clock tree of the block has an insertion delay of 2.6 to 3.2 ns at
 every flop and macro clock pin at the slow corner, with a skew of at most
 0.6 ns, so the chip's tree must deliver ``clk`` to the block's pin in phase
-with the neighbors' trees less that delay. Run 13 measured 2.77 to 3.23 ns
-with a mean near 2.99 ns, the latest sinks 0.03 ns over the window. HCLK is
+with the neighbors' trees less that delay. Run 16 measured 2.67 to 3.10 ns
+with a mean near 2.87 ns. HCLK is
 asynchronous to ``clk`` and has its own tree.
 
 3 Power

@@ -765,7 +765,7 @@ Branches near the pin come out early. The script times the tree with
 placement parasitics, then adds clock delay cells at the input of every last
 branch, and then of every leaf, whose latest sink is more than 0.15 ns (0.10
 ns for leaves) ahead of the latest sink of the tree. Last it inserts delay
-cells ahead of the root until the latest sink reaches 3.20 ns in that
+cells ahead of the root until the latest sink reaches 3.12 ns in that
 estimate. The routed tree comes out about 0.1 ns earlier in the sign-off
 extraction, near the middle of the window. The figures of each layout are in
 ``runs/``.

@@ -39,6 +39,8 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 13    ``route_02.rst``          sign-off      +0.722    0        +0.078    0 edges                pass  46.1%, 2 checks fail
 14    ``bench_02.rst``          testbench     n/a       n/a      n/a       n/a                    n/a   12 runs pass, mutants pass
 15    ``checks_01.rst``         own checks    n/a       n/a      n/a       n/a                    n/a   3 of 5 pass, bad cases fail
+16    ``route_02.rst``          partial       +0.501    0        +0.085    0 edges                n/a   46.0%, 4 checks run, pass
+17    ``route_02.rst``          GDS           n/a       n/a      n/a       0 edges                n/a   46.5%, not kept
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

@@ -35,7 +35,9 @@ four-state      irq, rd_req_valid, ahb_hreadyout, ahb_hresp     PASS
                 reported only
 =============== =============================================== ===========
 
-The three misses stand in ``signoff/pending`` with their causes (run 13).
+On run 16, with the tree aimed 0.08 ns earlier, check-clock passes (2.670 to
+3.097 ns, skew 0.427 ns) and utilization reads 46.0%, which passes; the
+spare reach misses as in run 13 and stands in ``signoff/pending``.
 
 2 Bad cases
 ===========

@@ -67,8 +67,10 @@ Run      Router's extraction (ns)  Sign-off extraction (ns)   Skew, sign-off (ns
 ======== ========================= ========================== =========================
 11       2.598 to 2.975            2.776 to 3.102             0.326
 13       not measured              2.768 to 3.232             0.464
+16       not measured              2.670 to 3.097             0.427
 ======== ========================= ========================== =========================
 
 The sign-off extraction reads the tree about 6% slower than the router's.
 In run 13 the gate copies of 6 registers widened the spread, and the latest
-sinks came 0.032 ns over the window, which ``signoff/pending`` records.
+sinks came 0.032 ns over the window. Run 16 aims the tree 0.08 ns earlier
+and meets it.

@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 =====================================================
-Runs 11 to 13: routed layouts and whole sign-off runs
+Runs 11 to 13, 16 and 17: routed layouts and sign-off
 =====================================================
 
 1 Changes
@@ -122,7 +122,33 @@ spread from 0.33 to 0.46 ns while the tree's aim stayed the same. The aim
 should come down by about 0.08 ns; the three misses stand in
 ``signoff/pending``.
 
-4 Not checked
+4 Runs 16 and 17
+================
+
+Run 16 lowered the tree's aim from 3.20 to 3.12 ns in the placement
+estimate, on the same placement. A sign-off run of parasitics, electrical,
+clocks and slack, and the project's clock and layout checks gave::
+
+    PASS  clocks       16 of 16 items passed
+    PASS  slack        45 of 45 items passed       (setup +0.501 ns, hold +0.085 ns)
+    fail pending/slew/*/ss_100C_1v60: nothing fails under the pending row
+    PASS clk insertion 2.670 to 3.097 ns, window 2.6 to 3.2 ns
+    PASS clk skew 0.427 ns, at most 0.6 ns
+    PASS utilization 46.0% (cells with taps 724903 um2, ...), at most 46.0% routed
+    FAIL 142135 of 142185 standard-cell points ... farthest 81.5 um at (2158, 748)
+
+The worst SRAM address slew of run 16 is 1.15 ns (``u_win_bank2.u_macro/
+addr0[7]``), so the miss of run 13 came from that layout's route round the
+east bank; the row was removed from ``signoff/pending``, but the east banks'
+port 0 address pins still face the core edge and can miss again. DRC, LVS,
+gate simulation, power and the other checks were not run on run 16.
+
+Run 17 tried to close the spare reach by adding a group wherever a point lay
+within 10 um of the 75 um limit. It added 268 groups (486 in all, 6.6% of the
+cell area), raised utilization to 46.5%, and still left points 82.5 um from
+a group, because the grid itself is 143 x 145 um. It was not kept.
+
+5 Not checked
 =============
 
 Metal density fill was not placed beyond filler cells, and the sign-off DRC

@@ -20,13 +20,16 @@ small marks on their grid.
 
 The block is **not signed off**. The last whole sign-off run (run 13, `make
 signoff`) ended `SIGNOFF FAIL gcv: 28 passed; failed: electrical, record`: one
-SRAM address pin has 1.602 ns of slew against 1.5 ns, and the recorded figures
-were then renewed from run 13. DRC, LVS, equivalence, crossings, gate
-simulation, power, IR drop, slack in both modes at all three corners, clocks,
-coverage and mutants pass. Three of the project's own checks miss by small
-margins: the clk insertion delay, the routed utilization and the reach of the
-spare groups (see the table). The targets that are missed stand in
-`signoff/pending` with their figures.
+SRAM address pin had 1.602 ns of slew against 1.5 ns, and the recorded figures
+had moved and were renewed. DRC, LVS, equivalence, crossings, gate simulation,
+power, IR drop, slack in both modes at all three corners, clocks, coverage and
+mutants passed. Its clk insertion was 0.032 ns over the window and its
+utilization 0.1 point over 46%. The flow then aimed the tree 0.08 ns earlier,
+and the layout of run 16 passes the sign-off command's parasitics, electrical,
+clock and slack checks and the project's clock and utilization checks; its
+DRC, LVS, gate simulation, power and the rest were not run again. The spare
+groups' reach still misses by 6.5 um. The misses stand in `signoff/pending`
+with their figures.
 
 The RTL is **frozen** at commit 0ba96aa, whose RTL every layout since run 8
 was built from. A later RTL change needs a reason from a report, a review or
@@ -38,13 +41,13 @@ record in `runs/`.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock | 12.5 ns at ss, 1.60 V, 100 C, 0.38 ns uncertainty, 5% OCV | setup +0.722 ns | run 13, sign-off |
-| Hold | at ff, 0.05 ns uncertainty | +0.078 ns | run 13, sign-off |
+| Core clock | 12.5 ns at ss, 1.60 V, 100 C, 0.38 ns uncertainty, 5% OCV | setup +0.722 ns (run 13), +0.501 ns (run 16) | sign-off |
+| Hold | at ff, 0.05 ns uncertainty | +0.078 ns (run 13), +0.085 ns (run 16) | sign-off |
 | Scan shift | 25 MHz | setup and hold met in shift mode; all 8 chains shift | run 13, sign-off and `make scan-shift` |
 | Size | about 38,000 cells, ceiling 76,000 | 44,195 cells after synthesis | run 13, sign-off |
-| Outline | near 4:3 at 46% | 2708 x 2032 um core, **46.1%** (missed by 0.1 point) routed | run 13, `make check-layout` |
-| Insertion delay | 2.6 to 3.2 ns at every flop and macro pin | **2.768 to 3.232** (latest sink 0.032 ns late) ns | run 13, `make check-clock` |
-| Skew | at most 0.6 ns | 0.464 ns | run 13, `make check-clock` |
+| Outline | near 4:3 at 46% | 2708 x 2032 um core, 46.0% routed (run 16; 46.1% in run 13) | `make check-layout` |
+| Insertion delay | 2.6 to 3.2 ns at every flop and macro pin | 2.670 to 3.097 ns (run 16; 2.768 to 3.232 in run 13) | `make check-clock` |
+| Skew | at most 0.6 ns | 0.427 ns (run 16) | `make check-clock` |
 | Input and output delays | tap 4.4, read link 6.3, AHB 9, irq 5.6 ns | met | run 13, sign-off |
 | Layers | met1 to met4 signals, met5 power | met | run 13, sign-off routing |
 | Static IR drop | 3% per rail at 5 mW per SRAM | 0.05% (0.84 mV), fed over the 74 met5 pin shapes of each rail | run 13, sign-off |

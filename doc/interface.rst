@@ -138,7 +138,8 @@ Offset   Name                 Access Content
 0x004    CTRL                 RW     [0] ENABLE (0), [1] LOOKAHEAD (1)
 0x008    STATUS               W1C    [0] MEAN_FAULT, [1] CORR_FAULT,
                                      [2] DROPPED, [3] RETIRED, [4] reserved
-                                     (reads 0), [11:8] OUTSTANDING (RO),
+                                     in A0 (reads 0), UNCHECKED in B0
+                                     (section 6.2), [11:8] OUTSTANDING (RO),
                                      [15:12] CREDITS (RO)
 0x00C    IRQ_ENABLE           RW     [3:0] enables for STATUS[3:0] (0)
 0x010    MEAN_DELTA           RW     [7:0] mean threshold, grey levels (16)
@@ -256,3 +257,46 @@ write to COMMIT[c] as the shadow model loads    COMMIT[c] stays 1
 write to a staging register as it is copied     shadow gets the old value
 header arriving as the last free entry frees    tile dropped
 =============================================== ============================
+
+6 Stepping B0
+=============
+
+Stepping B0 differs from A0 in the two items of the table below. Its ports,
+register map and all other behaviour are those of A0.
+
+============== ===============================================================
+Item           B0 behaviour
+============== ===============================================================
+Read link      a queued request is granted only while the outstanding count
+               is below 8
+STATUS[4]      UNCHECKED, W1C, reset value 0, set by SIZE and EDGE
+               retirements
+============== ===============================================================
+
+6.1 Outstanding limit
+---------------------
+
+In A0 a queued request is granted when a slot is free and a credit is held.
+In B0 the outstanding count (STATUS[11:8]) must also be below 8. While it is
+8 or more, the request at the head of the queue waits. A waiting request
+drives nothing on the read link and changes no slot, credit, outstanding
+count or queue entry. The count is updated on the edge of the grant, as in
+A0, so a grant taken at a count of 7 makes it 8 and the next request waits.
+The waiting request is granted in the first cycle in which the count is
+below 8 and the A0 conditions hold. At most 8 windows are then outstanding,
+against 12 in A0.
+
+6.2 UNCHECKED status bit
+------------------------
+
+STATUS[4] (UNCHECKED) is set on the clock edge that increments
+CNT_UNCHECKED_SIZE or CNT_UNCHECKED_EDGE, so it reads 1 from the same cycle
+as the counter. It stays set until software writes 1 to it. Writing 0 leaves
+it unchanged. A retirement in the cycle of a write of 1 leaves the bit set,
+as for the other STATUS bits. It resets to 0 with ``rst_n``.
+
+A tile retired for STEP increments CNT_UNCHECKED_STEP and sets RETIRED, but
+not UNCHECKED. A look-ahead record is never retired, so a look-ahead never
+sets the bit. A tile that adopts a look-ahead record sets it only when it is
+retired for SIZE or EDGE itself. UNCHECKED does not take part in ``irq``, and
+IRQ_ENABLE keeps its four bits.

@@ -76,3 +76,13 @@ max    = 100
 [[goal]]
 figure = "bench_tile_interval_cycles"
 max    = 128
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# 4:3 core at 46% utilization of the frozen RTL's routed cells and macros
+# (0.725 mm2 and 1.804 mm2), with the core's margin to the die
+[[goal]]
+figure = "die_area_um2"
+max    = 5610000

@@ -42,7 +42,7 @@ export CORE_AREA := $(shell tclsh $(FLOW_SCRIPTS)/outline.tcl $(CORE_UM2) core)
 export DIE_AREA  := $(shell tclsh $(FLOW_SCRIPTS)/outline.tcl $(CORE_UM2) die)
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/check_sdc.tcl
-export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/post_floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
@@ -64,6 +64,9 @@ export PLACE_DENSITY         = 0.55
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 export SCAN_CHAINS           = 8
+
+# The nets that the B0 changes attach to, which repair must leave alone.
+export B0_KEPT_NETS = u_control.u_fetch.alloc_grant u_regs.status_w1c_strobe u_regs.status_read_select
 
 # Extra spare groups go beside the cells whose names match these patterns:
 # the register that gates the slot allocator's grant, and the status register.

@@ -38,7 +38,7 @@ place: $(PLACED_DEF)
 
 # Each stage depends on its own hooks, so that a change to one restarts the
 # flow from that stage.
-PLACE_HOOKS := $(addprefix flow/,check_sdc.tcl scan_swap.tcl pins.tcl macros.tcl check_macros.tcl \
+PLACE_HOOKS := $(addprefix flow/,check_sdc.tcl post_floorplan.tcl scan_swap.tcl pins.tcl macros.tcl check_macros.tcl \
                tapcell.tcl pdn.tcl check_supplies.tcl outline.tcl padding.tcl post_place.tcl \
                spares.tcl scan_stitch.tcl check_timing_setup.tcl)
 CTS_HOOKS   := flow/clock_tree.tcl flow/post_cts.tcl flow/clock_report.tcl flow/late_stages.mk

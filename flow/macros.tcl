@@ -49,6 +49,33 @@ proc pick_y {target height {side both}} {
     return [lindex $best 0]
 }
 
+# Signal pins of a macro on one edge of its master (R0), connected in the design.
+proc edge_pins {inst edge} {
+    set master [$inst getMaster]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set iterm [$inst findITerm [$mterm getName]]
+        if {[$iterm getNet] eq "NULL"} continue
+        set box [$mterm getBBox]
+        set near $::dbu
+        set side [expr {[$box xMin] < $near ? "west" : [$box xMax] > $width - $near ? "east" :
+                        [$box yMin] < $near ? "south" : [$box yMax] > $height - $near ? "north" : "inside"}]
+        if {$side eq $edge} { incr count }
+    }
+    return $count
+}
+
+# A channel in front of a pin edge holds the halo, a row of at least 14 um,
+# which is the shortest row that gets a tap, and one track for each wire that
+# runs along it, at half of the tracks free on the layer that it takes.
+proc channel_width {wires pitch} {
+    set width [expr {$::env(MACRO_HALO_UM) + 14.0 + $wires * $pitch / 0.5}]
+    return [expr {ceil($width / $::site_width) * $::site_width}]
+}
+
 proc place_macro {inst x y orient} {
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
@@ -79,20 +106,27 @@ set small_height [expr {[$small_master getHeight] / double($::dbu)}]
 # Window bank cluster
 # ------------------------------------------------------------------------------
 
-# The cluster stands against the east edge, below a band along the north edge
+# The cluster stands near the east edge, below a band along the north edge
 # for the fetch unit and the top banks' port 0 registers. Port 1 lies on each
 # macro's upper edge in R0, so the top banks are mirrored to face it down into
 # the row channel, and the right column is flipped to face the column channel.
+# Its port 0 address pins then face east, and their wires run north or south
+# along the east channel on met4, which the macros' own spacing exceeds.
 set north_band  100.0
 set row_channel 300.0
 set col_channel  60.0
 
-set right_x [expr {$core_ux - $large_width}]
+lassign $banks bank0 bank1 bank2 bank3
+set east_wires [expr {max([edge_pins $bank1 west], [edge_pins $bank3 west])}]
+set east_need [channel_width $east_wires 0.92]
+set east_channel [expr {max($east_need, ceil($col_channel / $::site_width) * $::site_width)}]
+puts [format "East channel %.2f um for %d pins, %.2f um needed" $east_channel $east_wires $east_need]
+
+set right_x [expr {$core_ux - $east_channel - $large_width}]
 set left_x  [expr {$right_x - $large_width - ceil($col_channel / $::site_width) * $::site_width}]
 set top_y   [pick_y [expr {$core_uy - $north_band - $large_height}] $large_height down]
 set lower_y [pick_y [expr {$top_y - $row_channel - $large_height}] $large_height down]
 
-lassign $banks bank0 bank1 bank2 bank3
 place_macro $bank0 $left_x  $top_y   MX
 place_macro $bank1 $right_x $top_y   R180
 place_macro $bank2 $left_x  $lower_y R0
@@ -113,13 +147,17 @@ place_macro [lindex $tile_buffer 0] $tile_x $tile_y R0
 # ------------------------------------------------------------------------------
 
 # Side by side in the south near the AHB pins. Both long edges carry pins, so
-# the pair keeps a strip to the south edge for the port 0 wiring.
-set south_strip 60.0
+# the pair keeps a strip to the south edge for the port 0 wiring. Its wires
+# leave the pins and turn east or west along the strip on met3, so half of
+# them pass the middle of the edge.
+lassign $corner_mems corner0 corner1
+set south_wires [expr {max([edge_pins $corner0 south], [edge_pins $corner1 south])}]
+set south_strip [channel_width [expr {($south_wires + 1) / 2}] 0.68]
+puts [format "South strip %.2f um for %d pins" $south_strip $south_wires]
 set middle [expr {($::core_lx + $core_ux) / 2.0}]
 set pair_gap [expr {ceil($col_channel / $::site_width) * $::site_width}]
 set corner_y [pick_y [expr {$::core_ly + $south_strip}] $small_height up]
 set corner1_x [snap_x [expr {$middle + $pair_gap / 2.0}]]
-lassign $corner_mems corner0 corner1
 place_macro $corner0 [expr {$corner1_x - $pair_gap - $small_width}] $corner_y R0
 place_macro $corner1 $corner1_x $corner_y MY
 

@@ -10,9 +10,36 @@ foreach lef [glob $::env(PICTURE_VIEWS)/*.lef] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros, without the supply grid and the wires.
+# Cells and macros, without the supply grid, and with the signal wires only
+# when asked for.
 set hidden {}
-foreach control {"Nets/*" "Instances/Physical/*" "Shape Types/Routing/*" "Shape Types/Special Routing/*"} {
+set controls {"Instances/Physical/*" "Shape Types/Special Routing/*"}
+if {![info exists ::env(PICTURE_WIRES)]} {
+    lappend controls "Nets/*" "Shape Types/Routing/*"
+}
+foreach control $controls {
     lappend hidden -display_option [list $control false]
 }
-save_image -resolution 2.0 {*}$hidden $::env(PICTURE_PNG)
+
+# Only the macros and the cells whose names match a pattern, when asked for.
+# The cells are removed from this session's copy of the layout only.
+if {[info exists ::env(PICTURE_ONLY)]} {
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {[string match $::env(PICTURE_ONLY) [$inst getName]]} {
+            incr kept
+        } else {
+            odb::dbInst_destroy $inst
+        }
+    }
+    puts "Picture: $kept cells shown"
+}
+
+# A part of the layout, given in um.
+set area {}
+if {[info exists ::env(PICTURE_AREA)]} {
+    set area [list -area $::env(PICTURE_AREA)]
+}
+save_image -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.0}] \
+    {*}$area {*}$hidden $::env(PICTURE_PNG)

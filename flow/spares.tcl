@@ -33,19 +33,86 @@ proc is_blocked {x y} {
     return 0
 }
 
+# ------------------------------------------------------------------------------
+# Free sites
+# ------------------------------------------------------------------------------
+
+# Groups are placed at legal sites and fixed before legalisation, so that the
+# layout keeps them where their reach was judged. The free intervals of each
+# row start as the row less its taps and shrink as groups are placed.
+set row_step [[[lindex [$::block getRows] 0] getSite] getHeight]
+set ::site   [[[lindex [$::block getRows] 0] getSite] getWidth]
+set ::row_height $row_step
+set ::gaps [dict create]
+set ::row_orient [dict create]
+foreach row [$::block getRows] {
+    set box [$row getBBox]
+    dict lappend ::gaps [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set ::row_orient [$box yMin] [$row getOrient]
+}
+set taken [dict create]
+foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc take {y lx ux} {
+    set kept {}
+    foreach gap [dict get $::gaps $y] {
+        lassign $gap gl gu
+        if {$ux <= $gl || $lx >= $gu} {
+            lappend kept $gap
+            continue
+        }
+        if {$lx > $gl} { lappend kept [list $gl $lx] }
+        if {$ux < $gu} { lappend kept [list $ux $gu] }
+    }
+    dict set ::gaps $y $kept
+}
+dict for {y spans} $taken {
+    if {![dict exists $::gaps $y]} continue
+    foreach span $spans { take $y {*}$span }
+}
+
+# The legal start of a chunk of the given width in row y whose centre lies
+# nearest to x, within reach of it, or nothing.
+proc nearest_start {y width x reach} {
+    if {![dict exists $::gaps $y]} { return {} }
+    set x [expr {round($x)}]
+    set best {}
+    set best_miss $reach
+    foreach gap [dict get $::gaps $y] {
+        lassign $gap gl gu
+        if {$gu - $gl < $width} continue
+        set start [expr {min(max($x - $width / 2, $gl), $gu - $width)}]
+        set start [expr {$gl + (($start - $gl) / $::site) * $::site}]
+        set miss [expr {abs($start + $width / 2 - $x)}]
+        if {$miss < $best_miss} {
+            set best $start
+            set best_miss $miss
+        }
+    }
+    return $best
+}
+
+# ------------------------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------------------------
+
 # One group holds two resettable scan flops on the core clock and five gates,
 # all tied off by a tie cell of their own. The flops' resets sit on the tie's
 # high output, which a metal change can move to the core reset.
 set ::group_count 0
 set ::group_places {}
-proc add_group {x y} {
+proc new_group {} {
     set name spare_[incr ::group_count]
     set tie [odb::dbInst_create $::block $::tie_master ${name}_tie]
     set high [odb::dbNet_create $::block ${name}_high]
     set low  [odb::dbNet_create $::block ${name}_low]
     [$tie findITerm HI] connect $high
     [$tie findITerm LO] connect $low
-    set cells [list $tie]
+    $tie setDoNotTouch 1
+    set cells [dict create tie $tie]
 
     foreach index {0 1} {
         set flop [odb::dbInst_create $::block $::flop_master ${name}_flop$index]
@@ -53,7 +120,7 @@ proc add_group {x y} {
         [$flop findITerm RESET_B] connect $high
         [$flop findITerm D] connect $low
         [$flop findITerm SCE] connect [$::block findNet scan_en]
-        lappend cells $flop
+        dict set cells flop$index $flop
     }
     foreach master $::gate_masters {
         set kind [string map {sky130_fd_sc_hd__ ""} [$master getName]]
@@ -62,19 +129,88 @@ proc add_group {x y} {
             if {[$iterm isInputSignal]} { $iterm connect $low }
         }
         $gate setDoNotTouch 1
-        lappend cells $gate
+        dict set cells $kind $gate
     }
-    $tie setDoNotTouch 1
-
-    set offset 0
-    foreach cell $cells {
-        $cell setLocation [expr {round($x * $::dbu) + $offset}] [expr {round($y * $::dbu)}]
-        $cell setPlacementStatus PLACED
-        incr offset [[$cell getMaster] getWidth]
-    }
-    lappend ::group_places [list [expr {$x + $offset / 2.0 / $::dbu}] $y]
+    return $cells
 }
 
+# Three chunks on two rows: a flop with the NAND and inverter, a flop with the
+# NOR, and the tie, with a free site on either side of it, beside the MUX and
+# AOI. The third chunk goes where it brings the group's centre nearest to the
+# place asked for.
+proc chunk_width {items} {
+    set width 0
+    foreach item $items {
+        incr width [expr {$item eq "pad" ? $::site : [[$item getMaster] getWidth]}]
+    }
+    return $width
+}
+proc put_chunk {y start items} {
+    set x $start
+    set centres {}
+    foreach item $items {
+        if {$item eq "pad"} {
+            incr x $::site
+            continue
+        }
+        $item setOrient [dict get $::row_orient $y]
+        $item setLocation $x $y
+        $item setPlacementStatus FIRM
+        set width [[$item getMaster] getWidth]
+        lappend centres [expr {$x + $width / 2.0}]
+        incr x $width
+    }
+    take $y $start $x
+    return $centres
+}
+
+proc add_group {x_um y_um} {
+    set x [expr {round($x_um * $::dbu)}]
+    set y [expr {round($y_um * $::dbu)}]
+    set reach [expr {round(60.0 * $::dbu)}]
+    set rows {}
+    foreach row_y [dict keys $::gaps] {
+        lappend rows [list $row_y [expr {abs($row_y + $::row_height - $y)}]]
+    }
+    set cells [new_group]
+    set first  [list [dict get $cells flop0] [dict get $cells nand2_1] [dict get $cells inv_1]]
+    set second [list [dict get $cells flop1] [dict get $cells nor2_1]]
+    set third  [list pad [dict get $cells tie] pad [dict get $cells mux2_1] [dict get $cells a21oi_1]]
+    foreach candidate [lsort -integer -index 1 $rows] {
+        set lower [lindex $candidate 0]
+        set upper [expr {$lower + $::row_height}]
+        if {[lindex $candidate 1] > $reach} break
+        set first_start  [nearest_start $lower [chunk_width $first] $x $reach]
+        set second_start [nearest_start $upper [chunk_width $second] $x $reach]
+        if {$first_start eq "" || $second_start eq ""} continue
+        set centres [put_chunk $lower $first_start $first]
+        lappend centres {*}[put_chunk $upper $second_start $second]
+        set sum 0.0
+        foreach centre $centres { set sum [expr {$sum + $centre}] }
+        set wanted [expr {(8.0 * $x - $sum) / 3.0}]
+        set width [chunk_width $third]
+        set best {}
+        foreach row_y [list $lower $upper] {
+            set start [nearest_start $row_y $width $wanted [expr {2 * $reach}]]
+            if {$start eq ""} continue
+            set miss [expr {abs($start + $width / 2.0 - $wanted)}]
+            if {$best eq "" || $miss < [lindex $best 2]} { set best [list $row_y $start $miss] }
+        }
+        if {$best eq ""} { error "spare cells: no room for the third chunk of a group near ($x_um, $y_um)" }
+        put_chunk [lindex $best 0] [lindex $best 1] $third
+        set sum_x 0.0
+        set sum_y 0.0
+        dict for {kind cell} $cells {
+            set box [$cell getBBox]
+            set sum_x [expr {$sum_x + [$box xCenter]}]
+            set sum_y [expr {$sum_y + [$box yCenter]}]
+        }
+        set place [list [expr {$sum_x / 8.0 / $::dbu}] [expr {$sum_y / 8.0 / $::dbu}]]
+        lappend ::group_places $place
+        return $place
+    }
+    error "spare cells: no free rows near ($x_um, $y_um)"
+}
 # ------------------------------------------------------------------------------
 # Grid over the standard-cell area
 # ------------------------------------------------------------------------------
@@ -128,27 +264,6 @@ for {set column 0} {$column < $columns} {incr column} {
 
 set grid_groups $::group_count
 
-# Any free point of the core still more than half a pitch from the centre of
-# every group along either axis, such as in the column channel between the window banks,
-# gets a group of its own, on a 25 um raster.
-set added 0
-for {set x [expr {$lx + 12.5}]} {$x < $ux} {set x [expr {$x + 25.0}]} {
-    for {set y [expr {$ly + 12.5}]} {$y < $uy} {set y [expr {$y + 25.0}]} {
-        if {[is_blocked [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]]} continue
-        set reached 0
-        foreach place $::group_places {
-            if {abs([lindex $place 0] - $x) <= $pitch / 2.0 - 2.0 && abs([lindex $place 1] - $y) <= $pitch / 2.0 - 2.0} {
-                set reached 1
-                break
-            }
-        }
-        if {!$reached} {
-            add_group $x $y
-            incr added
-        }
-    }
-}
-
 # ------------------------------------------------------------------------------
 # Extra groups at the crowded places
 # ------------------------------------------------------------------------------
@@ -174,6 +289,61 @@ foreach pattern $::env(SPARE_EXTRA_CELLS) {
     add_group [expr {$x - 10.0}] $y
     add_group [expr {$x + 10.0}] [expr {$y + 5.44}]
     puts [format "Spare cells: two extra groups at (%.0f, %.0f) for %d cells of %s" $x $y $found $pattern]
+}
+
+# ------------------------------------------------------------------------------
+# Gaps
+# ------------------------------------------------------------------------------
+
+# The raster of the layout check: every point of the core outside the macro
+# halos on a 5 um raster must lie within half a pitch of a group's centre
+# along each axis. A point out of reach gets a group ahead of it, towards the
+# points not yet visited, or at the point itself if that one does not reach
+# it. Groups are binned by the reach.
+set reach [expr {$pitch / 2.0}]
+set ::bins [dict create]
+proc bin_group {place} {
+    lassign $place x y
+    dict lappend ::bins [expr {int(floor($x / $::reach))}],[expr {int(floor($y / $::reach))}] $place
+}
+proc reached {x y} {
+    set column [expr {int(floor($x / $::reach))}]
+    set row    [expr {int(floor($y / $::reach))}]
+    foreach i {-1 0 1} {
+        foreach j {-1 0 1} {
+            set key [expr {$column + $i}],[expr {$row + $j}]
+            if {![dict exists $::bins $key]} continue
+            foreach place [dict get $::bins $key] {
+                if {abs([lindex $place 0] - $x) <= $::reach && abs([lindex $place 1] - $y) <= $::reach} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+set ::reach $reach
+foreach place $::group_places { bin_group $place }
+set keepouts {}
+foreach box $::blocked {
+    lappend keepouts [lmap value $box {expr {$value / double($::dbu)}}]
+}
+set added 0
+for {set x [expr {$lx + 2.5}]} {$x < $ux} {set x [expr {$x + 5.0}]} {
+    for {set y [expr {$ly + 2.5}]} {$y < $uy} {set y [expr {$y + 5.0}]} {
+        set inside 0
+        foreach box $keepouts {
+            lassign $box kx ky kux kuy
+            if {$x > $kx && $x < $kux && $y > $ky && $y < $kuy} { set inside 1; break }
+        }
+        if {$inside || [reached $x $y]} continue
+        set ahead_x [expr {min($x + $reach - 15.0, $ux - 20.0)}]
+        set ahead_y [expr {min($y + $reach - 15.0, $uy - 5.0)}]
+        bin_group [add_group $ahead_x $ahead_y]
+        incr added
+        if {![reached $x $y]} {
+            bin_group [add_group $x $y]
+            incr added
+        }
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -101,9 +101,27 @@ foreach inst $macros {
 }
 
 # Each macro is flush with a core edge or keeps the spacing from it, and
-# keeps the spacing from every other macro.
+# keeps the spacing from every other macro. It is flush only with an edge
+# that none of its connected signal pins faces.
 proc gap {low_a high_a low_b high_b} {
     return [expr {max($low_b - $high_a, $low_a - $high_b)}]
+}
+proc facing_pins {inst edge} {
+    set box [$inst getBBox]
+    set near [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        switch $edge {
+            west  { set on [expr {[$pin xMin] - [$box xMin] < $near}] }
+            east  { set on [expr {[$box xMax] - [$pin xMax] < $near}] }
+            south { set on [expr {[$pin yMin] - [$box yMin] < $near}] }
+            north { set on [expr {[$box yMax] - [$pin yMax] < $near}] }
+        }
+        if {$on} { incr count }
+    }
+    return $count
 }
 set spacing_faults {}
 foreach inst $macros {
@@ -113,6 +131,9 @@ foreach inst $macros {
         set distance [um $distance]
         if {$distance != 0 && $distance < $macro_spacing_min} {
             lappend spacing_faults [format "%s %.1f um from the %s edge" [$inst getName] $distance $edge]
+        }
+        if {$distance == 0 && [set facing [facing_pins $inst $edge]] > 0} {
+            lappend spacing_faults [format "%s flush with the %s edge, which %d of its signal pins face" [$inst getName] $edge $facing]
         }
     }
     foreach other $macros {

@@ -43,6 +43,18 @@ if {[info exists ::env(LAYOUT_EDIT)]} {
     source $::env(LAYOUT_EDIT)
 }
 
+# After a metal change, the spare flops that it used have left their tie, and
+# a usage file with lines "CHANGE INSTANCE MASTER NET" names them.
+set used [dict create]
+if {[info exists ::env(LAYOUT_USED_SPARES)]} {
+    set file [open $::env(LAYOUT_USED_SPARES)]
+    while {[gets $file line] >= 0} {
+        if {[llength $line] == 4} { dict set used [lindex $line 1] [lindex $line 0] }
+    }
+    close $file
+    puts "Spare cells used by the metal change: [dict size $used]"
+}
+
 set settings [dict create]
 set file [open $::env(LAYOUT_SETTINGS)]
 while {[gets $file line] >= 0} {
@@ -176,7 +188,7 @@ dict for {number members} $groups {
                 }
             }
         }
-        if {![string match *__conb_*/HI $tie]} {
+        if {![string match *__conb_*/HI $tie] && ![dict exists $used [$inst getName]]} {
             lappend faults "[$inst getName] reset from [expr {$tie eq "" ? "nothing" : $tie}]"
         }
     }

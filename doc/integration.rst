@@ -59,10 +59,25 @@ asynchronous to ``clk`` and has its own tree.
 3 Power
 =======
 
-The supplies are ``VDD`` and ``VSS`` on met5 pins, which are the feed
-points of the block's grid. The static IR drop of the block is held to 3%
-per rail with 5 mW for each SRAM. The chip's grid adds its own drop to that
-of the block, so the two must be budgeted together.
+The supplies are ``VDD`` and ``VSS`` on horizontal met5 straps of 1.6 um
+that cross the whole core. Each strap ends on the core edge, 10.12 um inside
+the die, at x = 10.12 um in the west and x = 2718.14 um in the east, and the
+chip's met5 straps must meet both ends of every strap. The table below gives
+the straps.
+
+====== ======== =======================================
+Rail   Straps   Strap centres, y (um)
+====== ======== =======================================
+VDD    74       38.08 to 2023.68, at a pitch of 27.2
+VSS    75       24.48 to 2037.28, at a pitch of 27.2
+====== ======== =======================================
+
+The static IR drop is held to 3% per rail (54 mV) with 5 mW for each SRAM,
+for the block and the chip's grid together. With every strap end held at
+the supply, the block drops 6.20 mV (0.345%) on VDD and 6.29 mV (0.350%) on
+VSS at 132 mW, or 73 mA per rail (run 19, on the layout of run 16). The
+chip's grid may therefore drop up to 47.7 mV (2.65%) per rail at the strap ends. A strap end that is
+left unconnected raises the block's own share.
 
 4 Software
 ==========

@@ -19,6 +19,7 @@ CLOCK_CHECK = CLOCK_DEF=$(abspath $(DEF)) CLOCK_SPEF=$(abspath $(SPEF)) CLOCK_SD
 	$(CHECK_RUN) scripts/check_clock_tree.tcl
 
 LAYOUT_CHECK = LAYOUT_DEF=$(abspath $(DEF)) LAYOUT_VIEWS=$(FLOW_BUILD)/views LAYOUT_SETTINGS=flow/config.mk \
+	$(if $(USED_SPARES),LAYOUT_USED_SPARES=$(abspath $(USED_SPARES))) \
 	$(CHECK_RUN) scripts/check_layout.tcl
 
 # $(call run_check,NAME,COMMAND) keeps the log and shows all but the tool's
@@ -90,3 +91,30 @@ test-b0-check:
 	@mkdir -p $(CHECK_DIR); failed=0; \
 	$(call bad_case,b0_sites_bad,B0_EDIT=$(CURDIR)/tests/cases/b0_sites_bad.tcl $(B0_CHECK),$(b0_sites_bad.expect)) \
 	test $$failed -eq 0 && echo "B0 site check failed the bad case, as it should"
+
+# ------------------------------------------------------------------------------
+# Supply feed points
+# ------------------------------------------------------------------------------
+
+# The feed points follow the met5 straps of the layout, so they are written
+# again after every change to the grid or the outline.
+.PHONY: power-sources
+power-sources:
+	python3 scripts/power_sources.py --def $(DEF) --config signoff/gcv_feed.toml
+
+# The bad case is written into a scratch copy of the configuration, and the
+# script must refuse the short strap.
+power_sources_bad.expect := "straps of VSS stop short of an edge"
+
+.PHONY: test-power-sources
+test-power-sources:
+	@mkdir -p $(CHECK_DIR); \
+	sed -f tests/cases/power_sources_bad.sed $(DEF) > $(CHECK_DIR)/power_sources_bad.def; \
+	cp signoff/gcv_feed.toml $(CHECK_DIR)/power_sources_bad.toml; \
+	if python3 scripts/power_sources.py --def $(CHECK_DIR)/power_sources_bad.def \
+		--config $(CHECK_DIR)/power_sources_bad.toml > $(CHECK_DIR)/power_sources_bad.log 2>&1; then \
+		echo "power_sources_bad: the script passed it"; exit 1; \
+	fi; \
+	cat $(CHECK_DIR)/power_sources_bad.log; \
+	grep -q -F $(power_sources_bad.expect) $(CHECK_DIR)/power_sources_bad.log \
+		&& echo "power sources failed the bad case, as it should"

@@ -2,7 +2,7 @@
 # gcv.toml : sign-off configuration of the gcv block
 # ------------------------------------------------------------------------------
 
-include = "signoff/gcv.limits.toml"
+include = ["signoff/gcv.limits.toml", "signoff/gcv_feed.toml"]
 design  = "design.json"
 
 # A saved layout can be judged while the flow works on the next one, with

@@ -69,8 +69,31 @@ SIZE_MODEL = dict(name="size", yaw=0.0, pitch=-10.0, roll=0.0, fo=190.0,
 # Second model of the front camera, written in mid-frame
 FRONT_SECOND = dict(CAMERA_MODELS[0], name="front, second", yaw=6.0, pitch=-27.0, cx=644.0)
 
+# Register values from model/step_search.py whose tile (0, 0) is unchecked
+# for STEP alone. No physical camera gives such a tile.
+STEP_MODELS = (
+    dict(name="step, strong k", registers=dict(
+        R00=-1103, R01=-901, R02=16322, R10=-10953, R11=-12103, R12=-1409, R20=12134,
+        R21=-11007, R22=212, CXO=7552, CYO=6597, FO=18749,
+        K1=735990, K2=3324932, K3=323880, K4=1140880,
+        FX=78, FY=76, CX=1168, CY=2688, SRC_WIDTH=1280, SRC_HEIGHT=800)),
+    dict(name="step, free rotation", registers=dict(
+        R00=21750, R01=22904, R02=6889, R10=30461, R11=7973, R12=-256, R20=29497,
+        R21=-13865, R22=-30580, CXO=137, CYO=1668, FO=5401,
+        K1=-654, K2=-2541478, K3=-13889, K4=97259,
+        FX=2, FY=11, CX=10192, CY=7664, SRC_WIDTH=1280, SRC_HEIGHT=800)),
+    dict(name="step, null ray", registers=dict(
+        R00=-19860, R01=-2432, R02=21092, R10=-21585, R11=-10750, R12=-692, R20=-21122,
+        R21=-13737, R22=-9657, CXO=202, CYO=127, FO=19,
+        K1=73, K2=720909, K3=412, K4=7118,
+        FX=7, FY=4, CX=10320, CY=6528, SRC_WIDTH=1280, SRC_HEIGHT=800)),
+)
+
 
 def camera_registers(parameters):
+    if "registers" in parameters:
+        return {name: parameters["registers"][name] & ((1 << bits) - 1)
+                for name, bits, _ in model.CAMERA_FIELDS}
     cam = {name: 0 for name, _, _ in model.CAMERA_FIELDS}
     cam.update(model.rotation_registers(parameters.get("yaw", 0.0), parameters.get("pitch", 0.0),
                                         parameters.get("roll", 0.0)))
@@ -580,6 +603,15 @@ def case_edges():
     return case
 
 
+def case_step():
+    case = Case("step", STEP_MODELS + (CAMERA_MODELS[3],), lookahead=False)
+    for camera in range(3):
+        case.add(camera, 0, 0, constant=64, gap=16, one_by_one=True, intent="STEP")
+    for tile_x in (0, 47, 48):
+        case.add(3, tile_x, 0 if tile_x == 0 else 44, gap=16, one_by_one=True)
+    return case
+
+
 def case_workload():
     case = Case("workload", CAMERA_MODELS, lookahead=True)
     for tile_x in range(40):
@@ -649,8 +681,18 @@ def case_frame():
     return case
 
 
+def case_rows():
+    case = Case("rows", CAMERA_MODELS, lookahead=False)
+    for camera in (0, 1):
+        case.add(camera, 0, 0, gap=16, one_by_one=True)
+    for step in range(6):
+        for camera, (start_x, tile_y) in ((0, (36, 20)), (1, (12, 7))):
+            case.add(camera, start_x + step, tile_y, gap=16, one_by_one=True)
+    return case
+
+
 CASES = (case_basic, case_faults, case_unchecked, case_workload, case_latency, case_scatter,
-         case_drops, case_model_write, case_frame, case_edges)
+         case_drops, case_model_write, case_frame, case_edges, case_step, case_rows)
 
 
 def all_case_models():

@@ -32,8 +32,9 @@ module gcv_tb;
     localparam [11:0] SUM_A              = 12'h058;
     localparam [11:0] CAM0               = 12'h100;
 
-    localparam [31:0] ID_VALUE   = 32'h4743_5630;
-    localparam        RD_CREDITS = 4;
+    localparam [31:0] ID_VALUE     = 32'h4743_5630;
+    localparam [31:0] TEST_PATTERN = 32'h5A5A_C3A4;    // tap left disabled, and unlike every reset value
+    localparam        RD_CREDITS   = 4;
 
     // counters in the order of the totals file, then the others
     localparam [11:0] TOTAL_ADDR [8] = '{CNT_CHECKED, CNT_MEAN_FAULT, CNT_CORR_FAULT, CNT_LOW_TEXTURE,
@@ -900,7 +901,8 @@ module gcv_tb;
                                int'(value[15:0]) - counter_base[n], expect_count[n]));
         end
 
-        // Corners are exact without look-ahead waste, but for one unsettled look-ahead per camera.
+        // Corners are exact without look-ahead waste, but for one unsettled look-ahead per camera
+        // while look-ahead is on.
         for (int c = 0; c < 4; c++)
             seen[c] = -1;
         for (int k = first; k < last; k++)
@@ -910,13 +912,16 @@ module gcv_tb;
         for (int c = 0; c < 4; c++)
             if (seen[c] >= 0 && !(t_x[seen[c]] == 79 && t_y[seen[c]] == 49))
                 cameras++;
+        reg_read(CTRL, value);
+        if (value[1] == 1'b0)
+            cameras = 0;
         reg_read(CNT_CORNERS, value);
         total = first == 0 && last == tile_count ? int'(total_words[7]) : -1;
         if (polled_drops == 0 && total >= 0) begin
             if (int'(value[15:0]) - counter_base[7] < total
                 || (exact_corners != 0 && wasted == 0 && int'(value[15:0]) - counter_base[7] > total + 4 * cameras))
                 fail($sformatf("%s: CNT_CORNERS is %0d, expected %0d%s", case_name, int'(value[15:0]) - counter_base[7],
-                               total, cameras != 0 ? " plus up to four for each unsettled look-ahead" : ""));
+                               total, cameras != 0 ? string'(" plus up to four for each unsettled look-ahead") : string'("")));
             else
                 $display("case %s: %0d corners, %0d in tap order", case_name, int'(value[15:0]) - counter_base[7], total);
         end
@@ -1205,6 +1210,11 @@ module gcv_tb;
         // counters clear on any write
         reg_write(CNT_CHECKED, 32'h1234);
         reg_expect(CNT_CHECKED, 32'hFFFF, 32'h0, "CNT_CHECKED after a write");
+
+        // Two cameras alternate on different rows, so each corner cache
+        // must follow its own camera's raster position.
+        core_reset(60.0);
+        run_case("rows");
     endtask
 
     task automatic test_faults();
@@ -1245,6 +1255,8 @@ module gcv_tb;
         run_case("unchecked");
         core_reset(60.0);
         run_case("edges");
+        core_reset(60.0);
+        run_case("step");
     endtask
 
     // Verdicts counted from irq with IRQ_ENABLE at RETIRED, each cleared as it comes.
@@ -1729,25 +1741,29 @@ module gcv_tb;
     // Entries and test mode
     // -------------------------------------------------------------------------
 
-    // Eight tiles waiting for windows fill the eight entries, so the ninth is dropped.
+    // Eight tiles waiting for windows fill the eight entries, so the ninth is dropped. The second
+    // pass follows a core reset that found all eight entries busy, so every entry must be free again.
     task automatic check_entry_count();
         logic [31:0] value;
         int base;
         core_reset(60.0);
-        start_case("basic");
         u_fabric.stall_from = cycle;
         u_fabric.stall_to   = cycle + 1000000;
-        reg_read(CNT_DROPPED, value);
-        base = int'(value[15:0]);
-        for (int k = 0; k < 8; k++)
-            send_tile(k % tile_count);
-        tap_idle(40);
-        reg_expect(CNT_DROPPED, 32'hFFFF, 32'(base), "CNT_DROPPED with eight tiles waiting for windows");
-        send_tile(8 % tile_count);
-        tap_idle(40);
-        reg_expect(CNT_DROPPED, 32'hFFFF, 32'(base + 1), "CNT_DROPPED after a ninth tile");
+        for (int pass = 0; pass < 2; pass++) begin
+            start_case("basic");
+            reg_read(CNT_DROPPED, value);
+            base = int'(value[15:0]);
+            for (int k = 0; k < 8; k++)
+                send_tile(k % tile_count);
+            tap_idle(40);
+            reg_expect(CNT_DROPPED, 32'hFFFF, 32'(base),
+                       $sformatf("CNT_DROPPED with eight tiles waiting for windows, pass %0d", pass));
+            send_tile(8 % tile_count);
+            tap_idle(40);
+            reg_expect(CNT_DROPPED, 32'hFFFF, 32'(base + 1), $sformatf("CNT_DROPPED after a ninth tile, pass %0d", pass));
+            core_reset(60.0);
+        end
         u_fabric.stall_to = cycle;
-        core_reset(60.0);
     endtask
 
     // In test mode the reset synchronizers are bypassed, so the core leaves reset with rst_n.
@@ -1767,8 +1783,21 @@ module gcv_tb;
         ahb_transfer(1'b0, ID, 32'd0, 3'd2, data, resp);
         if (resp != OKAY || data !== ID_VALUE)
             fail($sformatf("test mode: read of ID after rst_n answered %0d with 0x%08h", resp, data));
+
+        // The test enable opens every clock gate, so a write to a free address loads its data into
+        // every gated register. The check waits for functional mode, where reads load nothing.
+        reg_write(12'h04C, TEST_PATTERN);
         test_mode = 1'b0;
         repeat (4) @(posedge clk);
+        reg_expect(CTRL,       32'hFFFF_FFFF, TEST_PATTERN & 32'h3,    "test mode: CTRL after a write elsewhere");
+        reg_expect(IRQ_ENABLE, 32'hFFFF_FFFF, TEST_PATTERN & 32'hF,    "test mode: IRQ_ENABLE after a write elsewhere");
+        reg_expect(MEAN_DELTA, 32'hFFFF_FFFF, TEST_PATTERN & 32'hFF,   "test mode: MEAN_DELTA after a write elsewhere");
+        reg_expect(CORR_RHO2,  32'hFFFF_FFFF, TEST_PATTERN & 32'hFFFF, "test mode: CORR_RHO2 after a write elsewhere");
+        reg_expect(VAR_FLOOR,  32'hFFFF_FFFF, TEST_PATTERN,            "test mode: VAR_FLOOR after a write elsewhere");
+        for (int c = 0; c < 4; c++)
+            for (int offset = 0; offset <= 12'h54; offset += 4)
+                reg_expect(CAM0 + 12'(12'h80 * c + offset), 32'hFFFF_FFFF, TEST_PATTERN & camera_mask(offset),
+                           $sformatf("test mode: camera %0d offset 0x%02h after a write elsewhere", c, offset));
         core_reset(60.0);
     endtask
 

@@ -274,7 +274,18 @@ STEP        Si + Sj >= 496 on either axis, with
 The STEP test bounds the spread of the rounded sample positions of any 2x2
 block to 31/16 pixel on each axis, so the integer parts of a block span at
 most three rows and three columns. This is what lets one gather serve every
-block (section 8.2). For an affine tile the SIZE test implies it.
+block (section 8.2). For an affine tile Si + Sj is about 16/15 of the spread
+of its four extreme samples, and SIZE limits that spread to 367/16 pixel, so
+an affine tile that passes SIZE passes STEP. A tile is unchecked for STEP
+alone only when its STEP spread is at least 1.35 times its sample spread,
+which needs corners that bend by about the tile's own size. None of 50,000
+drawn physical camera models gives such a tile. With rotations, output focal
+lengths of 100 to 1200 pixels, fisheye polynomials and rays within 1.75 rad
+of the axis, the ratio reached 1.29 at most, whatever FX and FY. Register
+values that no camera has do give such tiles, for example a rotated ray that
+passes near zero inside the tile, polynomial coefficients near their limits,
+or rays near 180 degrees from the axis with a source focal length of a few
+pixels.
 
 A tile that fits requests the window with the origin and row count::
 
@@ -581,6 +592,41 @@ the interval from T0 to the verdict. Without contention no write is pending
 during a run, because a tile's own window is complete before its run and its
 look-ahead leaves after it, so the lanes never stall.
 
+8.4 Lane count
+--------------
+
+The requirements plan four lanes and accept three to six after trial
+synthesis. The first synthesis of the complete RTL at four lanes gave 44,283
+cells (run 1), against the 38,000 planned, with 0.489 mm2 of standard cells,
+which is on plan. The count by unit of the netlist that runs 13 and later
+lay out is given in the table below.
+
+=================================== ======== ===========
+Unit                                Cells    Area (um2)
+=================================== ======== ===========
+Control                             14,204   155,926
+Lens model                          6,786    60,003
+Registers                           5,916    103,770
+Lanes, 4 of them                    6,651    61,607
+Gather                              1,419    15,674
+Correlator                          2,010    21,086
+Verdict                             4,435    42,025
+Other                               2,774    27,769
+**Total**                           44,195   487,860
+=================================== ======== ===========
+
+Control holds the capture, the corner unit, the fetch, the scheduler and the
+bank writer. Other holds the SRAM wrappers, the AHB slave, the datapath's
+own logic and the top level.
+
+Three lanes would remove one lane (about 1,660 cells) and about a quarter
+of the gather and of the correlator's sums (about 860 cells), which gives an
+estimate of 41,700 cells, still above the plan. Four lanes stay, because the
+eight bank ports deliver a 2x2 block of taps per cycle, which is exactly one
+pixel for each of four lanes. Three lanes would leave a quarter of every
+gather read unused and need a second pass over each block row. The planned
+size of the block is therefore about 44,000 cells.
+
 9 Timing
 ========
 
@@ -675,21 +721,54 @@ Instance           Orientation   Place
 ================== ============= ==============================================
 u_win_bank0        MX            north-west of the cluster, against the north
                                  band
-u_win_bank1        R180          north-east, against the east edge
+u_win_bank1        R180          north-east, 60 um from the east edge
 u_win_bank2        R0            south-west of the cluster
-u_win_bank3        MY            south-east, against the east edge
+u_win_bank3        MY            south-east, 60 um from the east edge
 u_tile_buf         R0            west, about 150 um inside the west edge
-u_corner_mem0..1   R0, MY        south, next to the AHB pins
+u_corner_mem0..1   R0, MY        south, next to the AHB pins, 75 um from the
+                                 south edge
 ================== ============= ==============================================
 
-The window banks form a 2x2 cluster shifted east, with a channel of 315 um
-between the rows and 60 um between the columns. The top banks are mirrored,
-so that all four port 1 edges face the row channel, where the lanes, the
-gather and the coordinate arithmetic are placed. The fetch unit and the top
-banks' port 0 registers use the band of about 100 um along the north edge
+The window banks form a 2x2 cluster near the east edge, with a channel of
+315 um between the rows and 60 um between the columns. The top banks are
+mirrored, so that all four port 1 edges face the row channel, where the lanes,
+the gather and the coordinate arithmetic are placed. The fetch unit and the
+top banks' port 0 registers use the band of about 100 um along the north edge
 under the read-link pins. Each macro top edge lies 0.8 um above a multiple of
 6.9 um, the global router's cell pitch, because macro pins routed cleanly
 there. Macros keep a 10 um halo.
+
+Every macro edge that carries signal pins faces a channel sized from the
+wires that must run along it. Such a channel holds the halo, a row of at
+least 14 um (the shortest row that gets a tap cell) and one track for each
+wire, at half of the tracks free on the layer that the wire takes. The
+channels are given in the table below.
+
+=========== ============ ================== ======= ======= =================
+Channel     Pins         Layer and pitch    Needed  Width   Width set by
+=========== ============ ================== ======= ======= =================
+East        9            met4, 0.92 um      41 um   60 um   macro spacing
+South       73, half     met3, 0.68 um      75 um   75 um   pins
+            pass
+Column      6 + 6        met4, 0.92 um,     56 um   60 um   pins
+                         two halos
+Row         37 per bank  met1 and met3      n/a     315 um  lanes and gather
+North band  72 per bank  short drops        n/a     100 um  port 0 registers
+=========== ============ ================== ======= ======= =================
+
+The east channel serves the port 0 address, select, write-enable and clock
+pins of u_win_bank1 and u_win_bank3. The south strip serves the port 0 edge
+of the corner memories, whose wires turn east or west along it, so half of
+them pass the middle of the edge. The column channel serves the port 1
+address pins of both columns. The row channel and the north band hold the
+logic that the port 1 and port 0 edges drive, so their wires drop straight
+to their registers.
+
+Until run 17 the east banks stood flush with the east edge, which their
+port 0 address pins face. In run 13 one of those wires ran round its bank and
+reached 1.602 ns of slew against 1.5 ns. The east channel gives them a direct
+path. The floorplan check in CI fails a macro that is flush with an edge that
+its connected signal pins face.
 
 12.3 Pins
 ---------
@@ -705,11 +784,20 @@ A spare group holds two resettable scan flops on ungated ``clk`` leaves, with
 their resets on a tie cell's high output that a metal change can move to the
 core reset, and a NAND2, NOR2, inverter, MUX2 and AOI21 tied low. The groups
 lie on a grid of 143 x 145 um over the core. A grid point on a macro or its
-halo moves to the nearest free point of its grid cell, and any free point
-still more than 73 um from every group along either axis gets a group of its
-own. Two more groups sit beside the outstanding count and two beside the
-STATUS register, the places of the B0 changes. The groups total at least 2%
-of the cell area without taps.
+halo moves to the nearest free point of its grid cell. Two more groups sit
+beside the outstanding count and two beside the STATUS register, the places
+of the B0 changes.
+
+Each group is placed at free sites on two neighbouring rows, between the tap
+cells, in three pieces: a flop with the NAND2 and inverter, a flop with the
+NOR2, and the tie cell with a free site on either side beside the MUX2 and
+AOI21. The third piece goes where it brings the mean of the members' centres
+nearest to the grid point. The groups are fixed after global placement, so
+that legalisation moves the other cells round them and the routed layout
+keeps them where they were placed. Then every point of the layout check's
+5 um raster outside the macro halos that lies more than 75 um from every
+group centre along either axis gets a group of its own. The groups total at
+least 2% of the cell area without taps.
 
 12.5 Power grid
 ---------------
@@ -717,8 +805,12 @@ of the cell area without taps.
 The grid uses met1 rails, met4 vertical straps of 1.6 um at a pitch of
 27.6 um, and met5 horizontal straps of 1.6 um at a pitch of 27.2 um. The
 met5 straps run across the macros and join the SRAM rings on their met4
-sides. The met5 straps are the block's supply pins (``VDD``, ``VSS``) and the
-feed points of the IR analysis. Signals use met1 to met4 only.
+sides. The met5 straps are the block's supply pins (``VDD``, ``VSS``), and the
+chip's straps meet them at both ends, on the west and east core edges. The
+IR analysis feeds each rail at those ends, 148 points on ``VDD`` and 150 on
+``VSS``. With 5 mW for each SRAM and 132 mW in all, the static drop is
+0.345% on ``VDD`` and 0.350% on ``VSS`` against 3% per rail (run 19). Signals
+use met1 to met4 only.
 
 13 Clock tree
 =============

@@ -23,6 +23,9 @@ all: place
 -include flow/flow.mk
 -include tb/gate.mk
 -include flow/checks.mk
+-include eco/eco.mk
+-include eco/layout_b0.mk
+-include eco/checks_b0.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -30,9 +33,9 @@ all: place
 
 # Every step runs even when an earlier one fails, and the last line counts
 # them, so one run shows every failure.
-CI_STEPS = model-check function place check-floorplan test-floorplan equiv early
+CI_STEPS = model-check functions place check-floorplan test-floorplan equiv early
 
-.PHONY: ci function
+.PHONY: ci function functions
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -46,28 +49,46 @@ ci:
 function:
 	signoff run signoff/gcv.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
+# The function checks of A0 and B0 side by side, since each takes minutes.
+functions:
+	$(MAKE) --no-print-directory -j 2 -O function function-b0
+
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The layout from synthesis, every check of the sign-off command in both
-# modes and at every corner, the project's own checks with their bad cases,
-# and the hand-off views. It runs outside CI. The clock check reads the
-# sign-off extraction of the slow corner. Every step runs even when an
-# earlier one fails, and the last line counts them.
+# Both revisions: A0 from synthesis to GDS, then the metal-only change that
+# makes B0 from A0's routed database. Each gets every check of the sign-off
+# command in both modes and at every corner, and the project's own checks
+# with their bad cases. The clock checks read each run's extraction of the
+# slow corner. The hand-off views of both come last. Every step runs even
+# when an earlier one fails, and the last line counts them.
 OWN_CHECKS = check-clock check-layout check-b0 scan-shift four-state \
              test-clock-check test-layout-checks test-b0-check test-scan-shift test-four-state
+B0_STEPS   = eco-b0 test-eco-b0 synth-b0 equiv-b0
+B0_CHECKS  = check-clock check-layout scan-shift four-state gds-xor spare-map test-gds-xor test-spare-map
+B0_VARS    = DEF=$(abspath $(BUILD))/b0/layout/gcv_b0_final.def \
+             SPEF=$(SIGNOFF_B0_DIR)/parasitics/ss_100C_1v60.spef \
+             NETLIST=$(abspath $(BUILD))/b0/layout/gcv_b0_final.v \
+             USED_SPARES=$(abspath $(BUILD))/b0/layout/eco_spares.txt
+
+# After a change that moves the main figures, SIGNOFF_RECORD=--record makes
+# both runs renew runs/signoff.csv, which is then committed.
+SIGNOFF_RECORD ?=
 
 .PHONY: signoff
-signoff: gds
+signoff: gds b0-sources
 	@passed=0; failed=0; \
-	echo "=== signoff run"; \
-	if signoff run signoff/gcv.toml --out $(SIGNOFF_DIR); then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "=== signoff run FAILED"; fi; \
-	for step in $(OWN_CHECKS) handoff; do \
-		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step SPEF=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef; \
-		then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	step() { echo "=== $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$* FAILED"; fi; }; \
+	step signoff run signoff/gcv.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR); \
+	for check in $(OWN_CHECKS); do \
+		step $(MAKE) --no-print-directory $$check SPEF=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef; \
 	done; \
+	for target in $(B0_STEPS); do step $(MAKE) --no-print-directory $$target; done; \
+	step signoff run signoff/gcv_b0.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_B0_DIR); \
+	for check in $(B0_CHECKS); do \
+		step $(MAKE) --no-print-directory $$check $(B0_VARS); \
+	done; \
+	step $(MAKE) --no-print-directory handoff; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -164,28 +164,38 @@ picture: $(PLACED_DEF)
 # The views take the sign-off extraction of each corner, so they follow a
 # sign-off run of the same layout.
 SIGNOFF_DIR    := $(abspath $(BUILD))/signoff/gcv
+SIGNOFF_B0_DIR := $(abspath $(BUILD))/signoff/gcv_b0
 HANDOFF_DIR    := $(abspath $(BUILD))/handoff
 HANDOFF_SRAMS  := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(FLOW_BUILD)/views/$(macro)_TT_1p8V_25C.lib)
 HANDOFF_KIT    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_RUN     = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb \
-	HANDOFF_SDC=$(CURDIR)/constraints/gcv_func.sdc $(LAYOUT_TOOL) -exit -no_splash flow/handoff.tcl
 
-.PHONY: handoff
-handoff: $(FINAL_GDS)
-	@for corner in $(HANDOFF_CORNERS); do \
-		test -f $(SIGNOFF_DIR)/parasitics/$$corner.spef \
-			|| { echo "handoff: no sign-off extraction $(SIGNOFF_DIR)/parasitics/$$corner.spef; run make signoff"; exit 1; }; \
-	done
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/gcv.gds
-	cp constraints/gcv_func.sdc constraints/gcv_shift.sdc $(HANDOFF_DIR)/
-	HANDOFF_CORNER=none $(HANDOFF_RUN) > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
+# $(call handoff_views,FOLDER,DATABASE,GDS,SIGNOFF) writes one revision's
+# views into FOLDER from its routed database and GDS and the extraction of its
+# sign-off run, each corner's timing view in a session of its own.
+handoff_views = \
 	for corner in $(HANDOFF_CORNERS); do \
-		cp $(SIGNOFF_DIR)/parasitics/$$corner.spef $(HANDOFF_DIR)/gcv_$$corner.spef; \
-		HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_DIR)/gcv_$$corner.spef \
+		test -f $(4)/parasitics/$$corner.spef \
+			|| { echo "handoff: no sign-off extraction $(4)/parasitics/$$corner.spef; run make signoff"; exit 1; }; \
+	done; \
+	rm -rf $(1) && mkdir -p $(1) && \
+	cp $(3) $(1)/gcv.gds && \
+	cp constraints/gcv_func.sdc constraints/gcv_shift.sdc $(1)/ && \
+	run="HANDOFF_DIR=$(1) HANDOFF_ODB=$(2) HANDOFF_SDC=$(CURDIR)/constraints/gcv_func.sdc $(LAYOUT_TOOL) -exit -no_splash flow/handoff.tcl"; \
+	env HANDOFF_CORNER=none $$run > $(1)/abstract.log 2>&1 || { tail -20 $(1)/abstract.log; exit 1; }; \
+	for corner in $(HANDOFF_CORNERS); do \
+		cp $(4)/parasitics/$$corner.spef $(1)/gcv_$$corner.spef; \
+		env HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(1)/gcv_$$corner.spef \
 			HANDOFF_LIBS="$(HANDOFF_KIT)$$corner.lib $(HANDOFF_SRAMS)" \
-			$(HANDOFF_RUN) > $(HANDOFF_DIR)/timing_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/timing_$$corner.log; exit 1; }; \
-	done
-	ls -l $(HANDOFF_DIR)
+			$$run > $(1)/timing_$$corner.log 2>&1 || { tail -20 $(1)/timing_$$corner.log; exit 1; }; \
+	done; \
+	ls -l $(1)
+
+.PHONY: handoff handoff-a0 handoff-b0
+handoff: handoff-a0 handoff-b0
+
+handoff-a0: $(FINAL_GDS)
+	@$(call handoff_views,$(HANDOFF_DIR)/a0,$(FLOW_RESULTS)/6_final.odb,$(FINAL_GDS),$(SIGNOFF_DIR))
+
+handoff-b0: $(abspath $(BUILD))/b0/layout/gcv_b0_final.gds
+	@$(call handoff_views,$(HANDOFF_DIR)/b0,$(abspath $(BUILD))/b0/layout/gcv_b0_final.odb,$<,$(SIGNOFF_B0_DIR))

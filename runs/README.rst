@@ -41,6 +41,16 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 15    ``checks_01.rst``         own checks    n/a       n/a      n/a       n/a                    n/a   3 of 5 pass, bad cases fail
 16    ``route_02.rst``          partial       +0.501    0        +0.085    0 edges                n/a   46.0%, 4 checks run, pass
 17    ``route_02.rst``          GDS           n/a       n/a      n/a       0 edges                n/a   46.5%, not kept
+18    ``floorplan_01.rst``,     partial       +1.030    0        +0.097    0 edges                n/a   45.9%, 4 checks run, pass
+      ``spares_01.rst``
+19    ``ir_01.rst``             IR drop       n/a       n/a      n/a       n/a                    n/a   0.345% VDD, 0.350% VSS
+20    ``sram_01.rst``           STA           +2.515    0        n/a       n/a                    n/a   SRAM derate 2.0, estimate
+21    ``whole_02.rst``          sign-off      +1.031    0        +0.097    0 edges                pass  29 checks pass, record fails
+22    ``mutants_02.rst``        mutants       n/a       n/a      n/a       n/a                    n/a   30 of 30 and 17 of 20
+23    ``step_01.rst``           model search  n/a       n/a      n/a       n/a                    n/a   3 STEP-only tiles
+24    ``bench_b0_01.rst``       testbench     n/a       n/a      n/a       n/a                    n/a   B0: 12 runs, mutants pass
+25    ``eco_b0_01.rst``         ECO           +0.393    0        +0.275    0 violations           n/a   B0: 3 and 16 gates, 1 flop
+26    ``xor_01.rst``            XOR, map      n/a       n/a      n/a       n/a                    n/a   29 base layers equal
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

@@ -95,3 +95,5 @@ test-four-state:
 	else \
 		cat $(GATE_DIR)/reset_bad.log; echo "four-state check stopped on the bad case without an unknown output"; exit 1; \
 	fi
+
+-include tools/b0.mk

@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------------------
+# b0.mk : stepping B0 synthesis and equivalence
+# ------------------------------------------------------------------------------
+
+B0_SRC       ?= $(BUILD)/b0/src
+B0_SYNTH_DIR := $(abspath $(BUILD))/b0/synth
+B0_RTL_FILES := $(addprefix $(B0_SRC)/,$(RTL_FILES))
+B0_NETLIST_ODB ?= $(abspath $(BUILD))/b0/layout/gcv_b0_final.odb
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# The patched sources come from b0-sources, whose stamp changes only when a
+# source or patch does.
+.PHONY: synth-b0
+synth-b0: $(B0_SYNTH_DIR)/gcv.v
+
+$(B0_SYNTH_DIR)/gcv.v: $(B0_SRC)/applied $(call content,synth_b0,constraints/gcv_func.sdc tools/synth.tcl)
+	@mkdir -p $(B0_SYNTH_DIR)
+	$(SYNTH_TOOL) tools/synth.tcl $(B0_SYNTH_DIR) constraints/gcv_func.sdc $(B0_RTL_FILES) > $(B0_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(B0_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(B0_SYNTH_DIR)/synth.log
+
+# ------------------------------------------------------------------------------
+# Equivalence of the B0 routed netlist with the patched RTL
+# ------------------------------------------------------------------------------
+
+# As for A0: the checker runs in the resolved build folder with its inputs
+# one level down, and the reference may hold only the listed unknown values.
+B0_EQUIV_DIR = $(realpath $(BUILD))/b0/equiv
+
+.PHONY: equiv-b0
+equiv-b0: $(B0_NETLIST_ODB) $(B0_SYNTH_DIR)/gcv.v
+	rm -rf $(B0_EQUIV_DIR)
+	mkdir -p $(B0_EQUIV_DIR)/inputs
+	cp -r $(B0_SYNTH_DIR)/stages $(B0_EQUIV_DIR)/inputs/stages
+	$(SYNTH_TOOL) ref --top gcv --lib $(KIT_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+		--remove-port scan_out --findings $(B0_EQUIV_DIR)/findings.txt -o $(B0_EQUIV_DIR)/inputs/reference.v \
+		$(B0_RTL_FILES) > $(B0_EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(B0_EQUIV_DIR)/reference.log; exit 1; }
+	{ grep -E '^(x|z|undriven|full_case|parallel_case) ' $(B0_EQUIV_DIR)/findings.txt | grep -vxE '$(EQUIV_X_NETS)'; \
+		grep SV-276 $(B0_EQUIV_DIR)/reference.log | grep -vE 'read of ($(EQUIV_X_READS)) '; } > $(B0_EQUIV_DIR)/unknowns.txt || true
+	@if [ -s $(B0_EQUIV_DIR)/unknowns.txt ]; then \
+		cat $(B0_EQUIV_DIR)/unknowns.txt; echo "equiv-b0: the reference holds unknown values that the job does not list"; exit 1; fi
+	EQUIV_ODB=$(B0_NETLIST_ODB) EQUIV_NETLIST=$(B0_EQUIV_DIR)/inputs/routed.v \
+		$(LAYOUT_TOOL) -exit -no_splash flow/equiv_netlist.tcl > $(B0_EQUIV_DIR)/netlist.log 2>&1 \
+		|| { tail -20 $(B0_EQUIV_DIR)/netlist.log; exit 1; }
+	sed -e 's|@KIT_LIB@|$(KIT_LIB)|' -e 's|@SRAM_LIBS@|$(subst $(space),$(comma) ,$(strip $(SRAM_LIBS)))|' \
+		tools/equiv_b0.yaml > $(B0_EQUIV_DIR)/job.yaml
+	cd $(B0_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status

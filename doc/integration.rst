@@ -79,6 +79,14 @@ VSS at 132 mW, or 73 mA per rail (run 19, on the layout of run 16). The
 chip's grid may therefore drop up to 47.7 mV (2.65%) per rail at the strap ends. A strap end that is
 left unconnected raises the block's own share.
 
+3.1 Density fill
+----------------
+
+The block's GDS holds the cells' own fill and decap cells but no metal or
+diffusion density fill. Density fill is left to the chip, which fills the
+block's area with the rest of the die. The block's own DRC run is judged
+without density rules (its report notes that density was not checked).
+
 4 Software
 ==========
 
@@ -99,3 +107,23 @@ without the port drivers of the SDC, which the chip's own drivers replace.
 The models leave out the block's path exceptions with ``-through`` or
 ``-to``, so they can be tighter than the block's own timing. The SRAMs have
 typical views only, so every SRAM arc in the models is an estimate.
+
+6 Stepping B0
+=============
+
+Stepping B0 is a metal-only change of A0. Its ports, pins, outline, cell
+placement, base layers, clock tree and timing views are those of A0, within
+the slack given in the README, so a chip built for A0 takes B0 unchanged.
+What differs is seen at the read link and in one register bit, as the table
+below gives (the interface description, section 6, specifies both).
+
+=============== ================================= ==============================
+Item            A0                                B0
+=============== ================================= ==============================
+Read link       up to 12 windows outstanding      at most 8 windows outstanding
+STATUS[4]       reserved, reads 0                 UNCHECKED, W1C, set by SIZE
+                                                  and EDGE retirements
+=============== ================================= ==============================
+
+Software written for A0 runs on B0. Software for B0 can clear UNCHECKED
+with the other STATUS bits by writing 0x1F.

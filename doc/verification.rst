@@ -105,11 +105,15 @@ hold in the chains is left to the shift-mode timing of the sign-off command.
 
 The checks that the testbench does not make are listed below.
 
-* No test tile is unchecked for STEP alone, because no physical camera model
-  produces one. The STEP path is covered by the reference model's self-check
-  only.
-* The B0 sticky bit and the B0 outstanding gate do not exist in A0, so their
-  cases wait for the respin.
+* The tiles of the ``step`` case that are unchecked for STEP alone come from
+  register values that no physical camera has. No physical camera model
+  was found that gives one.
+* Stepping B0 has its own bench, the A0 bench with a patch that adds the
+  outstanding-limit and UNCHECKED cases in four of the twelve runs (the
+  sign-off command allows no more runs). Under the limit of eight no run
+  keeps slots 8 to 11 busy, so mutants 10 and 32, which A0's twelve-slot run
+  kills, survive on B0. The B0 bench reads STATUS after each tile of the
+  ``step`` case, so a STEP tile that set UNCHECKED would fail it.
 * The four-state check covers one reset case only: both resets together,
   with idle inputs.
 * Chains 2 and 4 end on flops without reset, so their scan outputs are

@@ -51,6 +51,8 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 24    ``bench_b0_01.rst``       testbench     n/a       n/a      n/a       n/a                    n/a   B0: 12 runs, mutants pass
 25    ``eco_b0_01.rst``         ECO           +0.393    0        +0.275    0 violations           n/a   B0: 3 and 16 gates, 1 flop
 26    ``xor_01.rst``            XOR, map      n/a       n/a      n/a       n/a                    n/a   29 base layers equal
+27    ``whole_02.rst``          sign-off      +1.030,   0        +0.097    0 edges                pass  A0 and B0 SIGNOFF PASS,
+                                              +0.545 B0                                                  equiv-b0 no answer
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

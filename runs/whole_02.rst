@@ -121,7 +121,9 @@ script's report). The project's checks on B0 passed:
   after 30 s so that the B0 sign-off could finish in the session, and make
   counted it as failed. It stands in ``signoff/pending`` as ``equiv_b0``.
   The sign-off command's own equiv and rtl checks passed on B0.
-* The ``make signoff`` line therefore counts one failed step, equiv-b0.
+* The ``make signoff`` run ended ``signoff: 24 passed, 1 failed`` (the
+  failed step is equiv-b0) after 2 h 21 min. The hand-off views of both
+  revisions were written.
 * On B0, mutants 10 and 32 survive, because no B0 run keeps slots 8 to 11
   busy under the limit of eight.
 * Density fill was not checked by the sign-off DRC run (its note).

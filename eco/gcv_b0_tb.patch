@@ -1,6 +1,6 @@
 --- a/tb/gcv_b0_tests.sv
 +++ b/tb/gcv_b0_tests.sv
-@@ -0,0 +1,464 @@
+@@ -0,0 +1,704 @@
 +// -----------------------------------------------------------------------------
 +// gcv_b0_tests.sv : stepping B0 checks, included in gcv_tb
 +// -----------------------------------------------------------------------------
@@ -241,6 +241,246 @@
 +        reg_expect(STATUS, 32'h13, 32'h0, "limit: fault and unchecked bits");
 +        if (u_fabric.peak_in_flight != OUTSTANDING_LIMIT)
 +            fail($sformatf("limit: peak of %0d windows in flight, expected %0d", u_fabric.peak_in_flight, OUTSTANDING_LIMIT));
++
++        check_upper_slots();
++    endtask
++
++    // -------------------------------------------------------------------------
++    // Slots 8 to 11
++    // -------------------------------------------------------------------------
++
++    // The fabric reads the hold mask on the rising edge, so the bench changes
++    // it on the falling edge.
++    task automatic set_held(input int tag, input bit held);
++        @(negedge clk);
++        if (held)
++            u_fabric.hold_mask = u_fabric.hold_mask | (1 << tag);
++        else
++            u_fabric.hold_mask = u_fabric.hold_mask & ~(1 << tag);
++    endtask
++
++    // Header and eight beats of tile k, abandoned by a header outside the grid.
++    task automatic abandon_tile(input int k, input int count, input int tag, input string what);
++        send_beats(k, 8);
++        tap_beat(1'b1, 16'h0, 0, 127, 0);
++        tap_idle(1);
++        wait_requests(count, 1'b0, what);
++        expect_tag(count - 1, tag, what);
++    endtask
++
++    // Lets the held window of request n go, and expects tile k to be retired
++    // on it and to match the model.
++    task automatic release_tile(input int n, input int k, input string what);
++        logic [31:0] value;
++        int tag;
++        int checked;
++        int start;
++
++        tag = u_fabric.request_tag(requests_base + n);
++        reg_read(CNT_CHECKED, value);
++        checked = value[15:0];
++        set_held(tag, 1'b0);
++        start = cycle;
++        while (u_fabric.answered(requests_base + n) == 0 && cycle - start < 2000)
++            @(posedge clk);
++        set_held(tag, 1'b1);
++        do begin
++            reg_read(CNT_CHECKED, value);
++        end while (int'(value[15:0]) == checked && cycle - start < 3000);
++        if (int'(value[15:0]) != checked + 1) begin
++            fail($sformatf("%s: CNT_CHECKED moved by %0d after tag %0d was answered, expected 1", what,
++                           int'(value[15:0]) - checked, tag));
++            return;
++        end
++        expect_retired(k, checked, what);
++    endtask
++
++    // Lets the held tags of a mask go until each is one beat short of its
++    // window, then sends the last beats together. The slots then complete
++    // within a few cycles of each other, well inside the first lane run.
++    task automatic answer_together(input int mask, input string what);
++        int short;
++        int start;
++
++        start = cycle;
++        @(negedge clk);
++        u_fabric.hold_mask = u_fabric.hold_mask & ~mask;
++        do begin
++            @(negedge clk);
++            short = 0;
++            for (int t = 0; t < 12; t++)
++                if (((mask >> t) & 1) != 0) begin
++                    if (u_fabric.tag_beat[t] + 1 >= 3 * u_fabric.log_rows[u_fabric.tag_entry[t]])
++                        u_fabric.hold_mask = u_fabric.hold_mask | (1 << t);
++                    else
++                        short = 1;
++                end
++        end while (short != 0 && cycle - start < 4000);
++        if (short != 0)
++            fail($sformatf("upper slots, %s: tags 0x%03h not one beat short after %0d cycles", what, mask, cycle - start));
++        u_fabric.hold_mask = u_fabric.hold_mask & ~mask;
++    endtask
++
++    // Each waiting request n takes slot 8 + n soon after the n-th last beat of
++    // the windows that were answered together.
++    task automatic expect_upper_grants(input int released, input int waiting, input string what);
++        int last [$];
++        int lag;
++        int n;
++
++        for (int r = released; r < released + 4; r++)
++            last.push_back(u_fabric.log_last[(requests_base + r) % u_fabric.LOG]);
++        last.sort();
++        for (int g = 0; g < 4; g++) begin
++            n = waiting + g;
++            lag = u_fabric.log_cycle[(requests_base + n) % u_fabric.LOG] - last[g];
++            $display("upper slots: waiting request %0d issued with tag %0d, %0d cycles after last beat %0d", n,
++                     u_fabric.request_tag(requests_base + n), lag, g);
++            expect_tag(n, 8 + g, what);
++            if (last[g] < 0 || lag < 0 || lag > GRANT_LAG_MAX)
++                fail($sformatf("upper slots, %s: request %0d issued %0d cycles after last beat %0d", what, n, lag, g));
++        end
++    endtask
++
++    // Reads LAST_TILE until every tile of the list has been retired, in any
++    // order, then compares the sums of the last one with the model.
++    task automatic expect_each_retired(input int tiles [$], input string what);
++        logic [31:0] word;
++        logic [31:0] previous;
++        logic [31:0] value;
++        int seen [$];
++        int match;
++        int start;
++
++        reg_read(LAST_TILE, previous);
++        start = cycle;
++        while (seen.size() < tiles.size() && cycle - start < 3000) begin
++            reg_read(LAST_TILE, word);
++            if (word === previous)
++                continue;
++            previous = word;
++            match = -1;
++            foreach (tiles[i])
++                if (word === expected_word(tiles[i], 0))
++                    match = tiles[i];
++            foreach (seen[i])
++                if (seen[i] == match)
++                    match = -1;
++            if (match < 0) begin
++                fail($sformatf("upper slots, %s: LAST_TILE 0x%08h matches no tile still expected", what, word));
++                return;
++            end
++            seen.push_back(match);
++        end
++        if (seen.size() != tiles.size()) begin
++            fail($sformatf("upper slots, %s: %0d of %0d tiles retired", what, seen.size(), tiles.size()));
++            return;
++        end
++        for (int n = 0; n < 5; n++) begin
++            reg_read(SUM_A + 12'(4 * n), value);
++            if (value !== expected_word(seen[$], n + 1))
++                fail($sformatf("upper slots, %s: %s 0x%08h, expected 0x%08h", what, sum_name(n), value,
++                               expected_word(seen[$], n + 1)));
++        end
++    endtask
++
++    // tiles 1 to 3 of cameras 0 to 2, in the order sent
++    int upper_tiles [$] = '{4, 5, 6, 8, 9, 10, 12, 13};
++
++    // Abandoned tiles hold slots 0, 2 and 3 and the look-ahead record of
++    // camera 3 holds slot 1, none of them with an entry. Tiles 1 to 3 of
++    // cameras 0 to 2 then fill the eight entries in order: four hold slots 4
++    // to 7 and four wait at the limit. Slots 4 to 7 complete together, so the
++    // waiting windows take slots 8 to 11 while every lower slot is in use.
++    // Entry 5 then waits on slot 9 while slot 1 is complete, and slot 10
++    // completes before slot 8.
++    task automatic check_upper_slots();
++        logic [31:0] value;
++        int checked;
++
++        core_reset(60.0);
++        u_fabric.hold_mask = 12'h0;
++        u_fabric.latency_min = 20;
++        u_fabric.latency_max = 40;
++        start_case("workload");
++
++        // tiles 0, without look-ahead
++        reg_write(CTRL, 32'h1);
++        stream(0, 4);
++        wait_requests(4, 1'b1, "upper slots, windows of tiles 0");
++        drain(20000);
++        u_fabric.hold_mask = 12'hFFF;
++
++        // slot 0, abandoned tile 30 of camera 0
++        abandon_tile(120, 5, 0, "upper slots, abandoned tile of camera 0");
++
++        // slot 1, look-ahead of camera 3 after its tile 1
++        reg_write(CTRL, 32'h3);
++        send_tile(7);
++        wait_requests(6, 1'b0, "upper slots, window of camera 3 tile 1");
++        expect_tag(5, 1, "upper slots, window of camera 3 tile 1");
++        release_tile(5, 7, "upper slots, camera 3 tile 1");
++        wait_requests(7, 1'b0, "upper slots, look-ahead of camera 3");
++        expect_tag(6, 1, "upper slots, look-ahead of camera 3");
++        reg_write(CTRL, 32'h1);
++
++        // slots 2 and 3, abandoned tiles 30 of cameras 1 and 2
++        abandon_tile(121, 8, 2, "upper slots, abandoned tile of camera 1");
++        abandon_tile(122, 9, 3, "upper slots, abandoned tile of camera 2");
++
++        // eight entries, four windows held and four waiting
++        foreach (upper_tiles[i])
++            send_tile(upper_tiles[i]);
++        tap_idle(1);
++        wait_requests(13, 1'b0, "upper slots, windows of the first four tiles");
++        for (int n = 9; n < 13; n++)
++            expect_tag(n, n - 5, "upper slots, window of one of the first four tiles");
++        expect_waiting(13, 0, "upper slots, four windows waiting");
++        reg_expect(CNT_DROPPED, 32'hFFFF, 32'(dropped_base + 6), "upper slots: CNT_DROPPED with eight entries in use");
++
++        // slots 4 to 7 complete, and the waiting windows take slots 8 to 11
++        reg_read(CNT_CHECKED, value);
++        checked = value[15:0];
++        answer_together(tag_mask(9, 13), "slots 4 to 7");
++        wait_requests(17, 1'b0, "upper slots, windows of the last four tiles");
++        expect_upper_grants(9, 13, "slots 8 to 11");
++        expect_each_retired(upper_tiles[0:3], "tiles on slots 4 to 7");
++        reg_expect(CNT_CHECKED, 32'hFFFF, 32'(checked + 4), "upper slots: CNT_CHECKED after slots 4 to 7");
++        expect_waiting(17, 0, "upper slots, slots 0 to 3 and 8 to 11 requested");
++
++        // The record's window completes, but no tile is bound to slot 1.
++        reg_read(CNT_CHECKED, value);
++        set_held(1, 1'b0);
++        repeat (300) @(posedge clk);
++        if (u_fabric.answered(requests_base + 6) == 0)
++            fail("upper slots: look-ahead of camera 3 not answered");
++        reg_expect(CNT_CHECKED, 32'hFFFF, value, "upper slots: CNT_CHECKED with only the record of camera 3 complete");
++        expect_outstanding(7, "record of camera 3 complete");
++
++        // slot 10 before slot 8, then slots 11 and 9
++        release_tile(15, upper_tiles[6], "upper slots, slot 10 with slot 8 held");
++        release_tile(16, upper_tiles[7], "upper slots, slot 11 with slot 8 held");
++        release_tile(14, upper_tiles[5], "upper slots, slot 9 of entry 5");
++        release_tile(13, upper_tiles[4], "upper slots, slot 8");
++
++        // abandoned windows, then tile 2 of camera 3 on the record
++        u_fabric.hold_mask = 12'h0;
++        reg_write(CTRL, 32'h3);
++        reg_read(CNT_CHECKED, value);
++        checked = value[15:0];
++        send_tile(11);
++        tap_idle(1);
++        expect_retired(11, checked, "upper slots, camera 3 tile 2 on its record");
++        check_link_idle();
++        reg_expect(CNT_CHECKED, 32'hFFFF, 32'(counter_base[0] + 14), "upper slots: CNT_CHECKED at the end");
++        reg_expect(CNT_DROPPED, 32'hFFFF, 32'(dropped_base + 6), "upper slots: CNT_DROPPED at the end");
++        reg_expect(CNT_LOOKAHEAD_USED, 32'hFFFF, 32'(used_base + 1), "upper slots: CNT_LOOKAHEAD_USED");
++        reg_expect(CNT_LOOKAHEAD_WASTED, 32'hFFFF, 32'(wasted_base), "upper slots: CNT_LOOKAHEAD_WASTED");
++        reg_expect(STATUS, 32'h13, 32'h0, "upper slots: fault and unchecked bits");
++        if (u_fabric.requests - requests_base != 18)
++            fail($sformatf("upper slots: %0d requests, expected 18", u_fabric.requests - requests_base));
++        if (u_fabric.peak_in_flight > OUTSTANDING_LIMIT)
++            fail($sformatf("upper slots: peak of %0d windows in flight", u_fabric.peak_in_flight));
 +    endtask
 +
 +    // R1 at the limit: the measured tile's own look-ahead is the ninth request.

@@ -29,6 +29,20 @@ $(B0_SYNTH_DIR)/gcv.v: $(B0_SRC)/applied $(call content,synth_b0,constraints/gcv
 # As for A0: the checker runs in the resolved build folder with its inputs
 # one level down, and the reference may hold only the listed unknown values.
 B0_EQUIV_DIR = $(realpath $(BUILD))/b0/equiv
+CLOCK_GATE_LEAF_CELL ?= $(shell sed -n 's/^export CLOCK_GATE_LEAF_CELL *= *//p' flow/late_stages.mk)
+
+# The proof takes three jobs, each of which must pass:
+#   rtl     the patched RTL against B0's synthesized netlist, guided by the
+#           stages of that synthesis
+#   layout  that netlist against the routed netlist with every clock gate
+#           copy merged back into its gate
+#   copies  the merged netlist against the routed one, register by register,
+#           with the copies taken as copies of their gate
+# One job from the RTL to the routed netlist found no relation between the
+# registers within 1668 s, because the clock tree's 998 gate copies match
+# nothing in the RTL or in synthesis. Without them the routed netlist is
+# proved in seconds.
+B0_EQUIV_JOBS := rtl layout copies
 
 .PHONY: equiv-b0
 equiv-b0: $(B0_NETLIST_ODB) $(B0_SYNTH_DIR)/gcv.v
@@ -42,9 +56,19 @@ equiv-b0: $(B0_NETLIST_ODB) $(B0_SYNTH_DIR)/gcv.v
 		grep SV-276 $(B0_EQUIV_DIR)/reference.log | grep -vE 'read of ($(EQUIV_X_READS)) '; } > $(B0_EQUIV_DIR)/unknowns.txt || true
 	@if [ -s $(B0_EQUIV_DIR)/unknowns.txt ]; then \
 		cat $(B0_EQUIV_DIR)/unknowns.txt; echo "equiv-b0: the reference holds unknown values that the job does not list"; exit 1; fi
+	python3 scripts/remove_output.py $(B0_SYNTH_DIR)/gcv.v scan_out $(B0_EQUIV_DIR)/inputs/synth.v
 	EQUIV_ODB=$(B0_NETLIST_ODB) EQUIV_NETLIST=$(B0_EQUIV_DIR)/inputs/routed.v \
 		$(LAYOUT_TOOL) -exit -no_splash flow/equiv_netlist.tcl > $(B0_EQUIV_DIR)/netlist.log 2>&1 \
 		|| { tail -20 $(B0_EQUIV_DIR)/netlist.log; exit 1; }
-	sed -e 's|@KIT_LIB@|$(KIT_LIB)|' -e 's|@SRAM_LIBS@|$(subst $(space),$(comma) ,$(strip $(SRAM_LIBS)))|' \
-		tools/equiv_b0.yaml > $(B0_EQUIV_DIR)/job.yaml
-	cd $(B0_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+	EQUIV_ODB=$(B0_NETLIST_ODB) EQUIV_NETLIST=$(B0_EQUIV_DIR)/inputs/merged.v EQUIV_MERGE_GATE_COPIES=1 \
+		CLOCK_GATE_LEAF_CELL=$(CLOCK_GATE_LEAF_CELL) \
+		$(LAYOUT_TOOL) -exit -no_splash flow/equiv_netlist.tcl > $(B0_EQUIV_DIR)/merged.log 2>&1 \
+		|| { tail -20 $(B0_EQUIV_DIR)/merged.log; exit 1; }
+	@grep 'gate copies' $(B0_EQUIV_DIR)/merged.log
+	for job in $(B0_EQUIV_JOBS); do \
+		sed -e 's|@KIT_LIB@|$(KIT_LIB)|' -e 's|@SRAM_LIBS@|$(subst $(space),$(comma) ,$(strip $(SRAM_LIBS)))|' \
+			tools/equiv_b0_$$job.yaml > $(B0_EQUIV_DIR)/job_$$job.yaml; \
+		(cd $(B0_EQUIV_DIR) && $(EQUIV_TOOL) --config job_$$job.yaml > equiv_$$job.log 2>&1); status=$$?; \
+		echo "equiv-b0 $$job: exit $$status"; tail -1 $(B0_EQUIV_DIR)/equiv_$$job.log | cut -c1-400; \
+		test $$status -eq 0 || exit 1; \
+	done

@@ -110,9 +110,10 @@ The checks that the testbench does not make are listed below.
   was found that gives one.
 * Stepping B0 has its own bench, the A0 bench with a patch that adds the
   outstanding-limit and UNCHECKED cases in four of the twelve runs (the
-  sign-off command allows no more runs). Under the limit of eight no run
-  keeps slots 8 to 11 busy, so mutants 10 and 32, which A0's twelve-slot run
-  kills, survive on B0. The B0 bench reads STATUS after each tile of the
+  sign-off command allows no more runs). Its ``slots`` run puts slots 8 to
+  11 in use under the limit of eight by letting later windows complete
+  first, which kills mutants 10 and 32 on B0 as A0's twelve-slot run does
+  on A0. The B0 bench reads STATUS after each tile of the
   ``step`` case, so a STEP tile that set UNCHECKED would fail it.
 * The four-state check covers one reset case only: both resets together,
   with idle inputs.

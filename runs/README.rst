@@ -53,6 +53,8 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 26    ``xor_01.rst``            XOR, map      n/a       n/a      n/a       n/a                    n/a   29 base layers equal
 27    ``whole_02.rst``          sign-off      +1.030,   0        +0.097    0 edges                pass  A0 and B0 SIGNOFF PASS,
                                               +0.545 B0                                                  equiv-b0 no answer
+28    ``bench_b0_02.rst``       testbench     n/a       n/a      n/a       n/a                    n/a   B0: 30 of 30 mutants
+29    ``equiv_03.rst``          equivalence   n/a       n/a      n/a       n/a                    n/a   B0 routed proved equal
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

@@ -119,9 +119,9 @@ setup and +0.302 ns of hold at the fast corner.
 ``make synth-b0`` synthesized the patched RTL (44,421 cells, 11,001
 registers). ``make equiv-b0`` compared the routed B0 netlist with the
 patched RTL, with the job of A0 on four threads and the B0 synthesis as
-hints. It gave no answer in 600 s::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search reached the end of its wall budget; no-proof no relation between the registers was found
+hints. It gave no answer in 600 s: the search for a relation between the
+registers reached the end of its time budget (the line is quoted in the
+tool notes' log excerpts).
 
 The same job with a budget of 2400 s on two threads ended the same way
 after 1668 s. The 58 undecided points lie in the lens model's multiplier

@@ -12,12 +12,10 @@ Run 4: equivalence of run 3 with RTL
 ``make equiv`` compared the placed netlist of run 3, with scan stitched and
 spares placed, against the RTL. The scan enable was held at 0, both clocks
 were listed and the check started from both resets. It ended without an
-answer, which counts as a failure::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-    used up its share at 1420 s; no-proof no relation between the registers
-    was found; the reset leaves registers unset, so it may hold with
-    unset_registers: chosen_after_reset
+answer after 1420 s, which counts as a failure. The checker reported that
+no relation between the registers was found, and suggested letting
+registers that no reset sets take any value after reset. The log lines are
+quoted in the tool notes' log excerpts.
 
 A second try with that setting ended the same way after 1197 s. A third
 compared the synthesized netlist, before any layout step, and ended the same

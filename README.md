@@ -62,8 +62,6 @@ run has a record in `runs/`. A0 and B0 figures come from run 27 (commit fe4ac35)
 
 ## Test
 
-## Test
-
 The test command, which CI runs through `.ci/run`, is:
 
     make ci

@@ -52,7 +52,7 @@ Interface     Clock    Input (ns)   Output (ns)
 The core clock tree of the block has an insertion delay of 2.6 to 3.2 ns at
 every flop and macro clock pin at the slow corner, with a skew of at most
 0.6 ns, so the chip's tree must deliver ``clk`` to the block's pin in phase
-with the neighbors' trees less that delay. Run 27 measured 2.679 to
+with the neighbors' trees less that delay. Run 30 (release 1.0) measured 2.679 to
 3.045 ns at the slow corner on the sign-off extraction, with a skew of
 0.366 ns. HCLK is asynchronous to ``clk`` and has its own tree.
 
@@ -61,7 +61,7 @@ with the neighbors' trees less that delay. Run 27 measured 2.679 to
 
 The block has eight scan chains between ``scan_in[k]`` and ``scan_out[k]``
 on the south edge. Shift mode holds ``test_mode`` and ``scan_en`` high and
-shifts at 25 MHz (40 ns). The chains of the final A0 layout (run 27) are
+shifts at 25 MHz (40 ns). The chains of the final A0 layout (run 30) are
 given in the table below. B0 keeps them, since its change reconnects only
 the data, reset and gate pins of spare cells.
 
@@ -97,7 +97,7 @@ VSS    75       24.48 to 2037.28, at a pitch of 27.2
 The static IR drop is held to 3% per rail (54 mV) with 5 mW for each SRAM,
 for the block and the chip's grid together. With every strap end held at
 the supply, the final A0 layout drops 6.40 mV (0.355%) on VDD and 6.14 mV
-(0.341%) on VSS at 129.5 mW, or about 72 mA per rail (run 27). The chip's
+(0.341%) on VSS at 129.5 mW, or about 72 mA per rail (run 30). The chip's
 grid may therefore drop up to 47.6 mV (2.64%) per rail at the strap ends.
 A strap end that is
 left unconnected raises the block's own share.

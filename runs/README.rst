@@ -55,6 +55,10 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
                                               +0.545 B0                                                  equiv-b0 no answer
 28    ``bench_b0_02.rst``       testbench     n/a       n/a      n/a       n/a                    n/a   B0: 30 of 30 mutants
 29    ``equiv_03.rst``          equivalence   n/a       n/a      n/a       n/a                    n/a   B0 routed proved equal
+30    ``release_01.rst``        sign-off      +1.030,   0        +0.097    0 edges                pass  release 1.0: A0 and B0
+                                              +0.545 B0                                                  SIGNOFF PASS, 25 steps pass
+31    ``release_01.rst``        release       +1.030,   0        +0.097    0 edges                pass  --release: A0 and B0
+                                              +0.545 B0                                                  SIGNOFF PASS
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

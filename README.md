@@ -9,24 +9,32 @@ correlation or mean-difference threshold sets a sticky fault and raises
 `irq`. The block is one flat level in sky130hd at 80 MHz, with about 44,000
 cells, four resampling lanes and seven SRAM macros.
 
-<img src="runs/route_03.png" width="360" alt="routed gcv, run 18">
+<img src="runs/final_01.png" width="360" alt="routed gcv, run 30">
 
-The picture shows the macros of the routed block of run 18: the four window
-banks in a 2x2 cluster near the north-east corner, 60 um from the east edge,
-the tile buffer in the west and the corner memories in the south.
+The picture, drawn by `flow/picture.tcl`, shows the macros of the routed
+block of run 30 (release 1.0): the four window banks in a 2x2 cluster near
+the north-east corner, 60 um from the east edge, the tile buffer in the west
+and the corner memories in the south.
 
 ## Status
 
-Both revisions pass sign-off. Run 27, `make signoff` from a fresh clone of
-commit fe4ac35 with an empty build folder, ended `SIGNOFF PASS gcv: 29
-passed` for A0 and `SIGNOFF PASS gcv_b0: 30 passed` for B0, and every one of
-the project's own checks passed on both, each with its bad case failing as
-it should. One step of `make signoff` stays open: the project's own
-equivalence job of B0's routed netlist against the patched RTL
-(`equiv-b0`) gives no answer, and stands in `signoff/pending` as
-`equiv_b0`. The sign-off command's equiv and rtl checks pass on B0. Release
-1.0 is not yet named, because `signoff run --release` has not been run on
-either configuration.
+**Release 1.0 is commit 62c9e86.** Both revisions pass sign-off. Run 30,
+`make signoff SIGNOFF_RECORD=--record` from a fresh clone of that commit
+with an empty build folder, passed all 25 of its steps in 71 minutes. It
+ended `SIGNOFF PASS gcv: 29 passed` for A0 and `SIGNOFF PASS gcv_b0: 30
+passed` for B0. Every one of the project's own checks passed on both, each
+with its bad case failing as it should, and the three equivalence jobs
+proved B0's routed netlist equal to the patched RTL. Run 31,
+`signoff run --release` on both configurations of that build, ended
+`SIGNOFF PASS gcv: 30 passed` and `SIGNOFF PASS gcv_b0: 31 passed`.
+Nothing stands in `signoff/pending`.
+
+Three weaknesses are known and left as they are. One via4 cut of VSS at the
+ring of an east window bank carries 2.73 mA against the 2.49 mA average limit
+of the technology LEF, which the requirements do not bound (layout of run
+30, measured from its IR-drop analysis). No test makes a tile unchecked for STEP, so the rule
+that STEP leaves B0's STATUS[4] clear is untested. Survivors 92, 103 and 104
+of the control mutants remain on both revisions.
 
 The RTL of A0 is **frozen** at commit 0ba96aa, whose RTL every layout since
 run 8 was built from. Stepping B0 is the same RTL with the patch
@@ -35,13 +43,14 @@ change `flow/eco_b0.tcl` with spare cells only.
 
 The table below compares the targets of the requirements with the measured
 results of both revisions. Each figure names the run that made it, and each
-run has a record in `runs/`. A0 and B0 figures come from run 27 (commit fe4ac35) unless another run is named.
+run has a record in `runs/`. A0 and B0 figures come from run 30 (commit
+62c9e86) unless another run is named.
 
 | Target | Requirement | A0 | B0 |
 |---|---|---|---|
 | Core clock | 12.5 ns at ss, 1.60 V, 100 C, 0.38 ns uncertainty, 5% OCV | setup +1.030 ns | setup +0.545 ns |
 | Hold | at ff, 0.05 ns uncertainty | +0.097 ns | +0.097 ns |
-| Scan shift | 25 MHz | setup +15.195 ns, hold +0.097 ns; 8 chains shift | setup +15.194 ns, hold +0.097 ns; 8 chains shift |
+| Scan shift | 25 MHz | setup and recovery +15.195 ns, hold +0.097 ns; 8 chains shift | setup and recovery +15.194 ns, hold +0.097 ns; 8 chains shift |
 | Size | about 44,000 cells (specification 8.4), ceiling 76,000 | 43,910 logic cells | 44,086 logic cells |
 | Outline | near 4:3 at 46%; die at most 5.61 mm2 | 2708 x 2032 um core, 45.9% routed, die 5.603 mm2 | the same |
 | Insertion delay | 2.6 to 3.2 ns at every flop and macro pin | 2.679 to 3.045 ns | 2.679 to 3.045 ns |
@@ -53,12 +62,12 @@ run has a record in `runs/`. A0 and B0 figures come from run 27 (commit fe4ac35)
 | Spare cells | groups at most 150 um apart, at least 2% | 222 groups, 3.16%, every point within 75 um | 21 spare cells used, 1,533 left (ties aside) |
 | Respin | at most 30 spare gates a change, no cell added or moved | 6 and 5 groups near the two sites | 3 and 17 gates and a flop; 0 cells added, removed, moved or resized |
 | Base layers | B0 equal to A0 through licon | | 29 layers equal by XOR |
-| Equivalence | netlist equal to the RTL | sign-off equiv and rtl pass; placed netlist proved in CI | sign-off equiv and rtl pass; **own job gives no answer** |
+| Equivalence | netlist equal to the RTL | sign-off equiv and rtl pass; placed netlist proved in CI | sign-off equiv and rtl pass; routed netlist proved by the three own jobs |
 | Verdict latency | at most 100 cycles | 94 cycles | 94 cycles |
 | Tile interval | at most 128 cycles | 127.16 cycles | 127.16 cycles |
 | Power | (for IR drop) | 129.5 mW on the workload | 129.5 mW |
 | DRC, LVS | clean | pass | pass |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.5%, 99.6%; 30 of 30, 17 of 20 | 99.4%, 99.4%; 28 of 30, 17 of 20 |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.5%, 99.6%; 30 of 30, 17 of 20 | 99.5%, 99.6%; 30 of 30, 17 of 20 |
 
 ## Test
 
@@ -88,9 +97,9 @@ routed B0 netlist equal to it (`equiv-b0`), runs the whole `signoff run` on
 (`gds-xor`) and the spare map (`spare-map`, which writes
 `doc/spare_map.rst`). It ends with the hand-off views of both revisions in
 `build/handoff/a0` and `build/handoff/b0` (GDS, LEF, netlist, SDC of both
-modes, and SPEF and Liberty for each corner). It takes about two and a half
-hours and 30 GB. `make signoff SIGNOFF_RECORD=--record` also renews
-`runs/signoff.csv` after a change that moves the main figures.
+modes, and SPEF and Liberty for each corner). It took 71 minutes in run 30.
+`make signoff SIGNOFF_RECORD=--record` also renews `runs/signoff.csv` after
+a change that moves the main figures.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make gds`, `make equiv`, `make early`, `make handoff`, `make b0-sources`,

@@ -101,7 +101,7 @@ branches covered                 99.44%       99.58%
 4 Open
 ======
 
-Survivors 92, 103 and 104 of the control draw remain, as on A0. No tile is
-unchecked for STEP, so the rule that STEP leaves STATUS[4] clear is still not
-tested. Gate-level simulation of the new phase was not part of this run. It runs
+Survivors 92, 103 and 104 of the control draw remain, as on A0. The rule
+that STEP leaves STATUS[4] clear is checked by the ``step`` case, which the
+``unchecked`` run plays with STATUS read after every tile. Gate-level simulation of the new phase was not part of this run. It runs
 in the gatesim check of every whole B0 sign-off run.

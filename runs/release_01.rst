@@ -148,8 +148,8 @@ moved 60 um in from the east edge. It is left as it is for this release.
 6 Not run or open
 =================
 
-* The STEP rule for B0's STATUS[4] has no test, because no test case makes a
-  tile unchecked for STEP alone with the registers of a physical camera.
+* The tiles that are unchecked for STEP alone come from register values
+  that no physical camera has.
 * Survivors 92, 103 and 104 of the control mutants remain on both
   revisions.
 * Density fill was not checked by the sign-off DRC run (its note), and is

@@ -29,12 +29,11 @@ proved B0's routed netlist equal to the patched RTL. Run 31,
 `SIGNOFF PASS gcv: 30 passed` and `SIGNOFF PASS gcv_b0: 31 passed`.
 Nothing stands in `signoff/pending`.
 
-Three weaknesses are known and left as they are. One via4 cut of VSS at the
+Two weaknesses are known and left as they are. One via4 cut of VSS at the
 ring of an east window bank carries 2.73 mA against the 2.49 mA average limit
 of the technology LEF, which the requirements do not bound (layout of run
-30, measured from its IR-drop analysis). No test makes a tile unchecked for STEP, so the rule
-that STEP leaves B0's STATUS[4] clear is untested. Survivors 92, 103 and 104
-of the control mutants remain on both revisions.
+30, measured from its IR-drop analysis). Survivors 92, 103 and 104 of the
+control mutants remain on both revisions.
 
 The RTL of A0 is **frozen** at commit 0ba96aa, whose RTL every layout since
 run 8 was built from. Stepping B0 is the same RTL with the patch

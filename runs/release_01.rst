@@ -75,8 +75,18 @@ outstanding slots, most         12 (A0), 8 (B0)
 =============================== ============================================
 
 B0's worst setup path is the new STATUS read path, from
-``u_ahb_slave.reg_word[7]`` to ``u_regs.reg_rdata[4]``. The allocator path
-keeps +1.265 ns at the slow corner in the change script's own extraction.
+``u_ahb_slave.reg_word[7]`` to ``u_regs.reg_rdata[4]``, at +0.545 ns. The
+worst path through the allocator's grant net at the slow corner, on the
+sign-off extraction, is given below. The B0 figure comes from the site
+check's timing query (``make check-b0``) run once more after run 30 on B0's
+DEF and extraction. The change script's own extraction gave +1.265 ns.
+
+=============================== =============== ===============
+Path                            A0              B0
+=============================== =============== ===============
+through ``alloc_grant``, ss     +2.290 ns       +1.161 ns
+STATUS read, ss                 (reserved bit)  +0.545 ns
+=============================== =============== ===============
 The frozen check of B0 found 0 changes of ports, pins, outline, placement,
 base layers and clock tree. Its goals read 0 cells added, removed, resized
 or moved, with 103 nets rerouted.

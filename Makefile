@@ -63,14 +63,17 @@ functions:
 # with their bad cases. The clock checks read each run's extraction of the
 # slow corner. The hand-off views of both come last. Every step runs even
 # when an earlier one fails, and the last line counts them.
-OWN_CHECKS = check-clock check-layout check-b0 scan-shift four-state \
-             test-clock-check test-layout-checks test-b0-check test-scan-shift test-four-state
+OWN_CHECKS = check-clock check-layout check-b0 scan-shift four-state check-current-density \
+             test-clock-check test-layout-checks test-b0-check test-scan-shift test-four-state \
+             test-current-density
 B0_STEPS   = eco-b0 test-eco-b0 synth-b0 equiv-b0
-B0_CHECKS  = check-clock check-layout scan-shift four-state gds-xor spare-map test-gds-xor test-spare-map
+B0_CHECKS  = check-clock check-layout scan-shift four-state check-current-density gds-xor spare-map \
+             test-gds-xor test-spare-map
 B0_VARS    = DEF=$(abspath $(BUILD))/b0/layout/gcv_b0_final.def \
              SPEF=$(SIGNOFF_B0_DIR)/parasitics/ss_100C_1v60.spef \
              NETLIST=$(abspath $(BUILD))/b0/layout/gcv_b0_final.v \
-             USED_SPARES=$(abspath $(BUILD))/b0/layout/eco_spares.txt
+             USED_SPARES=$(abspath $(BUILD))/b0/layout/eco_spares.txt \
+             IR_DIR=$(SIGNOFF_B0_DIR)/ir
 
 # After a change that moves the main figures, SIGNOFF_RECORD=--record makes
 # both runs renew runs/signoff.csv, which is then committed.

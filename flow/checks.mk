@@ -118,3 +118,74 @@ test-power-sources:
 	cat $(CHECK_DIR)/power_sources_bad.log; \
 	grep -q -F $(power_sources_bad.expect) $(CHECK_DIR)/power_sources_bad.log \
 		&& echo "power sources failed the bad case, as it should"
+
+# ------------------------------------------------------------------------------
+# Power grid current density
+# ------------------------------------------------------------------------------
+
+# The IR analysis of the sign-off run writes the current of every supply
+# resistor. Each segment and via cut must stay within 80% of the average limit
+# of the technology LEF, which leaves room for the fast corner's higher
+# current. A revision's own analysis is named with IR_DIR.
+IR_DIR ?= $(SIGNOFF_DIR)/ir
+CURRENT_LEFS = $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,--lef $(FLOW_BUILD)/views/$(macro).lef)
+CURRENT_CHECK = python3 scripts/check_current_density.py --def $(abspath $(DEF)) \
+	--tech-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(CURRENT_LEFS) --target 0.8
+
+.PHONY: check-current-density test-current-density
+check-current-density:
+	@$(call run_check,current_density,$(CURRENT_CHECK) \
+		--current VDD=$(IR_DIR)/VDD.current.csv --current VSS=$(IR_DIR)/VSS.current.csv)
+
+# Two bad copies of the ground rail's currents: one via4 resistor raised to
+# 100 mA, and a line that is cut short.
+current_via_bad.expect  := "VSS via4"
+current_line_bad.expect := "not understood"
+
+test-current-density:
+	@mkdir -p $(CHECK_DIR); failed=0; \
+	awk -F, -v OFS=, '!raised && $$1 == "met4" && $$4 == "met5" { $$7 = "1.0e-01"; raised = 1 } { print }' \
+		$(IR_DIR)/VSS.current.csv > $(CHECK_DIR)/current_via_bad.csv; \
+	{ cat $(IR_DIR)/VSS.current.csv; echo "met4,2655.6500"; } > $(CHECK_DIR)/current_line_bad.csv; \
+	$(foreach case,current_via_bad current_line_bad,$(call bad_case,$(case),$(CURRENT_CHECK) \
+		--current VDD=$(IR_DIR)/VDD.current.csv --current VSS=$(CHECK_DIR)/$(case).csv,$($(case).expect))) \
+	test $$failed -eq 0 && echo "current density check failed both bad cases, as it should"
+
+# The workload's power at the typical corner of the IR analysis and at the
+# fast corner at 1.95 V, cold and hot, with the SRAM power of the limits added
+# to each SRAM's Liberty figure. The ratio shows what the 80% target leaves.
+POWER_RUN     ?= $(SIGNOFF_DIR)
+POWER_CORNERS := tt_025C_1v80:tt_025C_1v80 ff_n40C_1v95:ff_n40C_1v95 ff_100C_1v95:ff_n40C_1v95
+SRAM_MW       := $(shell sed -n 's/^macro_mw\.sky130_sram_2kbyte_1rw1r_32x512_8 *= *//p' signoff/gcv.limits.toml)
+
+.PHONY: power-corners
+power-corners:
+	@mkdir -p $(CHECK_DIR); \
+	for pair in $(POWER_CORNERS); do \
+		corner=$${pair%%:*}; \
+		POWER_RUN=$(abspath $(POWER_RUN)) POWER_CORNER=$$corner POWER_EXTRACTION=$${pair##*:} \
+		POWER_VIEWS=$(FLOW_BUILD)/views POWER_DEF=$(abspath $(DEF)) \
+			$(CHECK_RUN) scripts/power_corners.tcl > $(CHECK_DIR)/power_$$corner.log 2>&1 & \
+	done; wait; \
+	for pair in $(POWER_CORNERS); do \
+		grep -q "^POWER" $(CHECK_DIR)/power_$${pair%%:*}.log \
+			|| { echo "power-corners: no figure in $(CHECK_DIR)/power_$${pair%%:*}.log"; exit 1; }; \
+	done; \
+	for pair in $(POWER_CORNERS); do grep -h "^POWER" $(CHECK_DIR)/power_$${pair%%:*}.log; done \
+		| awk -v sram=$(SRAM_MW) '{ total = $$3 + sram * $$8; if (NR == 1) typical = total; \
+			printf "%-14s %8.2f mW with %.1f mW for each of %d SRAMs, %.3f of the typical\n", $$2, total, sram, $$8, total / typical }'
+
+# ------------------------------------------------------------------------------
+# Layout against an earlier release
+# ------------------------------------------------------------------------------
+
+# Every drawn layer of A0 against a reference GDS, such as an earlier
+# release's built in its own folder. A grid change above met4 may alter via4
+# (71/44) and met5 (72/20), which are listed; any other layer that differs
+# fails.
+REFERENCE_GDS ?=
+
+.PHONY: gds-xor-reference
+gds-xor-reference: $(FINAL_GDS)
+	@test -n "$(REFERENCE_GDS)" || { echo "gds-xor-reference: REFERENCE_GDS names no file"; exit 1; }
+	$(GDS_XOR) --all-layers --may-differ 71/44 --may-differ 72/20 $(REFERENCE_GDS) $(FINAL_GDS)

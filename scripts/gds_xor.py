@@ -157,6 +157,16 @@ def xor_layer(job):
     return difference.count(), places, time.time() - start
 
 
+def all_layers(layout, first_counts, second_counts):
+    """Every layer drawn in either file, named by its numbers."""
+    found = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if any(flat_counts(layout, index, counts) != (0, 0) for counts in (first_counts, second_counts)):
+            found.append((f"{info.layer}/{info.datatype}", info.layer, info.datatype))
+    return sorted(set(found), key=lambda item: (item[1], item[2]))
+
+
 def compare(arguments):
     start = time.time()
     layout, first_top, second_top, first_cells = read_both(arguments.first, arguments.second, arguments.top)
@@ -166,7 +176,10 @@ def compare(arguments):
     second_counts = occurrences(layout, second_top)
 
     failures = []
-    listed = {(layer, datatype) for _, layer, datatype in BASE_LAYERS}
+    layers = BASE_LAYERS
+    if arguments.all_layers:
+        layers = all_layers(layout, first_counts, second_counts)
+    listed = {(layer, datatype) for _, layer, datatype in layers}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if (info.layer, info.datatype) in listed or info.layer in UPPER_LAYERS:
@@ -176,7 +189,7 @@ def compare(arguments):
 
     jobs = {}
     totals = {}
-    for name, layer, datatype in BASE_LAYERS:
+    for name, layer, datatype in layers:
         label = f"{name} {layer}/{datatype}"
         index = layer_index(layout, layer, datatype)
         if index is None:
@@ -211,7 +224,9 @@ def compare(arguments):
     for label in jobs:
         areas, places, seconds = results[label]
         print(f"{label:28} {totals[label][0]:>12} {totals[label][1]:>12} {areas:>7} {seconds:>5.0f}s")
-        if areas:
+        if areas and label.split()[0] in arguments.may_differ:
+            print(f"DIFFERS {label}: {areas} differing area{'s' if areas > 1 else ''}, at {' '.join(places)}")
+        elif areas:
             failures.append(f"{label}: {areas} differing area{'s' if areas > 1 else ''}, at {' '.join(places)}")
 
     print(f"compared {len(jobs)} layers in {time.time() - start:.0f} s")
@@ -224,6 +239,9 @@ def main():
     parser.add_argument("second", help="GDS to compare with it")
     parser.add_argument("--top", default="gcv", help="top cell of both files")
     parser.add_argument("--jobs", type=int, default=4, help="layers compared at once")
+    parser.add_argument("--all-layers", action="store_true", help="compare every drawn layer, not only the base layers")
+    parser.add_argument("--may-differ", action="append", default=[], metavar="LAYER/DATATYPE",
+                        help="a layer that is listed, not failed, when it differs")
     arguments = parser.parse_args()
 
     try:
@@ -236,9 +254,13 @@ def main():
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
-        print(f"GDS XOR FAILED: {len(failures)} findings on the layers through licon1")
+        scope = "drawn layers" if arguments.all_layers else "layers through licon1"
+        print(f"GDS XOR FAILED: {len(failures)} findings on the {scope}")
         return 1
-    print(f"GDS XOR PASSED: {len(BASE_LAYERS)} layers through licon1 equal")
+    if arguments.all_layers:
+        print(f"GDS XOR PASSED: every drawn layer equal but those listed as DIFFERS")
+    else:
+        print(f"GDS XOR PASSED: {len(BASE_LAYERS)} layers through licon1 equal")
     return 0
 
 

@@ -48,7 +48,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_SCRIPTS)/check_supplies.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/post_pdn.tcl
 
 export MACRO_HALO_UM       = 10
 export CHANNEL_MOUTH_UM    = 0

@@ -39,7 +39,7 @@ place: $(PLACED_DEF)
 # Each stage depends on its own hooks, so that a change to one restarts the
 # flow from that stage.
 PLACE_HOOKS := $(addprefix flow/,check_sdc.tcl post_floorplan.tcl scan_swap.tcl pins.tcl macros.tcl check_macros.tcl \
-               tapcell.tcl pdn.tcl check_supplies.tcl outline.tcl padding.tcl post_place.tcl \
+               tapcell.tcl pdn.tcl post_pdn.tcl check_supplies.tcl outline.tcl padding.tcl post_place.tcl \
                spares.tcl scan_stitch.tcl check_timing_setup.tcl)
 CTS_HOOKS   := flow/clock_tree.tcl flow/post_cts.tcl flow/clock_report.tcl flow/late_stages.mk
 
@@ -96,7 +96,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call content,grt,flow/g
 
 route: $(LAYOUT_DIR)/gcv_routed.def
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call content,route,flow/post_route.tcl)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(LAYOUT_DIR)/gcv_routed.def: $(FLOW_RESULTS)/5_route.odb

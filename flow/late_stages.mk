@@ -56,3 +56,6 @@ export PORT_BUFFER_REACH_UM   = 400
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+
+# The SRAM ring vias get their three cuts once the signals are routed.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_route.tcl

@@ -34,7 +34,8 @@ add_pdn_connect -grid core -layers {met4 met5}
 
 # Each SRAM has its own met3 and met4 ring, and its obstructions stop at met4.
 # The block's met5 straps run on across the macro and land on the ring's met4
-# sides, while the met4 straps stop at the halo.
+# sides, while the met4 straps stop at the halo. Over the macros the straps
+# are widened afterwards (post_pdn.tcl).
 define_pdn_grid -name sram -voltage_domains CORE -macro \
     -cells {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} \
     -orient {R0 MX MY R180} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary

@@ -10,10 +10,13 @@ foreach lef [glob $::env(PICTURE_VIEWS)/*.lef] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros, without the supply grid, and with the signal wires only
-# when asked for.
+# Cells and macros, with the supply grid and the signal wires only when asked
+# for.
 set hidden {}
-set controls {"Instances/Physical/*" "Shape Types/Special Routing/*"}
+set controls {"Instances/Physical/*"}
+if {![info exists ::env(PICTURE_GRID)]} {
+    lappend controls "Shape Types/Special Routing/*"
+}
 if {![info exists ::env(PICTURE_WIRES)]} {
     lappend controls "Nets/*" "Shape Types/Routing/*"
 }

@@ -94,13 +94,29 @@ VDD    74       38.08 to 2023.68, at a pitch of 27.2
 VSS    75       24.48 to 2037.28, at a pitch of 27.2
 ====== ======== =======================================
 
+Over each SRAM the straps widen to 4.8 um between the macro's west and east
+edges, so that each crossing with the SRAM's ring holds three via4 cuts. The
+wider parts are not pins. The pins are the 1.6 um straps from edge to edge,
+and the LEF view covers the rest of the block with an obstruction on every
+layer up to met5.
+
 The static IR drop is held to 3% per rail (54 mV) with 5 mW for each SRAM,
 for the block and the chip's grid together. With every strap end held at
-the supply, the final A0 layout drops 6.40 mV (0.355%) on VDD and 6.14 mV
-(0.341%) on VSS at 129.5 mW, or about 72 mA per rail (run 30). The chip's
-grid may therefore drop up to 47.6 mV (2.64%) per rail at the strap ends.
-A strap end that is
-left unconnected raises the block's own share.
+the supply, the final A0 layout drops 5.84 mV (0.324%) on VDD and 5.62 mV
+(0.312%) on VSS at 129.5 mW, or about 72 mA per rail (run 35). The chip's
+grid may therefore drop up to 48.1 mV (2.68%) per rail at the strap ends.
+A strap end that is left unconnected raises the block's own share.
+
+Every segment and via cut of both rails carries at most 80% of the
+technology LEF's average current limit at 90 C, in the same analysis. The
+worst is a via4 cut at the east window bank's ring, at 0.401 of its limit
+on VSS, and 0.315 on VDD (run 35). The workload draws at most 1.11 times
+that power at the fast corner (1.95 V), within the 1.25 that 80% allows.
+
+Three things stay unchecked at the block's level. The current density of
+the signal nets is not judged. The drop and current are static, so dynamic
+drop and peak currents are left to the chip's analysis. The chip's grid
+beyond the strap ends is the chip's.
 
 3.1 Density fill
 ----------------

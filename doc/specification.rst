@@ -808,9 +808,33 @@ met5 straps run across the macros and join the SRAM rings on their met4
 sides. The met5 straps are the block's supply pins (``VDD``, ``VSS``), and the
 chip's straps meet them at both ends, on the west and east core edges. The
 IR analysis feeds each rail at those ends, 148 points on ``VDD`` and 150 on
-``VSS``. With 5 mW for each SRAM and 132 mW in all, the static drop is
-0.345% on ``VDD`` and 0.350% on ``VSS`` against 3% per rail (run 19). Signals
-use met1 to met4 only.
+``VSS``. Signals use met1 to met4 only.
+
+Over each SRAM every met5 strap is 4.8 um wide, from the macro's west edge
+to its east edge, and each crossing with a ring side holds three via4 cuts
+in a column. A 1.6 um strap on a 1.74 um ring side holds one cut, and the
+crossing nearest to a macro's mid-height then carried up to half of the
+macro's current in the IR analysis. Two crossings, where a strap's centre
+lies 1.36 um from the end of a ring side, have room for one cut only. The three-cut vias are placed after
+detailed routing. Their met4 lies inside the ring side, so they change no
+signal wire, but placed earlier they would change the global router's
+blockages and with them the placement.
+
+The table below gives the grid's targets. The current density target is the
+project's own. It is 80% of the technology LEF's average limit
+(``DCCURRENTDENSITY AVERAGE`` at 90 C) for every segment and via cut of both
+rails, at the workload's power of the IR analysis, which is run at the
+typical corner. The fast corner at 1.95 V draws up to 1.11 times the
+typical power, and the standard cells alone 1.22 times (run 35), both
+within the 1.25 that the 80% target allows.
+
+==================== ============================== ==============================
+Figure               Target                         Check
+==================== ============================== ==============================
+Static IR drop       3% per rail, 5 mW per SRAM     sign-off command
+Current density      80% of the LEF average limit   ``make check-current-density``
+==================== ============================== ==============================
+
 
 13 Clock tree
 =============

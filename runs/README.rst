@@ -59,6 +59,11 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
                                               +0.545 B0                                                  SIGNOFF PASS, 25 steps pass
 31    ``release_01.rst``        release       +1.030,   0        +0.097    0 edges                pass  --release: A0 and B0
                                               +0.545 B0                                                  SIGNOFF PASS
+32    ``grid_01.rst``           grid check    n/a       n/a      n/a       n/a                    n/a   release 1.0: via4 1.096 of
+                                                                                                         its limit, fails
+33    ``grid_01.rst``           IR drop       n/a       n/a      n/a       n/a                    n/a   via4 0.402, placement moved
+34    ``grid_01.rst``           IR drop, XOR  n/a       n/a      n/a       n/a                    pass  via4 0.401, only via4 and
+                                                                                                         met5 differ
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

@@ -88,8 +88,10 @@ the whole `signoff run` on `gcv` in both modes at every corner, then the
 project's own checks for what the sign-off command does not measure, each
 with its bad case: insertion delay and skew (`check-clock`), utilization,
 outline and spare groups (`check-layout`), the respin sites (`check-b0`), the
-scan shift through every chain (`scan-shift`) and the four-state simulation
-after reset (`four-state`). It then makes B0 from A0's routed database
+scan shift through every chain (`scan-shift`), the four-state simulation
+after reset (`four-state`) and the current density of the supply grid
+against 80% of the technology LEF's average limits
+(`check-current-density`). It then makes B0 from A0's routed database
 (`eco-b0`, with its bad case), synthesizes the patched RTL and proves the
 routed B0 netlist equal to it (`equiv-b0`), runs the whole `signoff run` on
 `gcv_b0`, and the own checks on B0, with the base-layer XOR against A0
@@ -103,7 +105,9 @@ a change that moves the main figures.
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make gds`, `make equiv`, `make early`, `make handoff`, `make b0-sources`,
 `make eco-b0`, `make function-b0`, `make power-sources`,
-`make cases` (regenerates `tests/cases/`), `make model` (the Murphi models,
+`make power-corners` (the workload's power at the typical and fast corners),
+`make gds-xor-reference REFERENCE_GDS=FILE` (every layer of A0 against an
+earlier release's GDS), `make cases` (regenerates `tests/cases/`), `make model` (the Murphi models,
 outside CI).
 
 ## Tools

@@ -14,26 +14,30 @@ cells, four resampling lanes and seven SRAM macros.
 The picture, drawn by `flow/picture.tcl`, shows the macros of the routed
 block of run 30 (release 1.0): the four window banks in a 2x2 cluster near
 the north-east corner, 60 um from the east edge, the tile buffer in the west
-and the corner memories in the south.
+and the corner memories in the south. The layout of run 35 (release 1.1)
+gives the same picture, byte for byte, because it differs only in via4 and
+met5, which the picture leaves out.
 
 ## Status
 
-**Release 1.0 is commit 62c9e86.** Both revisions pass sign-off. Run 30,
-`make signoff SIGNOFF_RECORD=--record` from a fresh clone of that commit
-with an empty build folder, passed all 25 of its steps in 71 minutes. It
-ended `SIGNOFF PASS gcv: 29 passed` for A0 and `SIGNOFF PASS gcv_b0: 30
-passed` for B0. Every one of the project's own checks passed on both, each
-with its bad case failing as it should, and the three equivalence jobs
-proved B0's routed netlist equal to the patched RTL. Run 31,
-`signoff run --release` on both configurations of that build, ended
-`SIGNOFF PASS gcv: 30 passed` and `SIGNOFF PASS gcv_b0: 31 passed`.
-Nothing stands in `signoff/pending`.
+**Release 1.1** brings the supply grid of both revisions within 80% of the
+technology LEF's average current limits. Release 1.0 (commit 62c9e86) had a
+via4 cut at 1.10 times its limit, where a met5 strap crosses the ring of an
+east window bank with a single cut (`runs/grid_01.rst`). The met5 straps are
+now 4.8 um wide over every SRAM, with three via4 cuts at each ring crossing,
+and every layer but via4 and met5 is the same as in release 1.0.
 
-Two weaknesses are known and left as they are. One via4 cut of VSS at the
-ring of an east window bank carries 2.73 mA against the 2.49 mA average limit
-of the technology LEF, which the requirements do not bound (layout of run
-30, measured from its IR-drop analysis). Survivors 92, 103 and 104 of the
-control mutants remain on both revisions.
+Run 35, `make signoff SIGNOFF_RECORD=--record` from a fresh clone of commit
+db52aa8 with an empty build folder, passed all 28 of its steps in 62
+minutes. It ended `SIGNOFF PASS gcv: 29 passed` for A0 and `SIGNOFF PASS
+gcv_b0: 30 passed` for B0. Every one of the project's own checks passed on
+both, each with its bad case failing as it should, and the three
+equivalence jobs proved B0's routed netlist equal to the patched RTL. Its
+main figures equal those of release 1.0, so `runs/signoff.csv` is
+unchanged. Nothing stands in `signoff/pending`.
+
+Survivors 92, 103 and 104 of the control mutants remain on both revisions
+and are a known weakness.
 
 The RTL of A0 is **frozen** at commit 0ba96aa, whose RTL every layout since
 run 8 was built from. Stepping B0 is the same RTL with the patch
@@ -42,8 +46,8 @@ change `flow/eco_b0.tcl` with spare cells only.
 
 The table below compares the targets of the requirements with the measured
 results of both revisions. Each figure names the run that made it, and each
-run has a record in `runs/`. A0 and B0 figures come from run 30 (commit
-62c9e86) unless another run is named.
+run has a record in `runs/`. A0 and B0 figures come from run 35 (commit
+db52aa8) unless another run is named.
 
 | Target | Requirement | A0 | B0 |
 |---|---|---|---|
@@ -56,7 +60,8 @@ run has a record in `runs/`. A0 and B0 figures come from run 30 (commit
 | Skew | at most 0.6 ns | 0.366 ns | 0.366 ns |
 | Input and output delays | tap 4.4, read link 6.3, AHB 9, irq 5.6 ns | met | met |
 | Layers | met1 to met4 signals, met5 power | met | met |
-| Static IR drop | 3% per rail at 5 mW per SRAM, fed at the met5 strap ends | VDD 0.355%, VSS 0.341% | VDD 0.355%, VSS 0.341% |
+| Static IR drop | 3% per rail at 5 mW per SRAM, fed at the met5 strap ends | VDD 0.324%, VSS 0.312% | VDD 0.324%, VSS 0.312% |
+| Grid current density | own target: 80% of the LEF's average limit, every segment and cut of both rails | worst via4 cut 0.401 (VSS), 0.315 (VDD) of the limit | the same |
 | SRAM pin slew | 1.5 ns | 0.887 ns worst at ss | 0.887 ns |
 | Spare cells | groups at most 150 um apart, at least 2% | 222 groups, 3.16%, every point within 75 um | 21 spare cells used, 1,533 left (ties aside) |
 | Respin | at most 30 spare gates a change, no cell added or moved | 6 and 5 groups near the two sites | 3 and 17 gates and a flop; 0 cells added, removed, moved or resized |

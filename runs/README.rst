@@ -64,6 +64,10 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 33    ``grid_01.rst``           IR drop       n/a       n/a      n/a       n/a                    n/a   via4 0.402, placement moved
 34    ``grid_01.rst``           IR drop, XOR  n/a       n/a      n/a       n/a                    pass  via4 0.401, only via4 and
                                                                                                          met5 differ
+35    ``release_02.rst``        sign-off      +1.030,   0        +0.097    0 edges                pass  release 1.1: A0 and B0
+                                              +0.545 B0                                                  SIGNOFF PASS, 28 steps pass
+36    ``release_02.rst``        release       +1.030,   0        +0.097    0 edges                pass  --release: A0 and B0
+                                              +0.545 B0                                                  SIGNOFF PASS
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

@@ -99,8 +99,9 @@ via3   0.025 (0.012 mA/cut)         0.026 (0.012 mA/cut)         0.026 (0.013 mA
 via4   0.821 (2.05 mA, 1 cut)       0.315 (0.78 mA, 1 cut)       1.096 (2.73 mA, 1 cut)      0.401 (3.00 mA, 3 cuts)
 ====== ============================ ============================ =========================== ===========================
 
-The hottest ``VSS`` crossing is the same one, at (2655.65, 1003.68), and
-now carries 3.00 mA in three cuts. The hottest ``VDD`` via4 is no longer on a
+The hottest ``VSS`` crossing is the same one, at (2655.65, 1003.68) on the
+east ring side of ``u_win_bank3`` (the release 1.0 record calls it bank 1),
+and now carries 3.00 mA in three cuts. The hottest ``VDD`` via4 is no longer on a
 ring: it is a core crossing at (148.12, 1370.88), west of the tile buffer.
 The met5 strap beside the east feed carries a little more, 0.192 of its
 limit, because the ring now takes more of the current through that strap.

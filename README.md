@@ -20,21 +20,25 @@ met5, which the picture leaves out.
 
 ## Status
 
-**Release 1.1** brings the supply grid of both revisions within 80% of the
-technology LEF's average current limits. Release 1.0 (commit 62c9e86) had a
-via4 cut at 1.10 times its limit, where a met5 strap crosses the ring of an
-east window bank with a single cut (`runs/grid_01.rst`). The met5 straps are
-now 4.8 um wide over every SRAM, with three via4 cuts at each ring crossing,
-and every layer but via4 and met5 is the same as in release 1.0.
+**Release 1.1 is commit 64d17a9.** It brings the supply grid of both
+revisions within 80% of the technology LEF's average current limits.
+Release 1.0 (commit 62c9e86) had a via4 cut at 1.10 times its limit, where
+a met5 strap crosses the ring of an east window bank with a single cut
+(`runs/grid_01.rst`). The met5 straps are now 4.8 um wide over every SRAM,
+with three via4 cuts at each ring crossing, and every layer but via4 and
+met5 is the same as in release 1.0.
 
-Run 35, `make signoff SIGNOFF_RECORD=--record` from a fresh clone of commit
-db52aa8 with an empty build folder, passed all 28 of its steps in 62
-minutes. It ended `SIGNOFF PASS gcv: 29 passed` for A0 and `SIGNOFF PASS
-gcv_b0: 30 passed` for B0. Every one of the project's own checks passed on
-both, each with its bad case failing as it should, and the three
-equivalence jobs proved B0's routed netlist equal to the patched RTL. Its
-main figures equal those of release 1.0, so `runs/signoff.csv` is
-unchanged. Nothing stands in `signoff/pending`.
+Both revisions pass sign-off. Run 35, `make signoff SIGNOFF_RECORD=--record`
+from a fresh clone of commit db52aa8 with an empty build folder, passed all
+28 of its steps in 62 minutes. Commit 64d17a9 differs from it in documents
+and the picture script only. Run 35 ended `SIGNOFF PASS gcv: 29 passed` for
+A0 and `SIGNOFF PASS gcv_b0: 30 passed` for B0. Every one of the project's
+own checks passed on both, each with its bad case failing as it should, and
+the three equivalence jobs proved B0's routed netlist equal to the patched
+RTL. Its main figures equal those of release 1.0, so `runs/signoff.csv` is
+unchanged. Run 36, `signoff run --release` on both configurations of that
+build at commit 64d17a9, ended `SIGNOFF PASS gcv: 30 passed` and
+`SIGNOFF PASS gcv_b0: 31 passed`. Nothing stands in `signoff/pending`.
 
 Survivors 92, 103 and 104 of the control mutants remain on both revisions
 and are a known weakness.
@@ -103,7 +107,7 @@ routed B0 netlist equal to it (`equiv-b0`), runs the whole `signoff run` on
 (`gds-xor`) and the spare map (`spare-map`, which writes
 `doc/spare_map.rst`). It ends with the hand-off views of both revisions in
 `build/handoff/a0` and `build/handoff/b0` (GDS, LEF, netlist, SDC of both
-modes, and SPEF and Liberty for each corner). It took 71 minutes in run 30.
+modes, and SPEF and Liberty for each corner). It took 62 minutes in run 35.
 `make signoff SIGNOFF_RECORD=--record` also renews `runs/signoff.csv` after
 a change that moves the main figures.
 

@@ -86,3 +86,17 @@ max    = 128
 [[goal]]
 figure = "die_area_um2"
 max    = 5610000
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Workload power at the typical corner, 5 mW per SRAM included, and the clock
+# network's share of it
+[[goal]]
+figure = "power_mw"
+max    = 115
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 28

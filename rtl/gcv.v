@@ -204,95 +204,110 @@ module gcv #(
     // Memories
     // -------------------------------------------------------------------------
 
-    gcv_sram_512x32 u_win_bank0 (
-        .clk      (clk),
-        .rst_n    (core_rst_n),
-        .p0_cs    (wb_p0_cs[0]),
-        .p0_we    (wb_p0_we[0]),
-        .p0_addr  (wb_p0_addr[8:0]),
-        .p0_wdata (wb_p0_wdata[31:0]),
-        .p0_rdata (wb_p0_rdata[31:0]),
-        .p1_cs    (wb_p1_cs[0]),
-        .p1_addr  (wb_p1_addr[8:0]),
-        .p1_rdata (wb_p1_rdata[31:0])
+    gcv_sram_512x32 #(
+        .P0_CLOSING_EDGE (0)
+    ) u_win_bank0 (
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .test_enable (test_enable),
+        .p0_cs       (wb_p0_cs[0]),
+        .p0_we       (wb_p0_we[0]),
+        .p0_addr     (wb_p0_addr[8:0]),
+        .p0_wdata    (wb_p0_wdata[31:0]),
+        .p0_rdata    (wb_p0_rdata[31:0]),
+        .p1_cs       (wb_p1_cs[0]),
+        .p1_addr     (wb_p1_addr[8:0]),
+        .p1_rdata    (wb_p1_rdata[31:0])
     );
 
-    gcv_sram_512x32 u_win_bank1 (
-        .clk      (clk),
-        .rst_n    (core_rst_n),
-        .p0_cs    (wb_p0_cs[1]),
-        .p0_we    (wb_p0_we[1]),
-        .p0_addr  (wb_p0_addr[17:9]),
-        .p0_wdata (wb_p0_wdata[63:32]),
-        .p0_rdata (wb_p0_rdata[63:32]),
-        .p1_cs    (wb_p1_cs[1]),
-        .p1_addr  (wb_p1_addr[17:9]),
-        .p1_rdata (wb_p1_rdata[63:32])
+    gcv_sram_512x32 #(
+        .P0_CLOSING_EDGE (0)
+    ) u_win_bank1 (
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .test_enable (test_enable),
+        .p0_cs       (wb_p0_cs[1]),
+        .p0_we       (wb_p0_we[1]),
+        .p0_addr     (wb_p0_addr[17:9]),
+        .p0_wdata    (wb_p0_wdata[63:32]),
+        .p0_rdata    (wb_p0_rdata[63:32]),
+        .p1_cs       (wb_p1_cs[1]),
+        .p1_addr     (wb_p1_addr[17:9]),
+        .p1_rdata    (wb_p1_rdata[63:32])
     );
 
-    gcv_sram_512x32 u_win_bank2 (
-        .clk      (clk),
-        .rst_n    (core_rst_n),
-        .p0_cs    (wb_p0_cs[2]),
-        .p0_we    (wb_p0_we[2]),
-        .p0_addr  (wb_p0_addr[26:18]),
-        .p0_wdata (wb_p0_wdata[95:64]),
-        .p0_rdata (wb_p0_rdata[95:64]),
-        .p1_cs    (wb_p1_cs[2]),
-        .p1_addr  (wb_p1_addr[26:18]),
-        .p1_rdata (wb_p1_rdata[95:64])
+    gcv_sram_512x32 #(
+        .P0_CLOSING_EDGE (0)
+    ) u_win_bank2 (
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .test_enable (test_enable),
+        .p0_cs       (wb_p0_cs[2]),
+        .p0_we       (wb_p0_we[2]),
+        .p0_addr     (wb_p0_addr[26:18]),
+        .p0_wdata    (wb_p0_wdata[95:64]),
+        .p0_rdata    (wb_p0_rdata[95:64]),
+        .p1_cs       (wb_p1_cs[2]),
+        .p1_addr     (wb_p1_addr[26:18]),
+        .p1_rdata    (wb_p1_rdata[95:64])
     );
 
-    gcv_sram_512x32 u_win_bank3 (
-        .clk      (clk),
-        .rst_n    (core_rst_n),
-        .p0_cs    (wb_p0_cs[3]),
-        .p0_we    (wb_p0_we[3]),
-        .p0_addr  (wb_p0_addr[35:27]),
-        .p0_wdata (wb_p0_wdata[127:96]),
-        .p0_rdata (wb_p0_rdata[127:96]),
-        .p1_cs    (wb_p1_cs[3]),
-        .p1_addr  (wb_p1_addr[35:27]),
-        .p1_rdata (wb_p1_rdata[127:96])
+    gcv_sram_512x32 #(
+        .P0_CLOSING_EDGE (0)
+    ) u_win_bank3 (
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .test_enable (test_enable),
+        .p0_cs       (wb_p0_cs[3]),
+        .p0_we       (wb_p0_we[3]),
+        .p0_addr     (wb_p0_addr[35:27]),
+        .p0_wdata    (wb_p0_wdata[127:96]),
+        .p0_rdata    (wb_p0_rdata[127:96]),
+        .p1_cs       (wb_p1_cs[3]),
+        .p1_addr     (wb_p1_addr[35:27]),
+        .p1_rdata    (wb_p1_rdata[127:96])
     );
 
     gcv_sram_512x32 u_tile_buf (
-        .clk      (clk),
-        .rst_n    (core_rst_n),
-        .p0_cs    (tb_p0_cs),
-        .p0_we    (tb_p0_we),
-        .p0_addr  (tb_p0_addr),
-        .p0_wdata (tb_p0_wdata),
-        .p0_rdata (tb_p0_rdata),
-        .p1_cs    (tb_p1_cs),
-        .p1_addr  (tb_p1_addr),
-        .p1_rdata (tb_p1_rdata)
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .test_enable (test_enable),
+        .p0_cs       (tb_p0_cs),
+        .p0_we       (tb_p0_we),
+        .p0_addr     (tb_p0_addr),
+        .p0_wdata    (tb_p0_wdata),
+        .p0_rdata    (tb_p0_rdata),
+        .p1_cs       (tb_p1_cs),
+        .p1_addr     (tb_p1_addr),
+        .p1_rdata    (tb_p1_rdata)
     );
 
     gcv_sram_256x32 u_corner_mem0 (
-        .clk      (clk),
-        .rst_n    (core_rst_n),
-        .p0_cs    (cm_p0_cs[0]),
-        .p0_we    (cm_p0_we[0]),
-        .p0_addr  (cm_p0_addr[7:0]),
-        .p0_wdata (cm_p0_wdata[31:0]),
-        .p0_rdata (cm_p0_rdata[31:0]),
-        .p1_cs    (cm_p1_cs[0]),
-        .p1_addr  (cm_p1_addr[7:0]),
-        .p1_rdata (cm_p1_rdata[31:0])
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .test_enable (test_enable),
+        .p0_cs       (cm_p0_cs[0]),
+        .p0_we       (cm_p0_we[0]),
+        .p0_addr     (cm_p0_addr[7:0]),
+        .p0_wdata    (cm_p0_wdata[31:0]),
+        .p0_rdata    (cm_p0_rdata[31:0]),
+        .p1_cs       (cm_p1_cs[0]),
+        .p1_addr     (cm_p1_addr[7:0]),
+        .p1_rdata    (cm_p1_rdata[31:0])
     );
 
     gcv_sram_256x32 u_corner_mem1 (
-        .clk      (clk),
-        .rst_n    (core_rst_n),
-        .p0_cs    (cm_p0_cs[1]),
-        .p0_we    (cm_p0_we[1]),
-        .p0_addr  (cm_p0_addr[15:8]),
-        .p0_wdata (cm_p0_wdata[63:32]),
-        .p0_rdata (cm_p0_rdata[63:32]),
-        .p1_cs    (cm_p1_cs[1]),
-        .p1_addr  (cm_p1_addr[15:8]),
-        .p1_rdata (cm_p1_rdata[63:32])
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .test_enable (test_enable),
+        .p0_cs       (cm_p0_cs[1]),
+        .p0_we       (cm_p0_we[1]),
+        .p0_addr     (cm_p0_addr[15:8]),
+        .p0_wdata    (cm_p0_wdata[63:32]),
+        .p0_rdata    (cm_p0_rdata[63:32]),
+        .p1_cs       (cm_p1_cs[1]),
+        .p1_addr     (cm_p1_addr[15:8]),
+        .p1_rdata    (cm_p1_rdata[63:32])
     );
 
     // -------------------------------------------------------------------------

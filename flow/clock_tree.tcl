@@ -157,22 +157,6 @@ proc centroid {points} {
     return [list $x $y]
 }
 
-# The point of a group nearest its centroid. A branch buffer goes there, so
-# that it sits among its loads even where the centroid falls on a macro.
-proc medoid_unused {points} {
-    lassign [centroid $points] x y
-    set best [lindex $points 0]
-    set best_distance inf
-    foreach point $points {
-        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-        if {$distance < $best_distance} {
-            set best $point
-            set best_distance $distance
-        }
-    }
-    return [lrange $best 0 1]
-}
-
 # Buffers drive X and inverters Y.
 proc output_of {inst} {
     foreach iterm [$inst getITerms] {
@@ -192,15 +176,30 @@ proc move_to {iterm net} {
 # Tree levels
 # ------------------------------------------------------------------------------
 
+# The smallest leaf cell whose load limit holds the cluster's estimated load:
+# its clock pins and a wire as long as its half perimeter. A list entry is
+# cell:pF, and a bare cell name takes any load.
+proc leaf_cell {cells group} {
+    lassign [span_of $group] width height
+    set load [expr {[llength $group] * $::env(CLOCK_SINK_PF) + [um [expr {$width + $height}]] * $::env(CLOCK_WIRE_PF_PER_UM)}]
+    foreach entry $cells {
+        lassign [split $entry :] cell limit
+        if {$limit eq "" || $load <= $limit} {
+            return $cell
+        }
+    }
+    return $cell
+}
+
 # One level: each cluster of input pins gets a buffer at its centroid, and the
 # buffers' inputs are the points of the next level.
-proc buffer_level {prefix points size span master_name} {
+proc buffer_level {prefix points size span cells} {
     set next {}
     set index 0
     foreach group [cluster $points $size $span] {
         lassign [centroid $group] x y
         set name ${prefix}_$index
-        set buffer [new_cell $master_name $name $x $y]
+        set buffer [new_cell [leaf_cell $cells $group] $name $x $y]
         set net [new_net $name]
         [output_of $buffer] connect $net
         foreach point $group {
@@ -284,10 +283,10 @@ proc leaf_level {prefix net} {
             lappend registers $point
         }
     }
-    set next [buffer_level ${prefix}_leaf $registers $size $span $::env(CLOCK_LEAF_CELL)]
+    set next [buffer_level ${prefix}_leaf $registers $size $span $::env(CLOCK_LEAF_CELLS)]
     set index 0
     foreach point $macros {
-        lappend next {*}[buffer_level ${prefix}_macro_$index [list $point] 1 1 $::env(CLOCK_LEAF_CELL)]
+        lappend next {*}[buffer_level ${prefix}_macro_$index [list $point] 1 1 $::env(CLOCK_LEAF_CELLS)]
         incr index
     }
     set copies 0
@@ -352,24 +351,25 @@ proc branch_spot {group parent_x parent_y} {
     return [lrange $best 0 1]
 }
 
-proc branch_down {driver prefix net x y points fanouts} {
+proc branch_down {driver prefix net x y points fanouts {level 1}} {
     if {![llength $fanouts]} {
         foreach point $points {
             move_to [lindex $point 2] $net
         }
-        lappend ::last_branches [list $driver [lmap point $points {[lindex $point 2] getInst}]]
         return
     }
+    set cell [lindex $::env(CLOCK_BRANCH_CELLS) [expr {$level - 1}]]
     set index 0
     foreach group [bisect $points [lindex $fanouts 0] $::env(CLOCK_BRANCH_SLACK)] {
         if {![llength $group]} continue
         lassign [branch_spot $group $x $y] child_x child_y
         set name ${prefix}_$index
-        set buffer [new_cell $::env(CLOCK_BRANCH_CELL) $name $child_x $child_y]
+        set buffer [new_cell $cell $name $child_x $child_y]
         [$buffer findITerm A] connect $net
         set output [new_net $name]
         [output_of $buffer] connect $output
-        branch_down $buffer ${prefix}_$index $output $child_x $child_y $group [lrange $fanouts 1 end]
+        dict lappend ::branches $level [list $buffer A [lmap point $group {[lindex $point 2] getInst}]]
+        branch_down $buffer ${prefix}_$index $output $child_x $child_y $group [lrange $fanouts 1 end] [expr {$level + 1}]
         incr index
     }
 }
@@ -401,21 +401,67 @@ set fanouts $::env(CLOCK_BRANCH_FANOUTS)
 if {[llength $fanouts] % 2 == 0} {
     error "clk tree: the root and [llength $fanouts] branch levels of inverters would invert the clock"
 }
-set ::last_branches {}
+if {[llength $::env(CLOCK_BRANCH_CELLS)] != [llength $fanouts]} {
+    error "clk tree: [llength $fanouts] branch levels but [llength $::env(CLOCK_BRANCH_CELLS)] branch cells"
+}
+set ::branches [dict create]
 branch_down $root clk_branch $root_net $root_x $root_y $leaves $fanouts
 puts [format "Clock tree: clk branches %s over %d leaves, %d leaves at most under each last branch" \
     [join $fanouts x] [llength $leaves] \
     [expr {int(ceil([llength $leaves] / double([tcl::mathop::* {*}$fanouts])))}]]
 
 # ------------------------------------------------------------------------------
+# clk branch sizes
+# ------------------------------------------------------------------------------
+
+# Each level starts at its own inverter, and a branch whose output slew at the
+# slow corner exceeds CLOCK_BRANCH_SLEW_NS takes the next size up, so that a
+# branch with a long wire or a wide spread of leaves is not the one that sets
+# the tree's latest sink.
+set_propagated_clock [get_clocks clk]
+set sizes $::env(CLOCK_BRANCH_SIZES)
+for {set round 0} {$round < [llength $sizes]} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set resized 0
+    dict for {level nodes} $::branches {
+        foreach node $nodes {
+            set inst [lindex $node 0]
+            set master [[$inst getMaster] getName]
+            set size [lsearch -exact $sizes $master]
+            if {$size < 0 || $size == [llength $sizes] - 1} continue
+            set output [get_pins [$inst getName]/Y]
+            set slew [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
+            if {$slew > $::env(CLOCK_BRANCH_SLEW_NS)} {
+                $inst swapMaster [$::db findMaster [lindex $sizes [expr {$size + 1}]]]
+                incr resized
+            }
+        }
+    }
+    puts "Clock tree: clk branch sizing round $round: $resized branches a size up"
+    if {!$resized} break
+}
+set counts [dict create]
+dict for {level nodes} $::branches {
+    foreach node $nodes {
+        dict incr counts "level $level [[[lindex $node 0] getMaster] getName]"
+    }
+}
+dict for {key count} $counts {
+    puts "Clock tree: clk branch $key: $count"
+}
+
+# ------------------------------------------------------------------------------
 # clk balance
 # ------------------------------------------------------------------------------
 
-# Branches nearer the pin come out early. Each last branch whose latest sink
-# is more than CLOCK_PAD_TOLERANCE_NS ahead of the latest sink of the tree
-# gets delay cells at its input, in rounds, and then a delay chain ahead of
-# the root puts the latest sink at CLOCK_LATE_TARGET_NS. Arrivals are the late
-# ones of the slow corner, with the constraints' derate.
+# Branches nearer the pin come out early. From the first branch level down,
+# each branch whose latest sink is more than CLOCK_PAD_TOLERANCE_NS ahead of
+# the latest sink of the tree gets delay cells at its input, in rounds, so
+# that a delay common to a whole subtree is paid once at its top. The leaves
+# follow with their own tolerance, and then a delay chain ahead of the root
+# puts the latest sink at CLOCK_LATE_TARGET_NS. Arrivals are the late ones of
+# the slow corner, with the constraints' derate.
 # Delay cells as cell:ns, with the delay that each gives at the slow corner
 # into the load of its level, a little above the tables.
 proc delay_table {entries} {
@@ -516,17 +562,15 @@ proc pad_level {nodes table tolerance label} {
     return $padded
 }
 
-set_propagated_clock [get_clocks clk]
-set branch_nodes {}
-set leaf_nodes {}
-foreach branch $::last_branches {
-    lassign $branch driver leaves
-    lappend branch_nodes [list $driver A $leaves]
-    foreach leaf $leaves {
-        lappend leaf_nodes [list $leaf [expr {[is_gate $leaf] ? "CLK" : "A"}] [list $leaf]]
-    }
+set padded 0
+dict for {level nodes} $::branches {
+    incr padded [pad_level $nodes $::branch_delays $::env(CLOCK_PAD_TOLERANCE_NS) branch$level]
 }
-set padded [pad_level $branch_nodes $::branch_delays $::env(CLOCK_PAD_TOLERANCE_NS) branch]
+set leaf_nodes {}
+foreach point $leaves {
+    set leaf [[lindex $point 2] getInst]
+    lappend leaf_nodes [list $leaf [[[lindex $point 2] getMTerm] getName] [list $leaf]]
+}
 incr padded [pad_level $leaf_nodes $::leaf_delays $::env(CLOCK_LEAF_TOLERANCE_NS) leaf]
 
 set arrivals [sink_arrivals]

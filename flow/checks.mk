@@ -175,6 +175,29 @@ power-corners:
 		| awk -v sram=$(SRAM_MW) '{ total = $$3 + sram * $$8; if (NR == 1) typical = total; \
 			printf "%-14s %8.2f mW with %.1f mW for each of %d SRAMs, %.3f of the typical\n", $$2, total, sram, $$8, total / typical }'
 
+# Power by group, SRAM port, clock tree level and unit, from a sign-off run's
+# power report, activity and extraction.
+.PHONY: power-record
+power-record:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/power_record.py $(abspath $(POWER_RUN)) > $(CHECK_DIR)/power_record.txt \
+		|| { cat $(CHECK_DIR)/power_record.txt; exit 1; }
+	@cat $(CHECK_DIR)/power_record.txt
+
+# The workload's power on the clock tree stage's database, with the activity
+# of a sign-off run and wires estimated from the placement, so that a tree can
+# be judged before routing. Only the change between two estimates is read.
+CTS_DEF ?= $(LAYOUT_DIR)/gcv_cts.def
+
+.PHONY: power-estimate
+power-estimate: $(CTS_DEF)
+	@mkdir -p $(CHECK_DIR)
+	POWER_RUN=$(abspath $(POWER_RUN)) POWER_VIEWS=$(FLOW_BUILD)/views POWER_DEF=$(abspath $(CTS_DEF)) \
+		POWER_PERIOD_NS=$(shell sed -n 's/^period_ns *= *//p' signoff/gcv.limits.toml | head -1) \
+		$(CHECK_RUN) scripts/power_estimate.tcl > $(CHECK_DIR)/power_estimate.log 2>&1 \
+		|| { tail -20 $(CHECK_DIR)/power_estimate.log; exit 1; }
+	@grep -E "^(CLOCK|ESTIMATE)" $(CHECK_DIR)/power_estimate.log
+
 # ------------------------------------------------------------------------------
 # Layout against an earlier release
 # ------------------------------------------------------------------------------

@@ -39,6 +39,16 @@ if {[info exists ::env(PICTURE_ONLY)]} {
     puts "Picture: $kept cells shown"
 }
 
+# The standard cells as a map of placement density over a grid of the given
+# pitch in um, since single cells are too small to be drawn at the scale of
+# the whole block.
+if {[info exists ::env(PICTURE_DENSITY_UM)]} {
+    gui::set_heatmap Placement ShowLegend 0
+    gui::set_heatmap Placement GridX $::env(PICTURE_DENSITY_UM)
+    gui::set_heatmap Placement GridY $::env(PICTURE_DENSITY_UM)
+    lappend hidden -display_option [list "Heat Maps/Placement Density" true]
+}
+
 # A part of the layout, given in um.
 set area {}
 if {[info exists ::env(PICTURE_AREA)]} {

@@ -573,13 +573,34 @@ foreach point $leaves {
 }
 incr padded [pad_level $leaf_nodes $::leaf_delays $::env(CLOCK_LEAF_TOLERANCE_NS) leaf]
 
-set arrivals [sink_arrivals]
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+# The root's delay cells are tried from the longest down, and one that puts
+# the latest sink past the target is taken out again, since the delay that a
+# cell adds ahead of the root differs from its table figure by up to 0.1 ns.
+proc remove_delay {inst pin} {
+    set input [$inst findITerm $pin]
+    set delay [[$input getNet] getName]
+    set cell [$::block findInst [string range $delay 0 end-[string length _clock]]]
+    set net [[$cell findITerm A] getNet]
+    move_to $input $net
+    odb::dbNet_destroy [$::block findNet $delay]
+    set ::tree_cells [lsearch -all -inline -not -exact $::tree_cells [$cell getName]]
+    odb::dbInst_destroy $cell
+}
+
+set latest [tcl::mathfunc::max {*}[dict values [sink_arrivals]]]
 set index 0
-while {[set cell [pick_delay $::root_delays [expr {$::env(CLOCK_LATE_TARGET_NS) - $latest}]]] ne ""} {
-    insert_delay $root A $cell clk_root_delay_$index
-    set latest [tcl::mathfunc::max {*}[dict values [sink_arrivals]]]
-    incr index
+foreach entry $::root_delays {
+    set cell [lindex $entry 0]
+    while {$latest + [lindex $entry 1] <= $::env(CLOCK_LATE_TARGET_NS) + $::env(CLOCK_ROOT_TRIAL_NS)} {
+        insert_delay $root A $cell clk_root_delay_$index
+        set trial [tcl::mathfunc::max {*}[dict values [sink_arrivals]]]
+        if {$trial > $::env(CLOCK_LATE_TARGET_NS)} {
+            remove_delay $root A
+            break
+        }
+        set latest $trial
+        incr index
+    }
 }
 set arrivals [dict values [sink_arrivals]]
 puts [format "Clock tree: clk %d padding cells, %d root delay cells, sinks %.3f to %.3f ns" \

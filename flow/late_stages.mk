@@ -45,13 +45,16 @@ CLOCK_BRANCH_DELAY_CELLS += sky130_fd_sc_hd__clkdlybuf4s18_2:0.63 sky130_fd_sc_h
 CLOCK_BRANCH_DELAY_CELLS += sky130_fd_sc_hd__clkbuf_8:0.36
 CLOCK_LEAF_DELAY_CELLS   := sky130_fd_sc_hd__clkdlybuf4s50_1:1.03 sky130_fd_sc_hd__clkdlybuf4s25_1:0.63
 CLOCK_LEAF_DELAY_CELLS   += sky130_fd_sc_hd__clkdlybuf4s15_1:0.47 sky130_fd_sc_hd__clkbuf_1:0.27
-CLOCK_ROOT_DELAY_CELLS   := sky130_fd_sc_hd__clkdlybuf4s15_2:0.50 sky130_fd_sc_hd__clkbuf_4:0.30
-CLOCK_ROOT_DELAY_CELLS   += sky130_fd_sc_hd__clkbuf_16:0.15
+CLOCK_ROOT_DELAY_CELLS   := sky130_fd_sc_hd__clkdlybuf4s15_2:0.59 sky130_fd_sc_hd__clkbuf_4:0.38
+CLOCK_ROOT_DELAY_CELLS   += sky130_fd_sc_hd__clkbuf_8:0.29 sky130_fd_sc_hd__clkbuf_16:0.21
 export CLOCK_BRANCH_DELAY_CELLS CLOCK_LEAF_DELAY_CELLS CLOCK_ROOT_DELAY_CELLS
 export CLOCK_PAD_TOLERANCE_NS  = 0.15
 export CLOCK_LEAF_TOLERANCE_NS = 0.10
 export CLOCK_PAD_ROUNDS        = 4
-export CLOCK_LATE_TARGET_NS    = 3.05
+export CLOCK_LATE_TARGET_NS    = 3.12
+# A root delay cell is tried where its table figure passes the target by at
+# most CLOCK_ROOT_TRIAL_NS, and kept only if the latest sink stays within it.
+export CLOCK_ROOT_TRIAL_NS     = 0.20
 export CLOCK_BRANCH_LEVELS = 8:250 4:600
 
 # Timing repair waits for the constraints to be read again on the tree.

@@ -550,20 +550,24 @@ hook $flop D $next
 
 # The read data register takes
 #   D = old_D | (read_access & status_read_select & unchecked)
-# which holds its value while no read is under way, as old_D does.
+# which holds its value while no read is under way, as old_D does. Its two
+# gates on old_D's path are taken first, so that the repeaters of the
+# fetched selects cannot use up the nearest group's inverter and send the
+# read data through a distant one.
 set read_site [center $read_flop]
 set old_data [[$read_flop findITerm D] getNet]
+set read_gate [take a21oi $read_site unchecked]
+set data_n [drive $read_gate [new_name read_data_n]]
+set read_data [invert $data_n $read_site unchecked read_data]
 set select_gate [take nand2 $read_site unchecked]
 hook $select_gate A [lindex [fetch $read_select [center $select_gate] 1 unchecked read_select] 0]
 hook $select_gate B [lindex [fetch $unchecked [center $select_gate] 1 unchecked status_unchecked] 0]
 set selected_n [drive $select_gate [new_name unchecked_read_n]]
 set selected [invert $selected_n $read_site unchecked unchecked_read]
-set read_gate [take a21oi $read_site unchecked]
 hook $read_gate A1 $selected
 hook $read_gate A2 [lindex [fetch $read_access [center $read_gate] 1 unchecked read_access $read_access_sign] 0]
 hook $read_gate B1 $old_data
-set data_n [drive $read_gate [new_name read_data_n]]
-hook $read_flop D [invert $data_n $read_site unchecked read_data]
+hook $read_flop D $read_data
 
 foreach change {limit unchecked} {
     if {[dict get $::count $change] > $gate_limit} {

@@ -175,6 +175,16 @@ power-corners:
 		| awk -v sram=$(SRAM_MW) '{ total = $$3 + sram * $$8; if (NR == 1) typical = total; \
 			printf "%-14s %8.2f mW with %.1f mW for each of %d SRAMs, %.3f of the typical\n", $$2, total, sram, $$8, total / typical }'
 
+# Setup slack at the enable of each SRAM port's clock gate, beside that of the
+# port's csb pin, at the slow corner in functional mode.
+.PHONY: sram-gates
+sram-gates:
+	@mkdir -p $(CHECK_DIR)
+	GATE_LIBS="$(CHECK_LIBS)" GATE_VIEWS=$(FLOW_BUILD)/views GATE_DEF=$(abspath $(DEF)) GATE_SPEF=$(abspath $(SPEF)) \
+		GATE_SDC=$(abspath $(CLOCK_SDC)) $(CHECK_RUN) scripts/sram_gate_slack.tcl > $(CHECK_DIR)/sram_gates.log 2>&1 \
+		|| { tail -5 $(CHECK_DIR)/sram_gates.log; exit 1; }
+	@grep -E "port [01]|^SRAM GATES" $(CHECK_DIR)/sram_gates.log
+
 # Power by group, SRAM port, clock tree level and unit, from a sign-off run's
 # power report, activity and extraction.
 .PHONY: power-record

@@ -337,17 +337,20 @@ def report_srams(block, figures):
         for port in "01":
             rate, duty = block.toggle(f"{name}.csb{port}")
             select = 1.0 - duty
-            bursts = rate / 2.0 / block.frequency(block.net(name, f"clk{port}"))
+            frequency = block.frequency(block.net(name, f"clk{port}"))
+            bursts = rate / 2.0 / frequency
+            edges = block.toggle(f"{name}.clk{port}")[0] / 2.0 / frequency
             rows.append((name, port, f"{select:.4f}", f"{bursts * 1000:.2f}", f"{select + bursts:.4f}",
-                         f"{block.mw(name) / 2:.3f}"))
+                         f"{edges:.4f}", f"{block.mw(name) / 2:.3f}"))
         macro_rows.append((name, block.cell(name), f"{block.mw(name):.3f}", f"{MACRO_ADDED_MW:.3f}",
                            f"{block.mw(name) + MACRO_ADDED_MW:.3f}"))
     macro_sum = sum(block.mw(name) + MACRO_ADDED_MW for name in macros)
     macro_rows.append(("total", "", "", "", f"{macro_sum:.3f}"))
     print("A burst is a run of selected cycles. The gated column is the share of cycles that a gate\n"
-          "enabled by the select of this cycle or the one before would pass. Each macro's power in\n"
-          "instances.tsv is split evenly between its two ports.\n")
-    print(table(["macro", "port", "select duty", "bursts per 1000 cycles", "gated", "power mW"], rows))
+          "enabled by the select of this cycle or the one before would pass, and the edges column the\n"
+          "share of cycles with a rising edge at the macro's clock pin in the workload. Each macro's\n"
+          "power in instances.tsv is split evenly between its two ports.\n")
+    print(table(["macro", "port", "select duty", "bursts per 1000 cycles", "gated", "edges", "power mW"], rows))
     print(f"The macro group also holds {MACRO_ADDED_MW:g} mW for each SRAM that the instance table leaves out.\n")
     print(table(["macro", "cell", "instances mW", "added mW", "total mW"], macro_rows))
     if abs(macro_sum - figures["macro_power_mw"]) > TOLERANCE * figures["macro_power_mw"]:

@@ -117,6 +117,29 @@ named by their plusargs in ``design.json``.
        stated.
      - The floorplan check on the placed layout in CI, and ``make
        check-layout`` on the routed layout (45.9% in run 13).
+   * - R13
+     - A stopped SRAM port clock keeps the tile's last write on port 0 as
+       the macro's current access, and the lane run's port 1 read of that
+       word is then a read during write, which the macro leaves undefined.
+     - serious
+     - Each port gate is enabled by its select or its select of the cycle
+       before, so every burst ends with a deselected edge. A window bank's
+       port 0, selected whenever port 1 reads, takes the select alone.
+     - The testbench on RTL and on both revisions' netlists: its
+       single-tile latency run (``+test=latency``) and the corner jobs of
+       the other runs. With the tile buffer's port 0 on its select alone,
+       11 of the 16 runs fail (run 39).
+   * - R14
+     - The port gates lower the macros' power, not the clock network's, so
+       a 27 mW clock goal rested on the tree sizing alone (26.6 to 27.6 mW
+       estimated).
+     - serious
+     - The clock network goal is 28 mW, met by clock network items only:
+       level and leaf sizing, and delay cells cut to what the window
+       needs.
+     - The clock group of the power estimate at the tree stage on release
+       1.1's placement (run 38: 32.8 to 25.0 mW), and the sign-off power
+       of the routed layout (runs 40 and 41).
 
 2 Second review
 ===============

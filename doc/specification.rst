@@ -679,6 +679,62 @@ A window bank holds 12 slots of 36 words, 432 of its 512 words. The tile
 buffer holds 8 tiles of 64 quads. Each corner memory holds the caches of two
 cameras, 81 words each at offsets 0 and 128.
 
+10.1 Port clocks
+----------------
+
+The macros' views charge their clock energy at every rising edge of each
+port, whether the port is selected or not. Each port's clock therefore
+passes a clock gate (``gcv_clock_gate``, a ``sdlclkp``) inside the wrapper,
+and the gate's output drives the macro's ``clk0`` or ``clk1``. The gates
+take the test enable of every other gate (``scan_en | test_mode``).
+
+A stopped port clock leaves the macro holding its last access as its
+current one. After a write on port 0, a port 1 read of the same word would
+then be a read during write, which the macro leaves undefined. Each gate is
+therefore enabled by the port's select or by its select of the cycle before
+(a register in the wrapper), so that every burst ends with one edge at which
+the port is deselected. The one exception is port 0 of a window bank, which
+is enabled by its select alone: the gather selects port 0 of every bank in
+each cycle in which it reads port 1, so port 0's registered access is always
+that of the cycle in which port 1 reads. The table below gives the enables
+and the share of the workload's clock edges that each passes (run 40).
+
+================ ========================= ============ ================
+Port             Enable                    Select duty  Edges passed
+================ ========================= ============ ================
+Window bank, 0   select                    0.531-0.535  0.531-0.535
+Window bank, 1   select or previous select 0.443        0.477
+Tile buffer, 0   select or previous select 0.443        0.499
+Tile buffer, 1   select or previous select 0.443        0.477
+Corner memory, 0 select or previous select 0.024        0.031-0.032
+Corner memory, 1 select or previous select 0.020        0.027
+================ ========================= ============ ================
+
+The cases that the gates could break are held as follows.
+
+* Read data. The macro drives a read's data after the falling edge and
+  keeps it until its next rising edge. Where that edge is gated, the data
+  stays longer, and the wrapper's read register, on the ungated clock, takes
+  it at the next rising edge as before.
+* Back-to-back accesses and the first access after an idle spell. A
+  select enables its own cycle's edge, since the gate's latch takes the
+  enable while the clock is low. The enable's path starts at the same select
+  logic that drives ``csb`` and ends at the gate's latch, which sign-off
+  times as a setup check. ``make sram-gates`` lists each gate's slack beside
+  its ``csb`` pin's.
+* Reset. The select of the cycle before resets to 1, so the gated clocks
+  run through reset and at the first edge after it, and every macro leaves
+  reset with a deselected access. A window bank's port 0 keeps its clock
+  stopped in reset and takes a fresh access with the next gather read.
+* Scan. The test enable holds every gate open in shift and, with
+  ``test_mode``, in capture, so the macros see the free-running clock as
+  before.
+
+The testbench's single-tile latency run and the corner jobs of the other
+runs meet the read-during-write case on every tile buffer and corner memory
+port. With the tile buffer's port 0 enabled by its select alone, 11 of the
+16 runs of the testbench fail.
+
 11 Respin provisions
 ====================
 
@@ -856,9 +912,9 @@ keeps it. From the pin down, every sink lies under the same cells:
 
 * the root, a ``clkinv_16`` at the ``clk`` pin on the south edge, behind a
   short delay chain that sets the insertion delay;
-* five levels of ``clkinv_16`` branches with fanouts of 2, 2, 4, 4 and 4;
-* one leaf cell: a ``clkbuf_8`` over at most 16 ungated registers within
-  100 um, a ``clkbuf_8`` for each macro clock pin, or a clock gate.
+* five levels of branch inverters with fanouts of 2, 2, 4, 4 and 4;
+* one leaf cell: a clock buffer over at most 16 ungated registers within
+  100 um, or a clock gate, among them the gate of each SRAM port.
 
 The root and the branches are inverters, six in every path, so that every
 sink sees the rising edge. At the slow corner a ``clkinv_16`` takes about
@@ -869,21 +925,56 @@ medians and places each part's inverter halfway from the part's point nearest
 the parent to its centre, on a load. A path therefore heads about straight
 for its leaf.
 
+Each cell is sized to what it drives, since the clock network's power is
+mostly the switching of its own inputs and wires. The table below gives the
+sizes.
+
+============== ================================== ==============================
+Level          Cell                               Rule
+============== ================================== ==============================
+Root           ``clkinv_16``                      fixed
+Branch 1 to 3  ``clkinv_16``                      long wires to four inverters
+Branch 4       ``clkinv_8``, else ``clkinv_16``   next size where the slow-corner
+                                                  output slew exceeds 0.25 ns
+Branch 5       ``clkinv_4``, else the next sizes  as for level 4
+Leaf buffer    ``clkbuf_2``, ``clkbuf_4``,        the smallest whose limit holds
+               ``clkbuf_8``                       the estimated load (0.012 and
+                                                  0.025 pF)
+Clock gate     ``sdlclkp_4``                      fixed
+============== ================================== ==============================
+
+A leaf's estimated load is 0.0018 pF for each register clock pin and
+0.0002 pF/um of wire over the cluster's half perimeter. At these limits a
+leaf's output slew stays under 0.1 ns at the typical corner, against the
+150 ps that sign-off allows.
+
 Every clock gate is copied once for each cluster of at most 6 of its
 registers and placed at that cluster, and every copy is a ``sdlclkp_4``. A
 gate then drives its registers directly, and gated registers lie exactly as
-deep as the rest. The copies share the gate's enable and test enable.
+deep as the rest. The copies share the gate's enable and test enable. A copy
+of 12 registers read 179 ps of clock slew at the typical corner, so the
+clusters stay at 6. An SRAM port's gate has the one clock pin as its load,
+and stands at that pin as its leaf cell.
 
 13.3 Balance
 ------------
 
 Branches near the pin come out early. The script times the tree with
-placement parasitics, then adds clock delay cells at the input of every last
-branch, and then of every leaf, whose latest sink is more than 0.15 ns (0.10
-ns for leaves) ahead of the latest sink of the tree. Last it inserts delay
-cells ahead of the root until the latest sink reaches 3.12 ns in that
-estimate. The routed tree comes out about 0.1 ns earlier in the sign-off
-extraction, near the middle of the window. The figures of each layout are in
+placement parasitics and adds clock delay cells from the first branch level
+down: at the input of every branch whose latest sink is more than 0.15 ns
+ahead of the latest sink of the tree, and then of every leaf more than
+0.10 ns ahead. A delay that a whole subtree needs is so paid once at its
+top. The delay cells are those with the least energy for their delay: the
+``clkdlybuf4s`` cells and ``clkbuf_2`` at branches, and ``clkbuf_1`` and the
+``clkdlybuf4s`` cells at leaves. The smallest step at a leaf is a
+``clkbuf_1`` of about 0.27 ns, so differences below that stay.
+
+Last, delay cells ahead of the root are tried from the longest down, and one
+is kept only if the latest sink stays within 3.12 ns in that estimate,
+because the delay that a cell adds there differs from its table figure by
+a few hundredths of a ns either way. The routed
+tree then lies about 0.1 ns wider than the estimate, between 2.73 and 3.12 ns
+in the sign-off extraction (run 40). The figures of each layout are in
 ``runs/``.
 
 13.4 HCLK

@@ -52,16 +52,16 @@ Interface     Clock    Input (ns)   Output (ns)
 The core clock tree of the block has an insertion delay of 2.6 to 3.2 ns at
 every flop and macro clock pin at the slow corner, with a skew of at most
 0.6 ns, so the chip's tree must deliver ``clk`` to the block's pin in phase
-with the neighbors' trees less that delay. Run 30 (release 1.0) measured 2.679 to
-3.045 ns at the slow corner on the sign-off extraction, with a skew of
-0.366 ns. HCLK is asynchronous to ``clk`` and has its own tree.
+with the neighbors' trees less that delay. Run 41 (release 1.2) measured
+2.729 to 3.123 ns at the slow corner on the sign-off extraction, with a skew
+of 0.394 ns. HCLK is asynchronous to ``clk`` and has its own tree.
 
 2.1 Scan
 --------
 
 The block has eight scan chains between ``scan_in[k]`` and ``scan_out[k]``
 on the south edge. Shift mode holds ``test_mode`` and ``scan_en`` high and
-shifts at 25 MHz (40 ns). The chains of the final A0 layout (run 30) are
+shifts at 25 MHz (40 ns). The chains of the final A0 layout (run 41) are
 given in the table below. B0 keeps them, since its change reconnects only
 the data, reset and gate pins of spare cells.
 
@@ -69,8 +69,10 @@ the data, reset and gate pins of spare cells.
 Chain   Clock    Flops    Note
 ======= ======== ======== ==============================================
 0       hclk     84       the AHB clock domain
-1       clk      1622
-2 to 7  clk      1623     each
+1 to 3  clk      1624     each
+4       clk      1625
+5, 6    clk      1624     each
+7       clk      1625
 ======= ======== ======== ==============================================
 
 A chain's flops sit in order of placement. The core-clock chains hold the
@@ -102,15 +104,15 @@ layer up to met5.
 
 The static IR drop is held to 3% per rail (54 mV) with 5 mW for each SRAM,
 for the block and the chip's grid together. With every strap end held at
-the supply, the final A0 layout drops 5.84 mV (0.324%) on VDD and 5.62 mV
-(0.312%) on VSS at 129.5 mW, or about 72 mA per rail (run 35). The chip's
-grid may therefore drop up to 48.1 mV (2.68%) per rail at the strap ends.
+the supply, the final A0 layout drops 4.26 mV (0.237%) on VDD and 4.21 mV
+(0.234%) on VSS at 104.7 mW, or about 58 mA per rail (run 41). The chip's
+grid may therefore drop up to 49.7 mV (2.76%) per rail at the strap ends.
 A strap end that is left unconnected raises the block's own share.
 
 Every segment and via cut of both rails carries at most 80% of the
 technology LEF's average current limit at 90 C, in the same analysis. The
-worst is a via4 cut at the east window bank's ring, at 0.401 of its limit
-on VSS, and 0.315 on VDD (run 35). The workload draws at most 1.11 times
+worst is a via4 cut at the east window bank's ring, at 0.321 of its limit
+on VSS, and 0.254 on VDD (run 41). The workload draws at most 1.12 times
 that power at the fast corner (1.95 V), within the 1.25 that 80% allows.
 
 Three things stay unchecked at the block's level. The current density of
@@ -118,7 +120,32 @@ the signal nets is not judged. The drop and current are static, so dynamic
 drop and peak currents are left to the chip's analysis. The chip's grid
 beyond the strap ends is the chip's.
 
-3.1 Density fill
+3.1 Block power
+---------------
+
+The block's power on the testbench's workload run (four cameras at one tile
+per 128 cycles) is given in the table below for each corner, from the final
+A0 layout with its sign-off extraction (run 41, ``make power-corners``).
+Each figure holds 5 mW for each SRAM, which the limits add, because the SRAM
+views give typical figures only and leave out most of the array's power.
+B0 draws the same within 0.01 mW.
+
+================= =========== ==============
+Corner            Power (mW)  Of the typical
+================= =========== ==============
+tt, 1.80 V, 25 C  104.7       1.000
+ss, 1.60 V, 100 C 93.2        0.890
+ff, 1.95 V, -40 C 113.3       1.082
+ff, 1.95 V, 100 C 116.8       1.115
+================= =========== ==============
+
+At the typical corner the clock network takes 23.6 mW, the registers
+26.9 mW, the other logic 7.7 mW and the SRAMs 46.5 mW, of which 35 mW is the
+added figure. Each SRAM port's clock is gated in the block, so the SRAMs'
+share follows the use of their ports. An idle block still draws the clock
+network and the clock power of its ungated registers.
+
+3.2 Density fill
 ----------------
 
 The block's GDS holds the cells' own fill and decap cells but no metal or
@@ -166,3 +193,8 @@ STATUS[4]       reserved, reads 0                 UNCHECKED, W1C, set by SIZE
 
 Software written for A0 runs on B0. Software for B0 can clear UNCHECKED
 with the other STATUS bits by writing 0x1F.
+
+Release 1.2 changes every layer of A0, from the SRAM port gates of its RTL
+to its placement and routing, so its A0 and B0 replace those of release 1.1
+together. B0 of release 1.2 is a metal-only change of release 1.2's A0 and
+must never be paired with the base layers of an earlier release.

@@ -37,6 +37,11 @@ the bank writer in ``gcv_control``, which passes the gather's port 0 reads
 through and writes only in cycles in which the gather does not read that
 bank.
 
+Each wrapper also gates the clock of each macro port, as the specification
+gives in its section on port clocks. The gates change no cycle of the
+wrapper's ports: a select still reaches the macro in its own cycle, and the
+read data still arrives in cycle t + 2.
+
 3 Internal interfaces
 =====================
 

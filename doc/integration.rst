@@ -112,7 +112,7 @@ A strap end that is left unconnected raises the block's own share.
 Every segment and via cut of both rails carries at most 80% of the
 technology LEF's average current limit at 90 C, in the same analysis. The
 worst is a via4 cut at the east window bank's ring, at 0.321 of its limit
-on VSS, and 0.254 on VDD (run 41). The workload draws at most 1.12 times
+on VSS, and 0.254 on VDD (run 41). The workload draws at most 1.11 times
 that power at the fast corner (1.95 V), within the 1.25 that 80% allows.
 
 Three things stay unchecked at the block's level. The current density of

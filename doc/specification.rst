@@ -697,7 +697,7 @@ the port is deselected. The one exception is port 0 of a window bank, which
 is enabled by its select alone: the gather selects port 0 of every bank in
 each cycle in which it reads port 1, so port 0's registered access is always
 that of the cycle in which port 1 reads. The table below gives the enables
-and the share of the workload's clock edges that each passes (run 40).
+and the share of the workload's clock edges that each passes (run 41).
 
 ================ ========================= ============ ================
 Port             Enable                    Select duty  Edges passed
@@ -881,7 +881,7 @@ project's own. It is 80% of the technology LEF's average limit
 (``DCCURRENTDENSITY AVERAGE`` at 90 C) for every segment and via cut of both
 rails, at the workload's power of the IR analysis, which is run at the
 typical corner. The fast corner at 1.95 V draws up to 1.11 times the
-typical power, and the standard cells alone 1.22 times (run 35), both
+typical power, and the standard cells alone 1.21 times (run 41), both
 within the 1.25 that the 80% target allows.
 
 ==================== ============================== ==============================
@@ -974,7 +974,7 @@ is kept only if the latest sink stays within 3.12 ns in that estimate,
 because the delay that a cell adds there differs from its table figure by
 a few hundredths of a ns either way. The routed
 tree then lies about 0.1 ns wider than the estimate, between 2.73 and 3.12 ns
-in the sign-off extraction (run 40). The figures of each layout are in
+in the sign-off extraction (run 41). The figures of each layout are in
 ``runs/``.
 
 13.4 HCLK

@@ -115,6 +115,12 @@ The checks that the testbench does not make are listed below.
   first, which kills mutants 10 and 32 on B0 as A0's twelve-slot run does
   on A0. The B0 bench reads STATUS after each tile of the
   ``step`` case, so a STEP tile that set UNCHECKED would fail it.
+* A port clock gate that is open more often than it must be changes no
+  output, so the testbench cannot see it. The sign-off command sets aside
+  the mutant that holds the tile buffer's port 0 gate open for that
+  reason, and only the workload's power shows such a fault. A gate that
+  is closed too often is caught, for example by the read during write
+  that follows a missing closing edge.
 * The four-state check covers one reset case only: both resets together,
   with idle inputs.
 * Chains 2 and 4 end on flops without reset, so their scan outputs are

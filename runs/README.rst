@@ -68,6 +68,14 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
                                               +0.545 B0                                                  SIGNOFF PASS, 28 steps pass
 36    ``release_02.rst``        release       +1.030,   0        +0.097    0 edges                pass  --release: A0 and B0
                                               +0.545 B0                                                  SIGNOFF PASS
+37    ``power_01.rst``          power record  n/a       n/a      n/a       n/a                    n/a   release 1.1: 129.5 mW, clock
+                                                                                                         network 31.2 mW
+38    ``power_02.rst``          clock tree    n/a       n/a      n/a       n/a                    n/a   tree trials, clock network
+                                                                                                         32.8 to 25.0 mW (estimate)
+39    ``power_02.rst``          sign-off      +0.762    0        +0.094    0 edges                n/a   port gates: 104.7 mW, B0
+                                subset                                                                   script reordered
+40    ``power_02.rst``          sign-off      +0.762,   0        +0.094    0 edges                pass  A0 and B0 SIGNOFF PASS,
+                                              +0.632 B0                                                  28 steps pass
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

@@ -9,71 +9,84 @@ correlation or mean-difference threshold sets a sticky fault and raises
 `irq`. The block is one flat level in sky130hd at 80 MHz, with about 44,000
 cells, four resampling lanes and seven SRAM macros.
 
-<img src="runs/final_01.png" width="360" alt="routed gcv, run 30">
+<img src="runs/final_02.png" width="360" alt="routed gcv with its placement density, run 41">
 
-The picture, drawn by `flow/picture.tcl`, shows the macros of the routed
-block of run 30 (release 1.0): the four window banks in a 2x2 cluster near
-the north-east corner, 60 um from the east edge, the tile buffer in the west
-and the corner memories in the south. The layout of run 35 (release 1.1)
-gives the same picture, byte for byte, because it differs only in via4 and
-met5, which the picture leaves out.
+The picture, drawn by `flow/picture.tcl` with `PICTURE_DENSITY_UM=20`, shows
+the routed block of run 41 (release 1.2) with its standard cells as a map
+of placement density: the four window banks in a 2x2 cluster near the
+north-east corner, 60 um from the east edge, the tile buffer in the west,
+the corner memories in the south, the logic in the channel between them,
+and the 222 spare groups as dots spread over the core.
 
 ## Status
 
-**Release 1.1 is commit 64d17a9.** It brings the supply grid of both
-revisions within 80% of the technology LEF's average current limits.
-Release 1.0 (commit 62c9e86) had a via4 cut at 1.10 times its limit, where
-a met5 strap crosses the ring of an east window bank with a single cut
-(`runs/grid_01.rst`). The met5 straps are now 4.8 um wide over every SRAM,
-with three via4 cuts at each ring crossing, and every layer but via4 and
-met5 is the same as in release 1.0.
+**Release 1.2** brings the workload's power at the
+typical corner from 129.5 mW to 104.7 mW and the clock network's from
+31.2 mW to 23.6 mW on both revisions, within the goals of 115 mW and
+28 mW. Each SRAM port's clock now passes a clock gate in its wrapper,
+enabled by its select or the select of the cycle before, and the clock tree
+is sized to its loads and balanced from the first branch level down
+(`runs/power_01.rst`, `runs/power_02.rst`). Release 1.2 changes every layer
+of A0, so its A0 and B0 replace release 1.1's as a pair (release 1.1 was
+commit 64d17a9, release 1.0 commit 62c9e86).
 
-Both revisions pass sign-off. Run 35, `make signoff SIGNOFF_RECORD=--record`
-from a fresh clone of commit db52aa8 with an empty build folder, passed all
-28 of its steps in 62 minutes. Commit 64d17a9 differs from it in documents
-and the picture script only. Run 35 ended `SIGNOFF PASS gcv: 29 passed` for
-A0 and `SIGNOFF PASS gcv_b0: 30 passed` for B0. Every one of the project's
-own checks passed on both, each with its bad case failing as it should, and
-the three equivalence jobs proved B0's routed netlist equal to the patched
-RTL. Its main figures equal those of release 1.0, so `runs/signoff.csv` is
-unchanged. Run 36, `signoff run --release` on both configurations of that
-build at commit 64d17a9, ended `SIGNOFF PASS gcv: 30 passed` and
-`SIGNOFF PASS gcv_b0: 31 passed`. Nothing stands in `signoff/pending`.
+Both revisions pass sign-off. Run 41, `make signoff SIGNOFF_RECORD=--record`
+from a fresh clone of commit 0b634e4 with an empty build folder, passed all
+28 of its steps in 71 minutes, and its layouts of both revisions equal
+those of run 40 DEF for DEF. Later commits change documents and records
+only. Run 41 ended `SIGNOFF PASS gcv: 29 passed` for A0 and
+`SIGNOFF PASS gcv_b0: 30 passed` for B0. Every one of the project's own
+checks passed on both, each with its bad case failing as it should, and the
+three equivalence jobs proved B0's routed netlist equal to the patched RTL.
+Run 42, `signoff run --release` on both configurations of that build at
+this commit, follows. `runs/signoff.csv` holds run 41's figures.
+Nothing stands in `signoff/pending`.
 
 Survivors 92, 103 and 104 of the control mutants remain on both revisions
-and are a known weakness.
+and are a known weakness. A port gate that opens more often than it must
+changes no output, so the mutant that holds the tile buffer's port 0 gate
+open is set aside by the sign-off command, and only the power shows such a
+fault. The 5,619 registers under plain leaf buffers that take a new value in
+under 5% of cycles still take 19.0 mW in their own cells, nearly all of it
+at their clock pins (run 37); the goals were met without gating them.
 
-The RTL of A0 is **frozen** at commit 0ba96aa, whose RTL every layout since
-run 8 was built from. Stepping B0 is the same RTL with the patch
-`eco/gcv_b0_rtl.patch`, made from A0's routed database by the metal-only
-change `flow/eco_b0.tcl` with spare cells only.
+The RTL of A0 is **frozen** at commit c5e94df, which added the SRAM port
+gates. The power record of release 1.1 (run 37) is its reason: the macros'
+views charge every clock edge of each port, and the ports were clocked in
+every cycle while selected in 2% to 54% of them. The RTL changed nowhere
+else. Stepping B0 is the same RTL with the patch `eco/gcv_b0_rtl.patch`,
+made from A0's routed database by the metal-only change `flow/eco_b0.tcl`
+with spare cells only. On the new placement that script now takes the read
+data path's gates before the select repeaters (run 39).
 
 The table below compares the targets of the requirements with the measured
 results of both revisions. Each figure names the run that made it, and each
-run has a record in `runs/`. A0 and B0 figures come from run 35 (commit
-db52aa8) unless another run is named.
+run has a record in `runs/`. A0 and B0 figures come from run 41 unless
+another run is named.
 
 | Target | Requirement | A0 | B0 |
 |---|---|---|---|
-| Core clock | 12.5 ns at ss, 1.60 V, 100 C, 0.38 ns uncertainty, 5% OCV | setup +1.030 ns | setup +0.545 ns |
-| Hold | at ff, 0.05 ns uncertainty | +0.097 ns | +0.097 ns |
-| Scan shift | 25 MHz | setup and recovery +15.195 ns, hold +0.097 ns; 8 chains shift | setup and recovery +15.194 ns, hold +0.097 ns; 8 chains shift |
-| Size | about 44,000 cells (specification 8.4), ceiling 76,000 | 43,910 logic cells | 44,086 logic cells |
-| Outline | near 4:3 at 46%; die at most 5.61 mm2 | 2708 x 2032 um core, 45.9% routed, die 5.603 mm2 | the same |
-| Insertion delay | 2.6 to 3.2 ns at every flop and macro pin | 2.679 to 3.045 ns | 2.679 to 3.045 ns |
-| Skew | at most 0.6 ns | 0.366 ns | 0.366 ns |
+| Core clock | 12.5 ns at ss, 1.60 V, 100 C, 0.38 ns uncertainty, 5% OCV | setup +0.762 ns | setup +0.632 ns |
+| Hold | at ff, 0.05 ns uncertainty | +0.094 ns | +0.094 ns |
+| Scan shift | 25 MHz | setup and recovery +14.413 ns, hold +0.094 ns; 8 chains shift | setup and recovery +14.412 ns, hold +0.094 ns; 8 chains shift |
+| Size | about 44,000 cells (specification 8.4), ceiling 76,000 | 43,967 logic cells | 44,375 logic cells |
+| Outline | near 4:3 at 46%; die at most 5.61 mm2 | 2708 x 2032 um core, 45.6% routed, die 5.603 mm2 | the same |
+| Insertion delay | 2.6 to 3.2 ns at every flop and macro pin | 2.729 to 3.123 ns | 2.729 to 3.123 ns |
+| Skew | at most 0.6 ns | 0.394 ns | 0.394 ns |
+| Clock slew | sign-off bar: 150 ps at the typical corner | 126.7 ps | 126.9 ps |
 | Input and output delays | tap 4.4, read link 6.3, AHB 9, irq 5.6 ns | met | met |
 | Layers | met1 to met4 signals, met5 power | met | met |
-| Static IR drop | 3% per rail at 5 mW per SRAM, fed at the met5 strap ends | VDD 0.324%, VSS 0.312% | VDD 0.324%, VSS 0.312% |
-| Grid current density | own target: 80% of the LEF's average limit, every segment and cut of both rails | worst via4 cut 0.401 (VSS), 0.315 (VDD) of the limit | the same |
-| SRAM pin slew | 1.5 ns | 0.887 ns worst at ss | 0.887 ns |
-| Spare cells | groups at most 150 um apart, at least 2% | 222 groups, 3.16%, every point within 75 um | 21 spare cells used, 1,533 left (ties aside) |
-| Respin | at most 30 spare gates a change, no cell added or moved | 6 and 5 groups near the two sites | 3 and 17 gates and a flop; 0 cells added, removed, moved or resized |
+| Workload power | goal: at most 115 mW at the typical corner, 5 mW per SRAM included | 104.7 mW (129.5 mW in release 1.1) | 104.7 mW |
+| Clock network power | goal: at most 28 mW | 23.6 mW (31.2 mW in release 1.1) | 23.6 mW |
+| Static IR drop | 3% per rail at 5 mW per SRAM, fed at the met5 strap ends | VDD 0.237%, VSS 0.234% | VDD 0.237%, VSS 0.234% |
+| Grid current density | own target: 80% of the LEF's average limit, every segment and cut of both rails | worst via4 cut 0.321 (VSS), 0.254 (VDD) of the limit | the same |
+| SRAM pin slew | 1.5 ns | 0.877 ns worst at ss | 0.877 ns |
+| Spare cells | groups at most 150 um apart, at least 2% | 222 groups, 3.22%, every point within 75 um | 17 spare cells used, 1,537 left (ties aside) |
+| Respin | at most 30 spare gates a change, no cell added or moved | 5 and 5 groups near the two sites | 4 and 12 gates and a flop; 0 cells added, removed, moved or resized |
 | Base layers | B0 equal to A0 through licon | | 29 layers equal by XOR |
 | Equivalence | netlist equal to the RTL | sign-off equiv and rtl pass; placed netlist proved in CI | sign-off equiv and rtl pass; routed netlist proved by the three own jobs |
 | Verdict latency | at most 100 cycles | 94 cycles | 94 cycles |
 | Tile interval | at most 128 cycles | 127.16 cycles | 127.16 cycles |
-| Power | (for IR drop) | 129.5 mW on the workload | 129.5 mW |
 | DRC, LVS | clean | pass | pass |
 | Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.5%, 99.6%; 30 of 30, 17 of 20 | 99.5%, 99.6%; 30 of 30, 17 of 20 |
 
@@ -107,7 +120,7 @@ routed B0 netlist equal to it (`equiv-b0`), runs the whole `signoff run` on
 (`gds-xor`) and the spare map (`spare-map`, which writes
 `doc/spare_map.rst`). It ends with the hand-off views of both revisions in
 `build/handoff/a0` and `build/handoff/b0` (GDS, LEF, netlist, SDC of both
-modes, and SPEF and Liberty for each corner). It took 62 minutes in run 35.
+modes, and SPEF and Liberty for each corner). It took 71 minutes in run 41.
 `make signoff SIGNOFF_RECORD=--record` also renews `runs/signoff.csv` after
 a change that moves the main figures.
 
@@ -115,6 +128,9 @@ Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make gds`, `make equiv`, `make early`, `make handoff`, `make b0-sources`,
 `make eco-b0`, `make function-b0`, `make power-sources`,
 `make power-corners` (the workload's power at the typical and fast corners),
+`make power-record` (power by group, SRAM port, clock tree level and unit, from a sign-off run),
+`make power-estimate` (the workload's power on the clock tree stage's database),
+`make sram-gates` (setup slack at the SRAM port gates),
 `make gds-xor-reference REFERENCE_GDS=FILE` (every layer of A0 against an
 earlier release's GDS), `make cases` (regenerates `tests/cases/`), `make model` (the Murphi models,
 outside CI).

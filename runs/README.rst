@@ -76,6 +76,10 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
                                 subset                                                                   script reordered
 40    ``power_02.rst``          sign-off      +0.762,   0        +0.094    0 edges                pass  A0 and B0 SIGNOFF PASS,
                                               +0.632 B0                                                  28 steps pass
+41    ``release_03.rst``        sign-off      +0.762,   0        +0.094    0 edges                pass  release 1.2: A0 and B0
+                                              +0.632 B0                                                  SIGNOFF PASS, 28 steps pass
+42    ``release_03.rst``        release       +0.762,   0        +0.094    0 edges                pass  --release: A0 and B0
+                                              +0.632 B0                                                  SIGNOFF PASS
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

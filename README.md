@@ -20,7 +20,7 @@ and the 222 spare groups as dots spread over the core.
 
 ## Status
 
-**Release 1.2** brings the workload's power at the
+**Release 1.2 is commit e83d3bb.** It brings the workload's power at the
 typical corner from 129.5 mW to 104.7 mW and the clock network's from
 31.2 mW to 23.6 mW on both revisions, within the goals of 115 mW and
 28 mW. Each SRAM port's clock now passes a clock gate in its wrapper,
@@ -39,7 +39,9 @@ only. Run 41 ended `SIGNOFF PASS gcv: 29 passed` for A0 and
 checks passed on both, each with its bad case failing as it should, and the
 three equivalence jobs proved B0's routed netlist equal to the patched RTL.
 Run 42, `signoff run --release` on both configurations of that build at
-this commit, follows. `runs/signoff.csv` holds run 41's figures.
+commit e83d3bb, ended `SIGNOFF PASS gcv: 30 passed` and
+`SIGNOFF PASS gcv_b0: 31 passed` (`runs/release_03.rst`).
+`runs/signoff.csv` holds run 41's figures.
 Nothing stands in `signoff/pending`.
 
 Survivors 92, 103 and 104 of the control mutants remain on both revisions

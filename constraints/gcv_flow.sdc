@@ -2,7 +2,7 @@
 # gcv_flow.sdc : layout flow constraints, with test controls free
 # ------------------------------------------------------------------------------
 
-source constraints/gcv_func.sdc
+source constraints/gcv_func_100.sdc
 
 # The layout flow times one mode. Freeing the test controls lets repair see
 # the shift paths and the reset bypass as well as the functional paths.

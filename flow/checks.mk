@@ -6,7 +6,7 @@
 # taken from beside the DEF unless SPEF is given.
 DEF       ?= $(FINAL_DEF)
 SPEF      ?= $(patsubst %.def,%.spef,$(DEF))
-CLOCK_SDC ?= constraints/gcv_func.sdc
+CLOCK_SDC ?= constraints/gcv_func_100.sdc
 CHECK_DIR := $(abspath $(BUILD))/checks
 CHECK_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(FLOW_BUILD)/views/$(macro)_TT_1p8V_25C.lib)

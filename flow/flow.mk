@@ -44,7 +44,7 @@ PLACE_HOOKS := $(addprefix flow/,check_sdc.tcl post_floorplan.tcl scan_swap.tcl 
 CTS_HOOKS   := flow/clock_tree.tcl flow/post_cts.tcl flow/clock_report.tcl flow/late_stages.mk
 
 $(FLOW_RESULTS)/3_place.odb: $(SYNTH_DIR)/gcv.v $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
-		$(call content,place,constraints/gcv_flow.sdc constraints/gcv_func.sdc $(PLACE_HOOKS) flow/config.mk)
+		$(call content,place,constraints/gcv_flow.sdc constraints/gcv_func_100.sdc $(PLACE_HOOKS) flow/config.mk)
 	rm -rf $(FLOW_BUILD)/orfs
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_DIR)/gcv.v $(FLOW_RESULTS)/1_2_yosys.v

@@ -11,7 +11,7 @@ foreach lib [glob $::env(REPORT_VIEWS)/*.lib] {
     read_liberty -corner fast $lib
 }
 read_db $::env(REPORT_ODB)
-read_sdc constraints/gcv_func.sdc
+read_sdc constraints/gcv_func_100.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 estimate_parasitics -placement
 

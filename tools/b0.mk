@@ -16,9 +16,9 @@ B0_NETLIST_ODB ?= $(abspath $(BUILD))/b0/layout/gcv_b0_final.odb
 .PHONY: synth-b0
 synth-b0: $(B0_SYNTH_DIR)/gcv.v
 
-$(B0_SYNTH_DIR)/gcv.v: $(B0_SRC)/applied $(call content,synth_b0,constraints/gcv_func.sdc tools/synth.tcl)
+$(B0_SYNTH_DIR)/gcv.v: $(B0_SRC)/applied $(call content,synth_b0,constraints/gcv_func_100.sdc tools/synth.tcl)
 	@mkdir -p $(B0_SYNTH_DIR)
-	$(SYNTH_TOOL) tools/synth.tcl $(B0_SYNTH_DIR) constraints/gcv_func.sdc $(B0_RTL_FILES) > $(B0_SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH_TOOL) tools/synth.tcl $(B0_SYNTH_DIR) constraints/gcv_func_100.sdc $(B0_RTL_FILES) > $(B0_SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(B0_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(B0_SYNTH_DIR)/synth.log
 

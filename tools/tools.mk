@@ -20,9 +20,9 @@ SRAM_LIBS    := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1k
 .PHONY: synth
 synth: $(SYNTH_DIR)/gcv.v
 
-$(SYNTH_DIR)/gcv.v: $(call content,synth,$(RTL_FILES) constraints/gcv_func.sdc tools/synth.tcl)
+$(SYNTH_DIR)/gcv.v: $(call content,synth,$(RTL_FILES) constraints/gcv_func_100.sdc tools/synth.tcl)
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) constraints/gcv_func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) constraints/gcv_func_100.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 	tclsh flow/unit_cells.tcl $@ $(KIT_LIB) $(SRAM_LIBS) | tee $(SYNTH_DIR)/units.txt

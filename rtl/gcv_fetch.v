@@ -78,15 +78,20 @@ module gcv_fetch #(
 
     (* keep *) wire alloc_grant;
 
+    reg         queue_waiting;
+    wire [2:0]  queue_count_next;
+
     assign request_ready = queue_count != 3'd4;
     assign queue_push = request_valid & request_ready;
     assign queue_head = queue[33*queue_read +: 33];
+    assign queue_count_next = queue_count + {2'b00, queue_push} - {2'b00, alloc_grant};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_read <= 2'd0;
             queue_write <= 2'd0;
             queue_count <= 3'd0;
+            queue_waiting <= 1'b0;
         end else begin
             if (queue_push) begin
                 queue_write <= queue_write + 2'd1;
@@ -94,7 +99,8 @@ module gcv_fetch #(
             if (alloc_grant) begin
                 queue_read <= queue_read + 2'd1;
             end
-            queue_count <= queue_count + {2'b00, queue_push} - {2'b00, alloc_grant};
+            queue_count <= queue_count_next;
+            queue_waiting <= queue_count_next != 3'd0;
         end
     end
 
@@ -116,39 +122,75 @@ module gcv_fetch #(
     // Allocator
     // -------------------------------------------------------------------------
 
-    reg [23:0] slot_state;
-    reg [11:0] slot_discard;
+    reg  [23:0] slot_state;
+    reg  [11:0] slot_discard;
+    reg  [11:0] pick_one_hot;
+    reg  [3:0]  free_slot;
+    reg         any_free;
+    reg         credit_available;
 
-    wire [11:0] slot_free;
-    wire [3:0]  free_slot;
-    wire       any_free;
+    wire [11:0] slot_free_next;
+    wire [11:0] lowest_free;
+    wire [11:0] second_free;
+    wire [3:0]  lowest_slot;
+    wire [3:0]  second_slot;
+    wire        take_second;
 
     genvar slot;
     generate
-        for (slot = 0; slot < 12; slot = slot + 1) begin : g_free
-            assign slot_free[slot] = slot_state[2*slot +: 2] == SLOT_FREE;
+        for (slot = 0; slot < 12; slot = slot + 1) begin : g_complete
             assign slot_complete[slot] = slot_state[2*slot +: 2] == SLOT_COMPLETE;
         end
     endgenerate
 
-    assign any_free = |slot_free;
-    assign free_slot = slot_free[0]  ? 4'd0  :
-                       slot_free[1]  ? 4'd1  :
-                       slot_free[2]  ? 4'd2  :
-                       slot_free[3]  ? 4'd3  :
-                       slot_free[4]  ? 4'd4  :
-                       slot_free[5]  ? 4'd5  :
-                       slot_free[6]  ? 4'd6  :
-                       slot_free[7]  ? 4'd7  :
-                       slot_free[8]  ? 4'd8  :
-                       slot_free[9]  ? 4'd9  :
-                       slot_free[10] ? 4'd10 :
-                                       4'd11;
+    // The pick of the next cycle is formed from the slot states of the next
+    // cycle without this cycle's grant, as the lowest and the second lowest
+    // free slot. A grant that takes the lowest one leaves the second; a slot
+    // freed in this cycle below the granted one is then the lowest. The pick
+    // register therefore always names the lowest free slot, as a priority
+    // encoder on the slot states would, and the grant cycle holds only the
+    // queue, credit and free-slot flags.
+    assign lowest_free = slot_free_next & (~slot_free_next + 12'd1);
+    assign second_free = (slot_free_next & ~lowest_free) & (~(slot_free_next & ~lowest_free) + 12'd1);
+
+    function [3:0] slot_number;
+        input [11:0] one_hot;
+        integer index;
+        begin
+            slot_number = 4'd0;
+            for (index = 0; index < 12; index = index + 1) begin
+                if (one_hot[index]) begin
+                    slot_number = slot_number | index[3:0];
+                end
+            end
+        end
+    endfunction
+
+    assign lowest_slot = slot_number(lowest_free);
+    assign second_slot = slot_number(second_free);
+    assign take_second = alloc_grant & (|(pick_one_hot & lowest_free));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pick_one_hot <= 12'd1;
+            free_slot <= 4'd0;
+            any_free <= 1'b1;
+        end else if (take_second) begin
+            pick_one_hot <= second_free;
+            free_slot <= second_slot;
+            any_free <= |second_free;
+        end else begin
+            pick_one_hot <= lowest_free;
+            free_slot <= lowest_slot;
+            any_free <= |lowest_free;
+        end
+    end
 
     // This one net drives the request, the slot state, the credit, the
     // outstanding count and the queue, so B0 can hold them with one gate.
-    // Its path must keep 1 ns of slack for that gate.
-    assign alloc_grant = (queue_count != 3'd0) & any_free & (credit_count != 4'd0);
+    // Its inputs are registered flags, which leaves the slack that the
+    // specification keeps for that gate.
+    assign alloc_grant = queue_waiting & any_free & credit_available;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -178,18 +220,22 @@ module gcv_fetch #(
     // -------------------------------------------------------------------------
 
     // A pulse at RD_CREDITS breaks the protocol and is dropped.
-    reg  credit_pulse;
-    wire credit_return;
+    reg        credit_pulse;
+    wire       credit_return;
+    wire [3:0] credit_count_next;
 
     assign credit_return = credit_pulse & (credit_count != CREDITS_FULL);
+    assign credit_count_next = credit_count + {3'd0, credit_return} - {3'd0, alloc_grant};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             credit_pulse <= 1'b0;
             credit_count <= CREDITS_FULL;
+            credit_available <= 1'b1;
         end else begin
             credit_pulse <= rd_credit;
-            credit_count <= credit_count + {3'd0, credit_return} - {3'd0, alloc_grant};
+            credit_count <= credit_count_next;
+            credit_available <= credit_count_next != 4'd0;
         end
     end
 
@@ -258,8 +304,9 @@ module gcv_fetch #(
             wire [3:0] banks_next;
             wire       words_done;
             wire [1:0] state;
+            wire [1:0] state_held;
 
-            assign granted = alloc_grant & (free_slot == slot);
+            assign granted = alloc_grant & pick_one_hot[slot];
             assign beat_here = beat_take & (response_tag == slot);
             assign final_here[0] = final_written[0] & (final_slot[3:0] == slot);
             assign final_here[1] = final_written[1] & (final_slot[7:4] == slot);
@@ -273,6 +320,14 @@ module gcv_fetch #(
             // words in that bank are then written too.
             assign words_done = (state == SLOT_REQUESTED) & (banks_next == 4'b1111);
             assign slot_leave[slot] = words_done;
+
+            // next state unless the slot is granted
+            assign state_held = words_done ? ((slot_discard[slot] | discard[slot]) ? SLOT_FREE : SLOT_COMPLETE)
+                              : (discard[slot] & (state == SLOT_COMPLETE)) ? SLOT_FREE
+                              : (run_start & (run_slot == slot) & (state == SLOT_COMPLETE)) ? SLOT_IN_USE
+                              : (run_slot_release & (run_release_slot == slot) & (state == SLOT_IN_USE)) ? SLOT_FREE
+                              : state;
+            assign slot_free_next[slot] = state_held == SLOT_FREE;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -291,15 +346,7 @@ module gcv_fetch #(
                             slot_beats[7*slot +: 7] <= slot_beats[7*slot +: 7] + 7'd1;
                         end
                         slot_banks[4*slot +: 4] <= banks_next;
-                        if (words_done) begin
-                            slot_state[2*slot +: 2] <= (slot_discard[slot] | discard[slot]) ? SLOT_FREE : SLOT_COMPLETE;
-                        end else if (discard[slot] & (state == SLOT_COMPLETE)) begin
-                            slot_state[2*slot +: 2] <= SLOT_FREE;
-                        end else if (run_start & (run_slot == slot) & (state == SLOT_COMPLETE)) begin
-                            slot_state[2*slot +: 2] <= SLOT_IN_USE;
-                        end else if (run_slot_release & (run_release_slot == slot) & (state == SLOT_IN_USE)) begin
-                            slot_state[2*slot +: 2] <= SLOT_FREE;
-                        end
+                        slot_state[2*slot +: 2] <= state_held;
                         if (discard[slot] & (state == SLOT_REQUESTED)) begin
                             slot_discard[slot] <= 1'b1;
                         end

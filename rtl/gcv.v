@@ -89,6 +89,10 @@ module gcv #(
     wire        reg_write;
     wire [11:0] reg_addr;
     wire [31:0] reg_wdata;
+    wire        reg_load;
+    wire        reg_status_word;
+    wire [31:0] reg_read_word;
+    wire [5:0]  reg_read_block;
     wire [31:0] reg_rdata;
 
     // configuration
@@ -314,7 +318,9 @@ module gcv #(
     // AHB-Lite slave and registers
     // -------------------------------------------------------------------------
 
-    gcv_ahb_slave u_ahb_slave (
+    gcv_ahb_slave #(
+        .EARLY_WORD (10'd2)
+    ) u_ahb_slave (
         .hclk          (hclk),
         .hresetn       (ahb_rst_n),
         .ahb_hsel      (ahb_hsel),
@@ -333,7 +339,11 @@ module gcv #(
         .reg_write     (reg_write),
         .reg_addr      (reg_addr),
         .reg_wdata     (reg_wdata),
-        .reg_rdata     (reg_rdata)
+        .reg_rdata     (reg_rdata),
+        .reg_load      (reg_load),
+        .early_select  (reg_status_word),
+        .early_word    (reg_read_word),
+        .early_block   (reg_read_block)
     );
 
     gcv_regs u_regs (
@@ -344,6 +354,10 @@ module gcv #(
         .reg_write           (reg_write),
         .reg_addr            (reg_addr),
         .reg_wdata           (reg_wdata),
+        .reg_load            (reg_load),
+        .reg_status_word     (reg_status_word),
+        .reg_read_word       (reg_read_word),
+        .reg_read_block      (reg_read_block),
         .reg_rdata           (reg_rdata),
         .cfg_enable          (cfg_enable),
         .cfg_lookahead       (cfg_lookahead),

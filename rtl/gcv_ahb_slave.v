@@ -2,7 +2,9 @@
 // gcv_ahb_slave.v : AHB-Lite slave with four-phase handshake to core
 // -----------------------------------------------------------------------------
 
-module gcv_ahb_slave (
+module gcv_ahb_slave #(
+    parameter [9:0] EARLY_WORD = 10'd0
+) (
     // AHB-Lite, hclk
     input  wire        hclk,
     input  wire        hresetn,
@@ -26,7 +28,11 @@ module gcv_ahb_slave (
     output reg         reg_write,
     output wire [11:0] reg_addr,
     output reg  [31:0] reg_wdata,
-    input  wire [31:0] reg_rdata
+    input  wire [31:0] reg_rdata,
+    output wire        reg_load,
+    output reg         early_select,
+    output reg  [31:0] early_word,
+    output reg  [5:0]  early_block
 );
 
     // -------------------------------------------------------------------------
@@ -128,6 +134,9 @@ module gcv_ahb_slave (
         if (ahb_hreadyout & address_phase) begin
             transfer_word  <= ahb_haddr[11:2];
             transfer_write <= ahb_hwrite;
+            early_select <= ahb_haddr[11:2] == EARLY_WORD;
+            early_word <= 32'd1 << ahb_haddr[6:2];
+            early_block <= 6'd1 << ahb_haddr[11:7];
         end
         if (raise) begin
             transfer_wdata <= ahb_hwdata;
@@ -194,5 +203,10 @@ module gcv_ahb_slave (
     end
 
     assign reg_addr = {reg_word, 2'b00};
+
+    // The address is also decoded here, one-hot by word and by 128-byte block,
+    // and one word alone, so that the core can load its read selects with
+    // reg_word and start its read data from registers.
+    assign reg_load = serve;
 
 endmodule

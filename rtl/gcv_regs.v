@@ -14,6 +14,10 @@ module gcv_regs (
     input  wire [11:0]  reg_addr,
     // verilator lint_on UNUSEDSIGNAL
     input  wire [31:0]  reg_wdata,
+    input  wire         reg_load,
+    input  wire         reg_status_word,
+    input  wire [31:0]  reg_read_word,
+    input  wire [5:0]   reg_read_block,
     output reg  [31:0]  reg_rdata,
 
     // configuration
@@ -259,7 +263,7 @@ module gcv_regs (
     wire [4*MODEL_BITS-1:0] shadow;
     wire [MODEL_BITS-1:0]   model_stage;
     wire [32*24-1:0]        field_read;
-    wire [23:0]             model_read;
+    reg  [23:0]             model_read;
 
     genvar camera;
     genvar field;
@@ -329,15 +333,38 @@ module gcv_regs (
         end
     endgenerate
 
-    assign model_stage = staging[model_camera*MODEL_BITS +: MODEL_BITS];
-    assign model_read  = field_read[word*24 +: 24];
+    // Read selects, loaded with the address from its decode on the bus side.
+    // Block 0 holds the top words and blocks 2 to 5 the four cameras.
+    reg [31:0] read_word;
+    reg [5:0]  read_block;
+
+    always @(posedge clk) begin
+        if (reg_load) begin
+            read_word <= reg_read_word;
+            read_block <= reg_read_block;
+        end
+    end
+
+    assign model_stage = ({MODEL_BITS{read_block[2]}} & staging[0*MODEL_BITS +: MODEL_BITS])
+                       | ({MODEL_BITS{read_block[3]}} & staging[1*MODEL_BITS +: MODEL_BITS])
+                       | ({MODEL_BITS{read_block[4]}} & staging[2*MODEL_BITS +: MODEL_BITS])
+                       | ({MODEL_BITS{read_block[5]}} & staging[3*MODEL_BITS +: MODEL_BITS]);
+
+    integer read_index;
+
+    always @(*) begin
+        model_read = 24'd0;
+        for (read_index = 0; read_index < 32; read_index = read_index + 1) begin
+            model_read = model_read | ({24{read_word[read_index]}} & field_read[read_index*24 +: 24]);
+        end
+    end
 
     // -------------------------------------------------------------------------
     // Status
     // -------------------------------------------------------------------------
 
     (* keep *) wire status_w1c_strobe;
-    (* keep *) wire status_read_select;
+    (* keep *) reg  status_read_select;
 
     reg  [3:0] status;
     wire       retire_unchecked;
@@ -345,7 +372,14 @@ module gcv_regs (
     wire [3:0] status_clear;
 
     assign status_w1c_strobe  = top_write & (word == WORD_STATUS);
-    assign status_read_select = top_select & (word == WORD_STATUS);
+
+    // The STATUS read select is decoded on the bus side and loaded with the
+    // address, so that B0's gate on it starts from a register.
+    always @(posedge clk) begin
+        if (reg_load) begin
+            status_read_select <= reg_status_word;
+        end
+    end
 
     assign retire_unchecked = ev_retire_size | ev_retire_edge | ev_retire_step;
 
@@ -487,45 +521,41 @@ module gcv_regs (
     wire [31:0] read_value;
 
     always @(*) begin
-        case (word)
-            WORD_ID:              top_read = 32'h4743_5630;
-            WORD_CTRL:            top_read = {30'd0, ctrl};
-            WORD_IRQ_ENABLE:      top_read = {28'd0, irq_enable};
-            WORD_MEAN_DELTA:      top_read = {24'd0, cfg_mean_delta};
-            WORD_CORR_RHO2:       top_read = {16'd0, cfg_rho2};
-            WORD_VAR_FLOOR:       top_read = cfg_var_floor;
-            WORD_COMMIT:          top_read = {28'd0, commit};
-            WORD_CNT_CHECKED:     top_read = {16'd0, counter_value[0*16 +: 16]};
-            WORD_CNT_MEAN_FAULT:  top_read = {16'd0, counter_value[1*16 +: 16]};
-            WORD_CNT_CORR_FAULT:  top_read = {16'd0, counter_value[2*16 +: 16]};
-            WORD_CNT_LOW_TEXTURE: top_read = {16'd0, counter_value[3*16 +: 16]};
-            WORD_CNT_DROPPED:     top_read = {16'd0, counter_value[4*16 +: 16]};
-            WORD_CNT_SIZE:        top_read = {16'd0, counter_value[5*16 +: 16]};
-            WORD_CNT_EDGE:        top_read = {16'd0, counter_value[6*16 +: 16]};
-            WORD_CNT_STEP:        top_read = {16'd0, counter_value[7*16 +: 16]};
-            WORD_CNT_LA_USED:     top_read = {16'd0, counter_value[8*16 +: 16]};
-            WORD_CNT_LA_WASTED:   top_read = {16'd0, counter_value[9*16 +: 16]};
-            WORD_CNT_CORNERS:     top_read = {16'd0, counter_value[10*16 +: 16]};
-            WORD_LAST_TILE:       top_read = {last_tile[19], 7'd0, last_tile[18:15], 2'd0, last_tile[14:13],
-                                              2'd0, last_tile[12:7], 1'b0, last_tile[6:0]};
-            WORD_FAULT_TILE:      top_read = {fault_tile[18], 7'd0, fault_tile[17], 1'b0, fault_tile[16:15], 2'd0,
-                                              fault_tile[14:13], 2'd0, fault_tile[12:7], 1'b0, fault_tile[6:0]};
-            WORD_SUM_A:           top_read = {16'd0, sum_a};
-            WORD_SUM_B:           top_read = {16'd0, sum_b};
-            WORD_SUM_AA:          top_read = {8'd0, sum_aa};
-            WORD_SUM_BB:          top_read = {8'd0, sum_bb};
-            WORD_SUM_AB:          top_read = {8'd0, sum_ab};
-            default:              top_read = 32'd0;
-        endcase
+        top_read = 32'd0;
+        top_read = top_read | ({32{read_word[WORD_ID]}} & 32'h4743_5630);
+        top_read = top_read | ({32{read_word[WORD_CTRL]}} & {30'd0, ctrl});
+        top_read = top_read | ({32{read_word[WORD_IRQ_ENABLE]}} & {28'd0, irq_enable});
+        top_read = top_read | ({32{read_word[WORD_MEAN_DELTA]}} & {24'd0, cfg_mean_delta});
+        top_read = top_read | ({32{read_word[WORD_CORR_RHO2]}} & {16'd0, cfg_rho2});
+        top_read = top_read | ({32{read_word[WORD_VAR_FLOOR]}} & cfg_var_floor);
+        top_read = top_read | ({32{read_word[WORD_COMMIT]}} & {28'd0, commit});
+        top_read = top_read | ({32{read_word[WORD_CNT_CHECKED]}} & {16'd0, counter_value[0*16 +: 16]});
+        top_read = top_read | ({32{read_word[WORD_CNT_MEAN_FAULT]}} & {16'd0, counter_value[1*16 +: 16]});
+        top_read = top_read | ({32{read_word[WORD_CNT_CORR_FAULT]}} & {16'd0, counter_value[2*16 +: 16]});
+        top_read = top_read | ({32{read_word[WORD_CNT_LOW_TEXTURE]}} & {16'd0, counter_value[3*16 +: 16]});
+        top_read = top_read | ({32{read_word[WORD_CNT_DROPPED]}} & {16'd0, counter_value[4*16 +: 16]});
+        top_read = top_read | ({32{read_word[WORD_CNT_SIZE]}} & {16'd0, counter_value[5*16 +: 16]});
+        top_read = top_read | ({32{read_word[WORD_CNT_EDGE]}} & {16'd0, counter_value[6*16 +: 16]});
+        top_read = top_read | ({32{read_word[WORD_CNT_STEP]}} & {16'd0, counter_value[7*16 +: 16]});
+        top_read = top_read | ({32{read_word[WORD_CNT_LA_USED]}} & {16'd0, counter_value[8*16 +: 16]});
+        top_read = top_read | ({32{read_word[WORD_CNT_LA_WASTED]}} & {16'd0, counter_value[9*16 +: 16]});
+        top_read = top_read | ({32{read_word[WORD_CNT_CORNERS]}} & {16'd0, counter_value[10*16 +: 16]});
+        top_read = top_read | ({32{read_word[WORD_LAST_TILE]}} & {last_tile[19], 7'd0, last_tile[18:15], 2'd0, last_tile[14:13], 2'd0, last_tile[12:7], 1'b0, last_tile[6:0]});
+        top_read = top_read | ({32{read_word[WORD_FAULT_TILE]}} & {fault_tile[18], 7'd0, fault_tile[17], 1'b0, fault_tile[16:15], 2'd0, fault_tile[14:13], 2'd0, fault_tile[12:7], 1'b0, fault_tile[6:0]});
+        top_read = top_read | ({32{read_word[WORD_SUM_A]}} & {16'd0, sum_a});
+        top_read = top_read | ({32{read_word[WORD_SUM_B]}} & {16'd0, sum_b});
+        top_read = top_read | ({32{read_word[WORD_SUM_AA]}} & {8'd0, sum_aa});
+        top_read = top_read | ({32{read_word[WORD_SUM_BB]}} & {8'd0, sum_bb});
+        top_read = top_read | ({32{read_word[WORD_SUM_AB]}} & {8'd0, sum_ab});
     end
 
     // STATUS enters the read data through its own select, which B0 uses to
     // return bit 4 with one spare gate
     assign status_read = {32{status_read_select}} & {16'd0, credit_count, outstanding_count, 4'd0, status};
 
-    assign read_value = ({32{top_select}} & top_read)
+    assign read_value = ({32{read_block[0]}} & top_read)
                       | status_read
-                      | ({32{model_select}} & {8'd0, model_read});
+                      | {8'd0, model_read};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

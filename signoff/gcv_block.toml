@@ -98,5 +98,5 @@ reason = "the AHB request (state bit 0), the core's acknowledge and its ready le
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb_slave.transfer_word", "u_ahb_slave.transfer_write", "u_ahb_slave.transfer_wdata", "u_ahb_slave.read_hold"]
-reason = "the address, direction and write data stay in their AHB-clock registers while the request is high, and the read data in its core register while the acknowledge is high; each is loaded on the far side only once the synchronized level has arrived"
+from   = ["u_ahb_slave.transfer_word", "u_ahb_slave.early_select", "u_ahb_slave.early_word", "u_ahb_slave.early_block", "u_ahb_slave.transfer_write", "u_ahb_slave.transfer_wdata", "u_ahb_slave.read_hold"]
+reason = "the address and its decodes, the direction and the write data stay in their AHB-clock registers while the request is high, and the read data in its core register while the acknowledge is high; each is loaded on the far side only once the synchronized level has arrived"

@@ -183,7 +183,12 @@ foreach chain $chains {
     foreach flop $chain {
         set data [$flop findITerm SCD]
         $data disconnect
+        # A net kept for B0 may be a flop output, and takes the chain's load
+        # like any other.
+        set kept [$previous isDoNotTouch]
+        $previous setDoNotTouch 0
         $data connect $previous
+        $previous setDoNotTouch $kept
         set previous [output_net $flop]
     }
     drive_scan_out "scan_out\[$index\]" $previous

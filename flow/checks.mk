@@ -85,12 +85,14 @@ B0_CHECK = B0_DEF=$(abspath $(DEF)) B0_SPEF=$(abspath $(SPEF)) B0_SDC=$(abspath 
 check-b0:
 	@$(call run_check,b0,$(B0_CHECK))
 
+B0_SITE_CASES := b0_sites_bad b0_slack_bad
 b0_sites_bad.expect := "spare groups within" "net u_regs.status_read_select"
+b0_slack_bad.expect := "grant slack" "count bit slack" "STATUS read select slack" "read data bit 4 slack"
 
 test-b0-check:
 	@mkdir -p $(CHECK_DIR); failed=0; \
-	$(call bad_case,b0_sites_bad,B0_EDIT=$(CURDIR)/tests/cases/b0_sites_bad.tcl $(B0_CHECK),$(b0_sites_bad.expect)) \
-	test $$failed -eq 0 && echo "B0 site check failed the bad case, as it should"
+	$(foreach case,$(B0_SITE_CASES),$(call bad_case,$(case),B0_EDIT=$(CURDIR)/tests/cases/$(case).tcl $(B0_CHECK),$($(case).expect))) \
+	test $$failed -eq 0 && echo "B0 site check failed every bad case, as it should"
 
 # ------------------------------------------------------------------------------
 # Supply feed points

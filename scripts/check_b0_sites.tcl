@@ -2,9 +2,14 @@
 # check_b0_sites.tcl : respin sites in a routed layout
 # ------------------------------------------------------------------------------
 
-set slack_min     1.0
-set spare_reach   150.0
-set spares_wanted 2
+# Spare cells cost B0 up to 1.13 ns on the grant, 2.38 ns on the count bit's
+# wire and more on the STATUS read, and B0 can resize nothing, so A0 keeps
+# these reserves at the 10 ns period.
+set grant_slack_min  1.5
+set count_slack_min  1.5
+set status_slack_min 2.5
+set spare_reach      150.0
+set spares_wanted    2
 
 set failures 0
 proc verdict {ok text} {
@@ -74,17 +79,34 @@ set count_bits [llength [dict get $registers u_control.u_fetch.outstanding_count
 verdict [expr {$count_bits == 4}] "outstanding count has $count_bits of 4 bits"
 
 # ------------------------------------------------------------------------------
-# Slack on the allocator path
+# Slack on the paths that the changes touch
 # ------------------------------------------------------------------------------
 
-# The first change puts one gate on the grant, so every path through it keeps
-# the reserve that the specification states.
-set path [find_timing_paths -through [get_nets u_control.u_fetch.alloc_grant] -path_delay max -group_path_count 1]
-if {![llength $path]} { give_up "no timed path through u_control.u_fetch.alloc_grant" }
-set slack [get_property [lindex $path 0] slack]
-puts [format "B0 sites: worst path through the grant ends at %s" \
-    [get_full_name [get_property [lindex $path 0] endpoint]]]
-verdict [expr {$slack >= $slack_min}] [format "allocator slack %.3f ns, at least %.1f ns" $slack $slack_min]
+# The first change gates the grant with bit 3 of the outstanding count, and
+# the second adds the UNCHECKED bit to bit 4 of the read data, behind the
+# STATUS read select.
+proc worst_path {label bar args} {
+    set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+        verdict 0 "no timed path for the $label"
+        return
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    puts [format "B0 sites: %s, worst path %s to %s" $label \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    verdict [expr {$slack >= $bar}] [format "%s slack %.3f ns, at least %.1f ns" $label $slack $bar]
+}
+
+set count_pins [get_pins -quiet -of_objects [get_cells -quiet {u_control.u_fetch.outstanding_count?3?*}] -filter "direction == output"]
+if {[llength $count_pins] != 1} { give_up "[llength $count_pins] output pins on bit 3 of the outstanding count" }
+
+worst_path "grant" $grant_slack_min -through [get_nets u_control.u_fetch.alloc_grant]
+worst_path "count bit" $count_slack_min -from $count_pins
+worst_path "STATUS read select" $status_slack_min -through [get_nets u_regs.status_read_select]
+set bit_pins [get_pins -quiet -of_objects [get_cells -quiet {u_regs.reg_rdata?4?*}] -filter "direction == input && name == D"]
+if {[llength $bit_pins] != 1} { give_up "[llength $bit_pins] data pins on bit 4 of the read data" }
+worst_path "read data bit 4" $status_slack_min -to $bit_pins
 
 # ------------------------------------------------------------------------------
 # Spare groups beside both sites

@@ -16,9 +16,11 @@ B0_VIEWS    := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kb
 .PHONY: eco-b0
 eco-b0: $(B0_LAYOUT)/gcv_b0_final.gds
 
-# The change starts from the final A0 database and its constraints, and the
-# router works on four threads. $(call eco_run,FOLDER) writes into FOLDER.
-eco_run = ECO_ODB=$(B0_START) ECO_SDC=$(basename $(B0_START)).sdc \
+# The change starts from the final A0 database and is timed with the
+# functional constraints of the 100 MHz grade, not with the layout's own,
+# which keep B0's reserve on the respin paths. The router works on four
+# threads. $(call eco_run,FOLDER) writes into FOLDER.
+eco_run = ECO_ODB=$(B0_START) ECO_SDC=$(CURDIR)/constraints/gcv_func_100.sdc \
 	ECO_RESULTS=$(1) ECO_REPORTS=$(1)/reports \
 	ECO_SLOW_LIBS="$(B0_KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(B0_VIEWS)" \
 	ECO_FAST_LIBS="$(B0_KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(B0_VIEWS)" \
@@ -26,7 +28,7 @@ eco_run = ECO_ODB=$(B0_START) ECO_SDC=$(basename $(B0_START)).sdc \
 	ECO_RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
 	$(LAYOUT_TOOL) -exit -no_splash flow/eco_b0.tcl > $(1)/eco_b0.log 2>&1
 
-$(B0_LAYOUT)/gcv_b0_final.odb: $(B0_START) $(call content,eco_b0,flow/eco_b0.tcl)
+$(B0_LAYOUT)/gcv_b0_final.odb: $(B0_START) $(call content,eco_b0,flow/eco_b0.tcl constraints/gcv_func_100.sdc)
 	mkdir -p $(B0_LAYOUT)
 	$(call eco_run,$(B0_LAYOUT)) || { rm -f $@; tail -20 $(B0_LAYOUT)/eco_b0.log; exit 1; }
 	grep -E "^(PASS|FAIL) |^B0 ECO" $(B0_LAYOUT)/eco_b0.log

@@ -22,6 +22,7 @@ all: place
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/gate.mk
+-include tb/alloc.mk
 -include flow/checks.mk
 -include eco/eco.mk
 -include eco/layout_b0.mk

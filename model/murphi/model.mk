@@ -5,6 +5,9 @@
 MODEL_SRC   := model/murphi
 MODEL_BUILD := $(BUILD)/model
 
+# verifier threads, 0 for every hardware thread
+MODEL_THREADS ?= 0
+
 # variant name, source, constant overrides (NAME=VALUE, comma separated)
 MODEL_PASS := \
   read_link:read_link: \
@@ -21,13 +24,21 @@ MODEL_FAIL := \
   bad_credit_reset:read_link:CREDIT_RESET=0 \
   bad_complete_at_last_beat:slot_pipeline:COMPLETE_AT_LAST_BEAT=true \
   bad_discard_free_at_last_beat:slot_pipeline:DISCARD_FREE_AT_LAST_BEAT=true \
-  bad_complete_at_last_flag:slot_pipeline:COMPLETE_AT_LAST_FLAG=true,QUEUE_DEPTH=3
+  bad_complete_at_last_flag:slot_pipeline:COMPLETE_AT_LAST_FLAG=true,QUEUE_DEPTH=3 \
+  bad_pick_register:slot_pipeline:PICK_WITHOUT_GRANT=true \
+  bad_pick_without_grant:slot_pipeline:PICK_WITHOUT_GRANT=true,CHECK_REGISTERS=false \
+  bad_late_count_flag_register:slot_pipeline:OUTSTANDING_LIMIT=2,LATE_COUNT_FLAG=true \
+  bad_late_count_flag:slot_pipeline:OUTSTANDING_LIMIT=2,LATE_COUNT_FLAG=true,CHECK_REGISTERS=false
 
 model_expect_bad_fabric_reset              := idle slot has nothing in flight|credits conserved
 model_expect_bad_credit_reset              := credits conserved
 model_expect_bad_complete_at_last_beat     := complete slot has every word written
 model_expect_bad_discard_free_at_last_beat := free slot has no words queued
 model_expect_bad_complete_at_last_flag     := complete slot has every word written
+model_expect_bad_pick_register             := registered pick is the lowest free slot
+model_expect_bad_pick_without_grant        := tag granted while not FREE
+model_expect_bad_late_count_flag_register  := flags match their counts
+model_expect_bad_late_count_flag           := outstanding within the limit
 
 model_name    = $(word 1,$(subst :, ,$(1)))
 model_source  = $(word 2,$(subst :, ,$(1)))
@@ -46,7 +57,7 @@ $(MODEL_BUILD)/$(call model_name,$(1)).m: $(MODEL_SRC)/$(call model_source,$(1))
 	$(foreach option,$(call model_options,$(1)),sed -i 's/^\(  $(word 1,$(subst =, ,$(option))) *:\).*/\1 $(word 2,$(subst =, ,$(option)));/' $$@ && grep -q '^  $(word 1,$(subst =, ,$(option))) *: $(word 2,$(subst =, ,$(option)));' $$@ &&) true
 
 $(MODEL_BUILD)/$(call model_name,$(1)): $(MODEL_BUILD)/$(call model_name,$(1)).m
-	rumur --quiet --deadlock-detection $(call model_deadlock,$(call model_source,$(1))) --output $$@.c $$<
+	rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection $(call model_deadlock,$(call model_source,$(1))) --output $$@.c $$<
 	cc -O2 -mcx16 -o $$@ $$@.c -lpthread
 endef
 

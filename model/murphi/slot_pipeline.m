@@ -30,6 +30,12 @@ const
   COMPLETE_AT_LAST_BEAT     : false;
   COMPLETE_AT_LAST_FLAG     : false;
   DISCARD_FREE_AT_LAST_BEAT : false;
+  PICK_WITHOUT_GRANT        : false;
+  LATE_COUNT_FLAG           : false;
+
+  -- The register invariants fail one cycle before the wrong grant that they
+  -- lead to. A wrong variant can switch them off to show that grant.
+  CHECK_REGISTERS           : true;
 
 type
   slot_id      : 0 .. SLOTS - 1;
@@ -97,10 +103,15 @@ var
 
   -- allocator
   requests      : array [0 .. REQUEST_DEPTH - 1] of request;
-  request_count : 0 .. REQUEST_DEPTH;
-  credits       : credit_count;
-  outstanding   : slot_count;
-  req_wire      : tag_choice;
+  request_count    : 0 .. REQUEST_DEPTH;
+  queue_waiting    : boolean;
+  credits          : credit_count;
+  credit_available : boolean;
+  free_slot        : tag_choice;
+  any_free         : boolean;
+  outstanding      : slot_count;
+  outstanding_full : boolean;
+  req_wire         : tag_choice;
 
   -- response writer
   queue         : array [bank_id] of write_queue;
@@ -202,6 +213,11 @@ begin
   return SLOTS;
 end;
 
+function any_slot_free() : boolean;
+begin
+  return exists s : slot_id do slot[s].state = FREE end;
+end;
+
 function lowest_free_entry() : 0 .. ENTRIES;
 begin
   for e : entry_id do
@@ -295,8 +311,13 @@ begin
   end;
   undefine requests;
   request_count := 0;
+  queue_waiting := false;
   credits := RD_CREDITS;
+  credit_available := true;
+  free_slot := 0;
+  any_free := true;
   outstanding := 0;
+  outstanding_full := false;
   req_wire := SLOTS;
   run_valid := false;
   undefine run_entry;
@@ -323,6 +344,8 @@ var
   new_entry    : 0 .. ENTRIES;
   grant        : boolean;
   grant_slot   : tag_choice;
+  lowest       : tag_choice;
+  second       : tag_choice;
   finished     : entry_id;
   word         : 0 .. WORDS;
   left_count   : slot_count;
@@ -363,11 +386,14 @@ begin
     end;
   end;
 
-  grant_slot := lowest_free_slot();
-  grant := request_count > 0
-           & grant_slot != SLOTS
-           & credits > 0
-           & outstanding < OUTSTANDING_LIMIT;
+  grant_slot := free_slot;
+  grant := queue_waiting & any_free & credit_available & !outstanding_full;
+  if grant then
+    assert grant_slot != SLOTS "grant without a picked slot";
+    if slot[grant_slot].state != FREE then
+      error "tag granted while not FREE";
+    end;
+  end;
 
   left_count := 0;
 
@@ -538,6 +564,19 @@ begin
     end;
   end;
 
+  -- lowest and second free slot of the next cycle, without the grant
+  lowest := SLOTS;
+  second := SLOTS;
+  for s : slot_id do
+    if slot[s].state = FREE then
+      if lowest = SLOTS then
+        lowest := s;
+      elsif second = SLOTS then
+        second := s;
+      end;
+    end;
+  end;
+
   -- allocator grant
   req_wire := SLOTS;
   if grant then
@@ -559,15 +598,33 @@ begin
     req_wire := grant_slot;
   end;
 
-  -- counters
+  -- registered pick
+  if grant & grant_slot = lowest & !PICK_WITHOUT_GRANT then
+    free_slot := second;
+  else
+    free_slot := lowest;
+  end;
+  any_free := free_slot != SLOTS;
+
+  -- counters and their flags
+  queue_waiting := request_count > 0;
+
   if credit_in & !grant then
     credits := credits + 1;
   elsif grant & !credit_in then
     credits := credits - 1;
   end;
+  credit_available := credits > 0;
+
+  if LATE_COUNT_FLAG then
+    outstanding_full := outstanding >= OUTSTANDING_LIMIT;
+  end;
   outstanding := outstanding - left_count;
   if grant then
     outstanding := outstanding + 1;
+  end;
+  if !LATE_COUNT_FLAG then
+    outstanding_full := outstanding >= OUTSTANDING_LIMIT;
   end;
 
   -- gather address for the next cycle
@@ -626,6 +683,21 @@ invariant "pending count matches the queues"
 
 invariant "outstanding count is the number of REQUESTED slots"
   outstanding = requested_count();
+
+invariant "outstanding within the limit"
+  requested_count() <= OUTSTANDING_LIMIT;
+
+invariant "registered pick is the lowest free slot"
+  !CHECK_REGISTERS | free_slot = lowest_free_slot();
+
+invariant "any_free is set while a slot is FREE"
+  !CHECK_REGISTERS | any_free = any_slot_free();
+
+invariant "queue, credit and outstanding flags match their counts"
+  !CHECK_REGISTERS
+  | (queue_waiting = (request_count > 0)
+     & credit_available = (credits > 0)
+     & outstanding_full = (outstanding >= OUTSTANDING_LIMIT));
 
 invariant "every busy slot has one owner"
   forall s : slot_id do

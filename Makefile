@@ -34,7 +34,7 @@ all: place
 
 # Every step runs even when an earlier one fails, and the last line counts
 # them, so one run shows every failure.
-CI_STEPS = model-check functions place check-floorplan test-floorplan equiv early
+CI_STEPS = model-check functions alloc test-alloc place check-floorplan test-floorplan equiv early
 
 .PHONY: ci function functions
 ci:
@@ -59,22 +59,24 @@ functions:
 # -----------------------------------------------------------------------------
 
 # Both revisions: A0 from synthesis to GDS, then the metal-only change that
-# makes B0 from A0's routed database. Each gets every check of the sign-off
-# command in both modes and at every corner, and the project's own checks
-# with their bad cases. The clock checks read each run's extraction of the
-# slow corner. The hand-off views of both come last. Every step runs even
-# when an earlier one fails, and the last line counts them.
-OWN_CHECKS = check-clock check-layout check-b0 scan-shift four-state check-current-density \
+# makes B0 from A0's routed database. Each layout gets every check of the
+# sign-off command at both grades (80 and 100 MHz), in both modes and at every
+# corner, and the project's own checks with their bad cases. The clock checks
+# read each run's extraction of the slow corner, and the grid current check
+# the 100 MHz run's, which draws more. The hand-off views of both come last.
+# Every step runs even when an earlier one fails, and the last line counts
+# them.
+OWN_CHECKS = check-clock check-layout check-b0 sram-gates scan-shift four-state alloc-gate \
              test-clock-check test-layout-checks test-b0-check test-scan-shift test-four-state \
-             test-current-density
+             test-current-density test-alloc
 B0_STEPS   = eco-b0 test-eco-b0 synth-b0 equiv-b0
-B0_CHECKS  = check-clock check-layout scan-shift four-state check-current-density gds-xor spare-map \
+B0_CHECKS  = check-clock check-layout scan-shift four-state alloc-gate-b0 gds-xor spare-map \
              test-gds-xor test-spare-map
 B0_VARS    = DEF=$(abspath $(BUILD))/b0/layout/gcv_b0_final.def \
              SPEF=$(SIGNOFF_B0_DIR)/parasitics/ss_100C_1v60.spef \
              NETLIST=$(abspath $(BUILD))/b0/layout/gcv_b0_final.v \
              USED_SPARES=$(abspath $(BUILD))/b0/layout/eco_spares.txt \
-             IR_DIR=$(SIGNOFF_B0_DIR)/ir
+             IR_DIR=$(SIGNOFF_B0_100_DIR)/ir
 
 # After a change that moves the main figures, SIGNOFF_RECORD=--record makes
 # both runs renew runs/signoff.csv, which is then committed.
@@ -85,12 +87,15 @@ signoff: gds b0-sources
 	@passed=0; failed=0; \
 	step() { echo "=== $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$* FAILED"; fi; }; \
 	step signoff run signoff/gcv.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR); \
+	step signoff run signoff/gcv_100.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_100_DIR); \
 	for check in $(OWN_CHECKS); do \
 		step $(MAKE) --no-print-directory $$check SPEF=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef; \
 	done; \
+	step $(MAKE) --no-print-directory check-current-density IR_DIR=$(SIGNOFF_100_DIR)/ir; \
 	for target in $(B0_STEPS); do step $(MAKE) --no-print-directory $$target; done; \
 	step signoff run signoff/gcv_b0.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_B0_DIR); \
-	for check in $(B0_CHECKS); do \
+	step signoff run signoff/gcv_b0_100.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_B0_100_DIR); \
+	for check in $(B0_CHECKS) check-current-density; do \
 		step $(MAKE) --no-print-directory $$check $(B0_VARS); \
 	done; \
 	step $(MAKE) --no-print-directory handoff; \

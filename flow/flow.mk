@@ -128,6 +128,7 @@ $(FINAL_GDS): $(FLOW_RESULTS)/5_route.odb
 .PHONY: early check-floorplan test-floorplan
 early: $(PLACED_DEF)
 	signoff run signoff/gcv.toml --early $(PLACED_DEF)
+	signoff run signoff/gcv_100.toml --early $(PLACED_DEF)
 
 FLOORPLAN_CHECK = FLOORPLAN_DEF=$(PLACED_DEF) FLOORPLAN_SETTINGS=flow/config.mk \
 	FLOORPLAN_VIEWS=$(FLOW_BUILD)/views openroad -exit -no_splash scripts/check_floorplan.tcl
@@ -165,6 +166,8 @@ picture: $(PLACED_DEF)
 # sign-off run of the same layout.
 SIGNOFF_DIR    := $(abspath $(BUILD))/signoff/gcv
 SIGNOFF_B0_DIR := $(abspath $(BUILD))/signoff/gcv_b0
+SIGNOFF_100_DIR    := $(abspath $(BUILD))/signoff/gcv_100
+SIGNOFF_B0_100_DIR := $(abspath $(BUILD))/signoff/gcv_b0_100
 HANDOFF_DIR    := $(abspath $(BUILD))/handoff
 HANDOFF_SRAMS  := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(FLOW_BUILD)/views/$(macro)_TT_1p8V_25C.lib)
 HANDOFF_KIT    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
@@ -180,7 +183,7 @@ handoff_views = \
 	done; \
 	rm -rf $(1) && mkdir -p $(1) && \
 	cp $(3) $(1)/gcv.gds && \
-	cp constraints/gcv_func.sdc constraints/gcv_shift.sdc $(1)/ && \
+	cp constraints/gcv_func.sdc constraints/gcv_func_100.sdc constraints/gcv_shift.sdc $(1)/ && \
 	run="HANDOFF_DIR=$(1) HANDOFF_ODB=$(2) HANDOFF_SDC=$(CURDIR)/constraints/gcv_func.sdc $(LAYOUT_TOOL) -exit -no_splash flow/handoff.tcl"; \
 	env HANDOFF_CORNER=none $$run > $(1)/abstract.log 2>&1 || { tail -20 $(1)/abstract.log; exit 1; }; \
 	for corner in $(HANDOFF_CORNERS); do \

@@ -74,15 +74,20 @@ the core over a four-phase handshake and inserts wait states meanwhile.
 
 The clocks are listed in the table below.
 
-========= ========= ============== =============== ===========================
-Clock     Port      Mode ``func``  Mode ``shift``  Domain
-========= ========= ============== =============== ===========================
-``clk``   ``clk``   12.5 ns        40 ns           everything but the slave
-``hclk``  ``hclk``  20 ns          40 ns           AHB-Lite slave
-========= ========= ============== =============== ===========================
+========= ========= ===================== =============== ===========================
+Clock     Port      Mode ``func``         Mode ``shift``  Domain
+========= ========= ===================== =============== ===========================
+``clk``   ``clk``   12.5 ns or 10 ns      40 ns           everything but the slave
+``hclk``  ``hclk``  20 ns                 40 ns           AHB-Lite slave
+========= ========= ===================== =============== ===========================
 
-The core clock gives 833 cycles per output line (four cameras of 800 lines at
-30 frames per second).
+One die per revision is signed off at two grades. Grade 80 runs the core
+clock at 80 MHz, which gives 833 cycles per output line (four cameras of 800
+lines at 30 frames per second). Grade 100 runs it at 100 MHz, two pixels a
+clock at 200 Mpixel/s, for a faster camera set in the same chip slot. Every
+cycle figure, port budget in nanoseconds, the insertion window, the skew and
+the shift clock are the same at both grades. The crossings between ``hclk``
+and ``clk`` are bounded by one core period.
 
 2.2 Resets
 ----------
@@ -484,6 +489,16 @@ count and removes the request from the queue. Every one of these actions is
 taken from the one grant signal, so that a later change can hold all of them
 with one gate.
 
+The three conditions of the grant are registers, loaded a cycle ahead. The
+queue and credit flags are formed from the next values of their counts. The
+slot pick is formed from the slot states of the next cycle without the
+grant of the current one, as the lowest and the second lowest free slot.
+When the grant takes the lowest, the next pick is the second, and otherwise
+the lowest. The pick therefore always names the lowest free slot, so two
+grants in consecutive cycles take two different tags, and the grant's cycle
+holds only an AND of three registered flags. The grant cycle and the tags
+are the same as those of a pick formed within the cycle.
+
 The outstanding count is the number of REQUESTED slots. It is a register,
 updated on the same edge as the grant, and STATUS shows it.
 
@@ -518,10 +533,14 @@ models of the read link and slots).
 The models fixed the rules below, and each counterexample is a testbench
 case.
 
-* The grant uses only state registered at the start of the cycle: the credit
-  count, the slot table and the request queue. A slot freed in a cycle can be
-  granted from the next cycle, and a credit pulse that finds the count at 0
-  allows a grant only from the next cycle.
+* The grant uses only state registered at the start of the cycle: the credit,
+  queue and free-slot flags and the slot pick, each loaded from the next
+  values of the credit count, the request queue and the slot table. A slot
+  freed in a cycle can be granted from the next cycle, and a credit pulse
+  that finds the count at 0 allows a grant only from the next cycle.
+* A pick loaded from slot states that still show the slot being granted as
+  free gives one tag to two grants in a row. The lowest and the second lowest
+  free slot are therefore both loaded, and the grant chooses.
 * A slot is COMPLETE when its count of written words reaches 6 x rows. A mark
   on the last beat or on the last word is not enough, because a later word of
   the same slot can still wait in another bank's queue.
@@ -658,6 +677,47 @@ STATUS and ``irq`` registers        2
 At one tile every 128 cycles the lanes need 64 cycles plus any write stalls,
 so the mean interval between verdicts equals the arrival interval, 128
 cycles, with no tile dropped.
+
+9.3 Stage budget at 100 MHz
+---------------------------
+
+Both grades share the RTL, so a register stage added for 100 MHz inside the
+interval from T0 to the verdict costs latency at both. Stages inside the lens
+model and the corner unit cost none, because they work ahead of the tile.
+The budget by unit is given in the table below. Release 2.0 adds no stage in
+this interval: the logic synthesized for 10 ns meets the period in every
+unit (runs 44 to 48), so the verdict's products stay in series on the one
+multiplier, and six of the 100 cycles stay free, of which at least two must
+remain free after any later change.
+
+=================================== ================== ========== ============
+Unit                                Step               Cycles     Added at
+                                                                  100 MHz
+=================================== ================== ========== ============
+Fetch and bank writer               last write,        2          0
+                                    COMPLETE
+Scheduler                           dispatch           2          0
+Gather and lanes                    64 blocks          64         0
+Gather and lanes                    set-up, crossbar,  8          0
+                                    lane pipeline
+Correlator                          resolving the sums 2          0
+Verdict                             arithmetic         18         0
+Registers                           STATUS and ``irq`` 2          0
+**Budget**                                             **98**     **0**
+**Measured by the testbench**                          **94**
+=================================== ================== ========== ============
+
+9.4 Reserves for B0
+-------------------
+
+B0 can resize nothing, and its spare cells cost 1.06 to 1.13 ns on the grant,
+up to 2.38 ns on the wire from the count bit and about 1.3 ns on bit 4 of the
+read data. A0 therefore keeps, at 10 ns, at least 1.5 ns of slack on the
+paths through the grant and from bit 3 of the outstanding count, and at
+least 2.5 ns on the paths through the STATUS read select and into bit 4 of
+the read data. The register read selects are loaded with the address from
+its decode on the AHB side, so that these paths start at registers, and the
+layout closes read data bit 4 with the 2.5 ns reserve.
 
 10 Memories
 ===========

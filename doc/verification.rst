@@ -83,8 +83,9 @@ the sign-off run of run 11, most of it the full frame.
 3 Netlist simulations
 =====================
 
-Two simulations of the routed netlist are the project's own, in
-``tb/gate.mk`` and ``tools/tools.mk``, and run in ``make signoff``.
+Three simulations of the routed netlist are the project's own, in
+``tb/gate.mk``, ``tb/alloc.mk`` and ``tools/tools.mk``, and run in
+``make signoff``.
 
 * ``make scan-shift`` traces each scan chain from its scan input through
   the scan data pins, buffers and inverter pairs to its scan output, then
@@ -96,8 +97,20 @@ Two simulations of the routed netlist are the project's own, in
   defined only with their valid, and ``scan_out`` only in shift mode, so
   they are listed without failing the check.
 
+* ``make alloc-gate`` and ``make alloc-gate-b0`` run the allocator
+  testbench (``tb/gcv_alloc_tb.sv``), which drives the block through its
+  ports alone with the locked fabric model. With the responses of four
+  tiles held, the credits run out, two requests queue, and once the credits
+  return the two grants must come in consecutive cycles with the two lowest
+  free tags, after which every tile must pass. With seven windows
+  outstanding and two requests queued, A0 must grant both and B0 exactly
+  one, and B0 must hold the ninth request until a window completes. The
+  same bench runs on the RTL of both revisions (``make alloc``, in CI).
+
 Each has a committed bad case in ``tests/cases/`` that its test target must
-see fail. Both run with the kit's functional cell models and no delays, so
+see fail. The allocator's are a pick that keeps the granted slot, which
+gave one tag to two grants, and a B0 limit read from a copy of count bit 3
+taken a cycle late, which let a ninth window out (``make test-alloc``). Both run with the kit's functional cell models and no delays, so
 hold in the chains is left to the shift-mode timing of the sign-off command.
 
 4 Gaps
@@ -123,5 +136,11 @@ The checks that the testbench does not make are listed below.
   that follows a missing closing edge.
 * The four-state check covers one reset case only: both resets together,
   with idle inputs.
+* The allocator testbench cannot bring two grants together for the first
+  tiles after reset, because the corner unit takes more than ten cycles a
+  job, so it forces the pair with spent credits and with the B0 limit. It
+  does not aim at a slot freed below the granted one in the grant's own
+  cycle, nor at all twelve slots busy. The slot pipeline model reaches the
+  first case at its smaller size.
 * Chains 2 and 4 end on flops without reset, so their scan outputs are
   unknown after reset in functional mode, which the interface allows.

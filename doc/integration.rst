@@ -36,6 +36,18 @@ Test          ``scan_en`` and ``test_mode`` are 0 in functional mode.
 2 Timing
 ========
 
+The block is delivered in two grades on one die per revision: grade 80 with
+``clk`` at 12.5 ns and grade 100 with ``clk`` at 10 ns. The layouts, pins,
+clock tree and hand-off views are the same for both, and so are the port
+budgets below, which are the neighbors' clock-to-output and wire. At 10 ns a
+read-link output has 3.7 ns after its clock edge, so every read-link output,
+like every input, is a register at the pin. The crossings between ``hclk``
+and ``clk`` are bounded by one core period. The hand-off carries the
+functional constraints of both grades (``gcv_func.sdc`` and
+``gcv_func_100.sdc``) and the scan shift constraints, which are common. The
+Liberty views hold the ports' setup, hold and clock-to-output arcs, which
+do not depend on the period, so one view a corner serves both grades.
+
 The port budgets of the table below count from the mean clock arrival at the
 block's registers, and assume that the neighbors' clock trees arrive near
 3 ns.

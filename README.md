@@ -20,6 +20,25 @@ and the 222 spare groups as dots spread over the core.
 
 ## Status
 
+**Release 2.0, the 100 MHz speed grade, is in progress on main.** Each
+revision keeps one die and is to pass sign-off at 80 MHz (`gcv`,
+`gcv_b0`) and at 100 MHz (`gcv_100`, `gcv_b0_100`, with the locked limits
+`signoff/gcv_100.limits.toml`). Release 1.2's layouts miss 10 ns by up to
+1.87 ns, every unit by logic depth, but the same RTL synthesized for 10 ns
+meets it with 5,540 um2 more cells, so no unit gets a register stage and the
+verdict latency stays 94 cycles (`runs/grade100_01.rst`, runs 43 and 44).
+The RTL changes only where stepping B0 needs its reserves at 10 ns: the
+allocator's pick and flags are registered a cycle ahead, with the lowest and
+the second lowest free slot so that two grants in a row never share a tag,
+and the register read data starts from select registers loaded with the
+address. The main branch's build is the release 2.0 candidate and is not
+yet signed off; the figures below are release 1.2's until the release run.
+
+The RTL of A0 for release 2.0 is **frozen** at commit a17f6d3. Its reason is
+the 10 ns record of runs 43 to 49: B0's change script failed at 10 ns on bit
+4 of the read data (-1.006 ns) until the read selects were registers, and
+the design review's findings R15 and R16 on the allocator.
+
 **Release 1.2 is commit e83d3bb.** It brings the workload's power at the
 typical corner from 129.5 mW to 104.7 mW and the clock network's from
 31.2 mW to 23.6 mW on both revisions, within the goals of 115 mW and
@@ -52,7 +71,7 @@ fault. The 5,619 registers under plain leaf buffers that take a new value in
 under 5% of cycles still take 19.0 mW in their own cells, nearly all of it
 at their clock pins (run 37); the goals were met without gating them.
 
-The RTL of A0 is **frozen** at commit c5e94df, which added the SRAM port
+In release 1.2 the RTL of A0 was frozen at commit c5e94df, which added the SRAM port
 gates. The power record of release 1.1 (run 37) is its reason: the macros'
 views charge every clock edge of each port, and the ports were clocked in
 every cycle while selected in 2% to 54% of them. The RTL changed nowhere
@@ -104,21 +123,25 @@ side, synthesis and the layout flow
 through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), the
 floorplan check and its failing case, the equivalence of the placed netlist
-with the RTL, and `signoff run --early` on the placed DEF. The last line
-counts the steps that passed and failed.
+with the RTL, the allocator testbench on the RTL of both revisions with its
+bad cases, and `signoff run --early` on the placed DEF at both grades. The
+last line counts the steps that passed and failed.
 
-`make signoff` runs outside CI. It builds A0 from synthesis to GDS and runs
-the whole `signoff run` on `gcv` in both modes at every corner, then the
+`make signoff` runs outside CI. It builds A0 from synthesis to GDS, closed
+at 10 ns, and runs the whole `signoff run` on `gcv` and `gcv_100` in both
+modes at every corner, then the
 project's own checks for what the sign-off command does not measure, each
 with its bad case: insertion delay and skew (`check-clock`), utilization,
 outline and spare groups (`check-layout`), the respin sites (`check-b0`), the
 scan shift through every chain (`scan-shift`), the four-state simulation
 after reset (`four-state`) and the current density of the supply grid
 against 80% of the technology LEF's average limits
-(`check-current-density`). It then makes B0 from A0's routed database
+(`check-current-density`, on the 100 MHz run's currents), the SRAM gate
+slack (`sram-gates`) and the allocator testbench on the netlist
+(`alloc-gate`). It then makes B0 from A0's routed database
 (`eco-b0`, with its bad case), synthesizes the patched RTL and proves the
 routed B0 netlist equal to it (`equiv-b0`), runs the whole `signoff run` on
-`gcv_b0`, and the own checks on B0, with the base-layer XOR against A0
+`gcv_b0` and `gcv_b0_100`, and the own checks on B0, with the base-layer XOR against A0
 (`gds-xor`) and the spare map (`spare-map`, which writes
 `doc/spare_map.rst`). It ends with the hand-off views of both revisions in
 `build/handoff/a0` and `build/handoff/b0` (GDS, LEF, netlist, SDC of both

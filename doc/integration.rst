@@ -46,7 +46,9 @@ and ``clk`` are bounded by one core period. The hand-off carries the
 functional constraints of both grades (``gcv_func.sdc`` and
 ``gcv_func_100.sdc``) and the scan shift constraints, which are common. The
 Liberty views hold the ports' setup, hold and clock-to-output arcs, which
-do not depend on the period, so one view a corner serves both grades.
+do not depend on the period, so one view a corner serves both grades. The
+slow-corner views written from run 49's layout with the constraints of each
+grade were identical byte for byte; the other corners were not compared.
 
 The port budgets of the table below count from the mean clock arrival at the
 block's registers, and assume that the neighbors' clock trees arrive near

@@ -140,6 +140,53 @@ named by their plusargs in ``design.json``.
      - The clock group of the power estimate at the tree stage on release
        1.1's placement (run 38: 32.8 to 25.0 mW), and the sign-off power
        of the routed layout (runs 40 and 41).
+   * - R15
+     - B0 can resize nothing, and its spare cells cost 1.06 to 1.13 ns on
+       the grant, up to 2.38 ns on the count bit's wire and its worst path
+       on the read data, so B0 misses 10 ns while A0 and the site check
+       pass.
+     - serious
+     - A0 keeps 1.5 ns through the grant and from count bit 3 and 2.5 ns
+       through the STATUS read select and into read data bit 4. The grant's
+       inputs and the read selects are registers, and the layout closes
+       the read paths with the reserve. B0 is made and timed at 10 ns on
+       each trial layout.
+     - ``make check-b0`` with the raised bars and its delay-chain bad case,
+       the change script's own setup check at 10 ns, and ``gcv_b0_100``
+       on the trial layouts (runs 45 to 49) and in run 50.
+   * - R16
+     - A pick registered from slot states that still show the slot being
+       granted as free gives tag 0 to two grants in a row, and a count
+       flag from a registered count of 7 lets a ninth window out in B0.
+     - serious
+     - The lowest and the second lowest free slot are both registered and
+       the grant chooses, and each flag is formed from its count's next
+       value.
+     - The locked bench on RTL and both netlists, the allocator testbench
+       (two grants in consecutive cycles, seven outstanding in B0) on RTL
+       and netlists with its two bad cases, and the slot pipeline model
+       with its bad variants.
+   * - R17
+     - About 22,000 um2 lie between the cells and 46% routed utilization,
+       and the die is the chip slot, so a fallback that grows the outline
+       fails grade 80's die goal.
+     - serious
+     - The die stays. The area that the 10 ns netlist and the new
+       registers add is taken from a trial synthesis and routed layouts
+       before the freeze.
+     - Runs 44 to 49: 5,540 um2 for the 10 ns netlist and 1,225 to
+       2,529 um2 for the registers, 45.9% routed; run 47's reserve on
+       every read bit reached 46.0% and was not taken.
+   * - R18
+     - A register stage in the gather, the crossbar, the correlator and the
+       verdict multiplier spends all six spare cycles of the verdict
+       latency at both grades.
+     - serious
+     - The stage cycles are budgeted by unit (specification, section
+       9.3). The 10 ns netlist needs no stage, so none is added and six
+       cycles stay free.
+     - The locked bench's latency figure on RTL and both netlists
+       (94 cycles).
 
 2 Second review
 ===============

@@ -88,6 +88,16 @@ The slave's core half raises ``reg_valid`` for one cycle with ``reg_write``,
 register file presents ``reg_rdata`` from a register in the following cycle
 and holds it until the next access.
 
+The slave also decodes the AHB address in its address phase, one-hot by
+word (address bits 6:2) and by 128-byte block (bits 11:7, blocks 0 to 5),
+and for the STATUS word alone. The register file loads these decodes on
+``reg_load``, the edge that loads ``reg_addr``, into its read selects and
+into ``status_read_select``. The read data is then an AND-OR of register
+values under registered selects, which keeps the 2.5 ns that B0's
+UNCHECKED bit needs at 10 ns. The decodes cross from ``hclk`` exactly as
+``reg_addr`` does, held in their bus-side registers while the request is
+high.
+
 4 Latency contract
 ==================
 

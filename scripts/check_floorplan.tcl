@@ -2,9 +2,11 @@
 # check_floorplan.tcl : placed layout against the floorplan and scan targets
 # ------------------------------------------------------------------------------
 
-# The placed utilization must leave room for the clock tree, hold buffers and
-# timing repair, which add about one point before the routed limit of 46%.
-set placed_utilization_max 45.0
+# The placed utilization must leave room for the taps' share, the clock tree,
+# hold buffers and timing repair, which added 0.77 points in release 1.2
+# (run 41) and 0.81 points with the netlist synthesized for 10 ns (runs 49
+# and 50), before the routed limit of 46%.
+set placed_utilization_max 45.2
 set macro_spacing_min      60.0
 
 set expected_orient {

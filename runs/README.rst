@@ -80,6 +80,20 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
                                               +0.632 B0                                                  SIGNOFF PASS, 28 steps pass
 42    ``release_03.rst``        release       +0.762,   0        +0.094    0 edges                pass  --release: A0 and B0
                                               +0.632 B0                                                  SIGNOFF PASS
+43    ``grade100_01.rst``       STA at 10 ns  -1.739,   -413.8,  +0.094    n/a                    n/a   release 1.2 at 100 MHz:
+                                              -1.868 B0 -462.2                                           767 and 845 endpoints miss
+44    ``grade100_01.rst``       STA at 10 ns  +0.467    0        +0.070    overflow 0             n/a   same RTL synthesized for
+                                                                                                         10 ns, 45.9%
+45    ``grade100_01.rst``       B0 script     n/a       n/a      n/a       overflow 0             n/a   registered pick and STATUS
+                                                                                                         select, B0 bit 4 -1.006
+46    ``grade100_01.rst``       STA at 10 ns  +0.490,   0        +0.076    overflow 0             n/a   read selects registered,
+                                              +0.105 B0                                                  bit 4 +2.076, 45.9%
+47    ``grade100_01.rst``       own checks    n/a       n/a      n/a       overflow 0             n/a   every read bit at 7.5 ns,
+                                                                                                         46.0%, not taken
+48    ``grade100_01.rst``       STA at 10 ns  +0.321,   0        +0.079    overflow 0             n/a   bit 4 at 7.5 ns, select
+                                              +0.007 B0                                                  2.461, 45.9%
+49    ``grade100_01.rst``       own checks    n/a       n/a      n/a       overflow 0             n/a   select also at 7.5 ns,
+                                                                                                         bars pass, 45.9%
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

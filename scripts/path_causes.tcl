@@ -44,7 +44,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ------------------------------------------------------------------------------
 
 # Unit of an instance: its first level, with lanes, banks and cameras folded.

@@ -2,19 +2,35 @@ name,figure,value
 gcv,bench_outstanding_slots,12
 gcv,bench_tile_interval_cycles,127.16
 gcv,bench_verdict_latency_cycles,94
-gcv,cell_area_um2,646727
+gcv,cell_area_um2,660726
 gcv,core_area_um2,5.50226e+06
 gcv,die_area_um2,5.60275e+06
-gcv,excepted_endpoints,9192
+gcv,excepted_endpoints,9362
 gcv,exceptions,16
-gcv,hold_slack_ns,0.094172
+gcv,hold_slack_ns,0.076331
 gcv,max_delays_ns,82.5
 gcv,period_ns,12.5
-gcv,power_mw,104.72
-gcv,setup_slack_ns,0.761501
-gcv,synth_cells,44247
-gcv,timed_endpoints,56912
-gcv,wire_length_um,3.17903e+06
+gcv,power_mw,106.127
+gcv,setup_slack_ns,2.7203
+gcv,synth_cells,46923
+gcv,timed_endpoints,57268
+gcv,wire_length_um,3.25919e+06
+gcv_100,bench_outstanding_slots,12
+gcv_100,bench_tile_interval_cycles,127.44
+gcv_100,bench_verdict_latency_cycles,94
+gcv_100,cell_area_um2,660726
+gcv_100,core_area_um2,5.50226e+06
+gcv_100,die_area_um2,5.60275e+06
+gcv_100,excepted_endpoints,9362
+gcv_100,exceptions,16
+gcv_100,hold_slack_ns,0.076331
+gcv_100,max_delays_ns,70
+gcv_100,period_ns,10
+gcv_100,power_mw,123.324
+gcv_100,setup_slack_ns,0.220305
+gcv_100,synth_cells,46923
+gcv_100,timed_endpoints,57268
+gcv_100,wire_length_um,3.25919e+06
 gcv_b0,bench_outstanding_slots,8
 gcv_b0,bench_tile_interval_cycles,127.16
 gcv_b0,bench_verdict_latency_cycles,94

@@ -32,12 +32,41 @@ allocator's pick and flags are registered a cycle ahead, with the lowest and
 the second lowest free slot so that two grants in a row never share a tag,
 and the register read data starts from select registers loaded with the
 address. The main branch's build is the release 2.0 candidate and is not
-yet signed off; the figures below are release 1.2's until the release run.
+yet signed off. The targets table further below still gives release 1.2's
+figures.
 
 The RTL of A0 for release 2.0 is **frozen** at commit a17f6d3. Its reason is
 the 10 ns record of runs 43 to 49: B0's change script failed at 10 ns on bit
 4 of the read data (-1.006 ns) until the read selects were registers, and
 the design review's findings R15 and R16 on the allocator.
+
+Run 50, `make signoff` from a fresh clone of commit c9eee04, ended
+`SIGNOFF PASS gcv` (A0 at 80 MHz) and `SIGNOFF FAIL gcv_100` (A0 at
+100 MHz), whose only failing item is the locked bench's AHB reset run: at
+10 ns an ordinary CTRL write that follows both resets is applied, where the
+bench expects the reset value (4 errors; release 1.2's RTL does the same at
+10 ns). Coverage and mutants wait on that run. The item stands in
+`signoff/pending`. Run 51, the whole sign-off of the same B0 at 100 MHz,
+ended with the same bench item open and no other failure but the missing
+record row. B0 at 80 MHz and the release runs were not finished in run 50
+(`runs/grade100_02.rst`). The table below gives the candidate's figures by
+grade.
+
+| Target | Limit or goal | A0, 80 MHz | A0, 100 MHz | B0, 100 MHz |
+|---|---|---|---|---|
+| Setup, ss, functional | 12.5 or 10 ns | +2.720 ns | +0.220 ns | +0.221 ns |
+| Hold, ff | 0.05 ns uncertainty | +0.076 ns | +0.076 ns | +0.076 ns |
+| Scan shift setup, ss | 25 MHz | +15.452 ns | +15.452 ns | +15.452 ns |
+| Workload power | at most 115 or 135 mW | 106.1 mW | 123.3 mW | 123.3 mW |
+| Clock network power | at most 28 or 35 mW | 24.7 mW | 30.8 mW | 30.8 mW |
+| Static IR drop | 3% per rail | 0.235% | 0.281% | 0.281% |
+| Insertion, skew | 2.6 to 3.2 ns, 0.6 ns | 2.682 to 3.136 ns, 0.454 ns | the same | the same |
+| Clock slew, typical | 150 ps | 137.5 ps | 137.5 ps | 138.7 ps |
+| Utilization, die | 46%, 5.61 mm2 | 45.9%, 5.603 mm2 | the same | the same |
+| Logic cells | ceiling 76,000 | 46,583 | 46,583 | 46,263 |
+| Verdict latency, tile interval | 100, 128 cycles | 94, 127.16 | 94, 127.44 | 94, 127.44 |
+| B0 reserves (`check-b0`) | 1.5, 1.5, 2.5, 2.5 ns | grant 2.449, count bit 4.255, STATUS select 2.835, bit 4 2.828 | the same layout | change script +0.831 ns at 10 ns |
+| Respin | 30 spare gates a change, XOR through licon | | | 4 and 16 gates, 29 layers equal, 3 equivalence jobs exit 0 |
 
 **Release 1.2 is commit e83d3bb.** It brings the workload's power at the
 typical corner from 129.5 mW to 104.7 mW and the clock network's from

@@ -22,6 +22,15 @@ made there, and the base-layer XOR and spare map of that B0. Run 51's
 folder has no lock beside it, so its lock check reads N/A. Every other check
 ran.
 
+The picture below, drawn by ``flow/picture.tcl`` with
+``PICTURE_DENSITY_UM=20``, shows run 50's routed A0 with its placement
+density. The logic sits in the west and centre, between the tile buffer,
+the banks' west and south edges and the corner memories, as in release 1.2,
+and the east half south of the banks holds only spare groups.
+
+.. image:: final_03.png
+   :width: 480
+
 2 Verdicts
 ==========
 

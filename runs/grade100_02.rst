@@ -94,6 +94,14 @@ Coverage (lines, branches)     99.5, 99.6    99.5, 99.6    not run
 Mutants, control mutants       100%, 85%     100%, 85%     not run
 ============================== ============= ============= =============
 
+The worst setup path at both grades runs in the verdict unit, from
+``u_verdict.multiplicand[22]`` into the first carry-save stage of its
+multiplier (``stage_row0[25]``), and the worst hold path from the input
+``rd_rsp_tag[2]`` to ``u_fetch.response_tag[2]``. ``scripts/sram_margin.tcl``
+on run 50's netlist and extraction at 10 ns gave the SRAM reads, which have
+the half cycle after the falling edge, a worst slack of +1.701 ns at the
+signed 1.10 derate and +1.312 ns at 2.0 (``u_tile_buf``, port 1).
+
 The own checks of run 50 on A0 all passed, each with its bad cases failing:
 
 ::

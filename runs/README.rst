@@ -94,9 +94,9 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
                                               +0.007 B0                                                  2.461, 45.9%
 49    ``grade100_01.rst``       own checks    n/a       n/a      n/a       overflow 0             n/a   select also at 7.5 ns,
                                                                                                          bars pass, 45.9%
-50    ``grade100_02.rst``       sign-off      +2.720,   0        +0.076    0 edges                pass  gcv PASS, gcv_100 FAIL on
-                                              +0.220 at                                                  the bench's AHB reset run;
-                                              100 MHz                                                    stopped in B0's gcv_b0
+50    ``grade100_02.rst``       sign-off      +2.720,   0        +0.076    0 edges                pass  gcv and gcv_b0 PASS, gcv_100
+                                              +0.220 at                                                  FAIL on the bench's AHB reset
+                                              100 MHz                                                    run; stopped at gcv_b0_100
 51    ``grade100_02.rst``       sign-off      +0.221    0        +0.076    0 edges                pass  gcv_b0_100: bench open,
                                               B0 at                                                      record row missing
                                               100 MHz

@@ -12,9 +12,9 @@ Runs 50 and 51: sign-off of the release 2.0 candidate
 Run 50 is ``make signoff SIGNOFF_RECORD=--record`` from a fresh clone of
 commit c9eee04 with an empty build folder. Its A0 DEF equals that of run 49
 byte for byte, and its B0 DEF equals the B0 that the change script made on
-run 49's layout. The run was stopped during B0's grade 80 sign-off run so
-that the session's work could land, so B0's grade 80 sign-off, B0's own
-checks and the hand-off views of run 50 were not finished (section 4).
+run 49's layout. The run was stopped at the start of B0's grade 100
+sign-off run so that the session's work could land, so that run, B0's own
+checks and the hand-off views of run 50 were not reached (section 4).
 
 Run 51 is the whole ``signoff run`` on ``gcv_b0_100`` for that same B0,
 from run 49's build folder, with the change script's B0 and a B0 synthesis
@@ -40,6 +40,7 @@ The verdict lines are given below.
 
     run 50  SIGNOFF PASS gcv: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     run 50  SIGNOFF FAIL gcv_100 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim
+    run 50  SIGNOFF PASS gcv_b0: 30 passed; not applicable: rebuilt, levels, faults, record
     run 51  SIGNOFF FAIL gcv_b0_100 (not signed off): 25 passed; failed: coverage, mutants, record;
             open: bench, gatesim; not applicable: lock, rebuilt, levels, faults
 
@@ -120,7 +121,10 @@ The own checks of run 50 on A0 all passed, each with its bad cases failing:
     current density: PASS, every segment and cut within 0.8 of its average limit
         (100 MHz currents: worst via4 0.359 of the limit on VSS, 0.290 on VDD)
 
-B0 at 100 MHz (run 51) read setup +0.221 ns at the slow corner and +2.521 ns
+B0 at 80 MHz (run 50) read setup +2.721 ns at the slow corner and +4.595 ns
+at the fast one, hold +0.076 ns, shift setup +15.452 ns, 106.13 mW with
+24.72 mW in the clock network, IR drop 0.235%, coverage 99.5% and 99.6%,
+and mutants 100% and 85% (control). B0 at 100 MHz (run 51) read setup +0.221 ns at the slow corner and +2.521 ns
 at the fast one, hold +0.076 ns, shift setup +15.452 ns, 123.33 mW with
 30.81 mW in the clock network, IR drop 0.281%, 46,263 logic cells and a
 clock slew of 138.7 ps, with the same latency and interval as A0. B0's own
@@ -140,7 +144,9 @@ failing.
 4 Not run or not finished
 =========================
 
-* B0's grade 80 sign-off run (``gcv_b0``), B0's own checks in run 50, and
-  the hand-off views were stopped or not reached.
+* B0's grade 100 sign-off run in run 50, B0's own checks in run 50 and the
+  hand-off views were stopped or not reached. Run 51 and B0's own checks on
+  run 49's folder stand in for the first two on the same B0 DEF, and
+  ``runs/signoff.csv`` has no row for ``gcv_b0_100`` yet.
 * ``signoff run --release`` was not run on any configuration.
 * Power at the fast corners was not measured at 100 MHz.

@@ -34,16 +34,16 @@ gcv_100,wire_length_um,3.25919e+06
 gcv_b0,bench_outstanding_slots,8
 gcv_b0,bench_tile_interval_cycles,127.16
 gcv_b0,bench_verdict_latency_cycles,94
-gcv_b0,cell_area_um2,646727
+gcv_b0,cell_area_um2,660726
 gcv_b0,core_area_um2,5.50226e+06
 gcv_b0,die_area_um2,5.60275e+06
-gcv_b0,excepted_endpoints,9194
+gcv_b0,excepted_endpoints,9364
 gcv_b0,exceptions,16
-gcv_b0,hold_slack_ns,0.094172
+gcv_b0,hold_slack_ns,0.076348
 gcv_b0,max_delays_ns,82.5
 gcv_b0,period_ns,12.5
-gcv_b0,power_mw,104.721
-gcv_b0,setup_slack_ns,0.632475
-gcv_b0,synth_cells,44679
-gcv_b0,timed_endpoints,56916
-gcv_b0,wire_length_um,3.18181e+06
+gcv_b0,power_mw,106.13
+gcv_b0,setup_slack_ns,2.72051
+gcv_b0,synth_cells,46551
+gcv_b0,timed_endpoints,57272
+gcv_b0,wire_length_um,3.26207e+06

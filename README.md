@@ -90,7 +90,7 @@ three equivalence jobs proved B0's routed netlist equal to the patched RTL.
 Run 42, `signoff run --release` on both configurations of that build at
 commit e83d3bb, ended `SIGNOFF PASS gcv: 30 passed` and
 `SIGNOFF PASS gcv_b0: 31 passed` (`runs/release_03.rst`).
-`runs/signoff.csv` holds run 41's figures.
+`runs/signoff.csv` held run 41's figures at that release and now holds run 50's for `gcv`, `gcv_100` and `gcv_b0`.
 Nothing stands in `signoff/pending`.
 
 Survivors 92, 103 and 104 of the control mutants remain on both revisions

@@ -49,8 +49,9 @@ bench expects the reset value (4 errors; release 1.2's RTL does the same at
 `signoff/pending`. Run 51, the whole sign-off of the same B0 at 100 MHz,
 ended with the same bench item open and no other failure but the missing
 record row. Run 50 was stopped before B0's run at 100 MHz and the hand-off,
-and the release runs were not started (`runs/grade100_02.rst`). The table below gives the candidate's figures by
-grade.
+and the release runs were not started (`runs/grade100_02.rst`). The table
+below gives the candidate's figures by grade, A0 from run 50 and B0 at
+100 MHz from run 51.
 
 | Target | Limit or goal | A0, 80 MHz | A0, 100 MHz | B0, 100 MHz |
 |---|---|---|---|---|
@@ -91,7 +92,7 @@ Run 42, `signoff run --release` on both configurations of that build at
 commit e83d3bb, ended `SIGNOFF PASS gcv: 30 passed` and
 `SIGNOFF PASS gcv_b0: 31 passed` (`runs/release_03.rst`).
 `runs/signoff.csv` held run 41's figures at that release and now holds run 50's for `gcv`, `gcv_100` and `gcv_b0`.
-Nothing stands in `signoff/pending`.
+At release 1.2 nothing stood in `signoff/pending`.
 
 Survivors 92, 103 and 104 of the control mutants remain on both revisions
 and are a known weakness. A port gate that opens more often than it must

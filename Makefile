@@ -99,5 +99,6 @@ signoff: gds b0-sources
 		step $(MAKE) --no-print-directory $$check $(B0_VARS); \
 	done; \
 	step $(MAKE) --no-print-directory handoff; \
+	step $(MAKE) --no-print-directory test-compare-liberty; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -175,7 +175,13 @@ HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # $(call handoff_views,FOLDER,DATABASE,GDS,SIGNOFF) writes one revision's
 # views into FOLDER from its routed database and GDS and the extraction of its
-# sign-off run, each corner's timing view in a session of its own.
+# sign-off run, each corner's timing view in a session of its own. Each
+# corner's view is written with the constraints of both grades and the two are
+# compared by scripts/compare_liberty.py (equal text, numbers within 0.1 ps or
+# 0.1 fF). Where they differ, both are kept (gcv_CORNER.lib for grade 80,
+# gcv_100_CORNER.lib for grade 100); where they agree, the grade 100 copy is
+# removed. grades.txt says which, corner by corner, with the largest
+# difference.
 handoff_views = \
 	for corner in $(HANDOFF_CORNERS); do \
 		test -f $(4)/parasitics/$$corner.spef \
@@ -184,15 +190,49 @@ handoff_views = \
 	rm -rf $(1) && mkdir -p $(1) && \
 	cp $(3) $(1)/gcv.gds && \
 	cp constraints/gcv_func.sdc constraints/gcv_func_100.sdc constraints/gcv_shift.sdc $(1)/ && \
-	run="HANDOFF_DIR=$(1) HANDOFF_ODB=$(2) HANDOFF_SDC=$(CURDIR)/constraints/gcv_func.sdc $(LAYOUT_TOOL) -exit -no_splash flow/handoff.tcl"; \
+	run="HANDOFF_DIR=$(1) HANDOFF_ODB=$(2) $(LAYOUT_TOOL) -exit -no_splash flow/handoff.tcl"; \
 	env HANDOFF_CORNER=none $$run > $(1)/abstract.log 2>&1 || { tail -20 $(1)/abstract.log; exit 1; }; \
 	for corner in $(HANDOFF_CORNERS); do \
 		cp $(4)/parasitics/$$corner.spef $(1)/gcv_$$corner.spef; \
-		env HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(1)/gcv_$$corner.spef \
-			HANDOFF_LIBS="$(HANDOFF_KIT)$$corner.lib $(HANDOFF_SRAMS)" \
-			$$run > $(1)/timing_$$corner.log 2>&1 || { tail -20 $(1)/timing_$$corner.log; exit 1; }; \
+		for grade in "" _100; do \
+			env HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(1)/gcv_$$corner.spef HANDOFF_VIEW=gcv$$grade \
+				HANDOFF_SDC=$(CURDIR)/constraints/gcv_func$$grade.sdc \
+				HANDOFF_LIBS="$(HANDOFF_KIT)$$corner.lib $(HANDOFF_SRAMS)" \
+				$$run > $(1)/timing_gcv$${grade}_$$corner.log 2>&1 || { tail -20 $(1)/timing_gcv$${grade}_$$corner.log; exit 1; }; \
+			test -s $(1)/gcv$${grade}_$$corner.lib || { echo "handoff: no view $(1)/gcv$${grade}_$$corner.lib"; exit 1; }; \
+		done; \
+		python3 scripts/compare_liberty.py $(1)/gcv_$$corner.lib gcv_$$corner $(1)/gcv_100_$$corner.lib gcv_100_$$corner \
+			> $(1)/compare_$$corner.txt; status=$$?; \
+		if [ $$status -eq 0 ]; then \
+			rm $(1)/gcv_100_$$corner.lib; \
+			echo "$$corner: gcv_$$corner.lib serves both grades; $$(cat $(1)/compare_$$corner.txt)" >> $(1)/grades.txt; \
+		elif [ $$status -eq 1 ]; then \
+			echo "$$corner: gcv_$$corner.lib for grade 80, gcv_100_$$corner.lib for grade 100; $$(cat $(1)/compare_$$corner.txt)" >> $(1)/grades.txt; \
+		else \
+			cat $(1)/compare_$$corner.txt; exit 1; \
+		fi; \
 	done; \
+	cat $(1)/grades.txt; \
 	ls -l $(1)
+
+# The comparison fails two bad copies of A0's slow-corner view: a table value
+# moved by 1 ps, and a timing arc's related pin renamed from clk to hclk.
+.PHONY: test-compare-liberty
+test-compare-liberty:
+	@view=$(HANDOFF_DIR)/a0/gcv_ss_100C_1v60.lib; \
+	test -s $$view || { echo "test-compare-liberty: no view $$view; run make handoff"; exit 1; }; \
+	awk '!done && match($$0, /values\("[0-9.]+/) { value = substr($$0, RSTART + 8, RLENGTH - 8); \
+		sub(/values\("[0-9.]+/, sprintf("values(\"%.5f", value + 0.001)); done = 1 } { print }' $$view > $(HANDOFF_DIR)/bad_value.lib; \
+	sed '0,/related_pin : "clk"/s//related_pin : "hclk"/' $$view > $(HANDOFF_DIR)/bad_pin.lib; \
+	failed=0; \
+	for case in bad_value bad_pin; do \
+		python3 scripts/compare_liberty.py $(HANDOFF_DIR)/$$case.lib gcv_ss_100C_1v60 $$view gcv_ss_100C_1v60 \
+			> $(HANDOFF_DIR)/$$case.txt; status=$$?; cat $(HANDOFF_DIR)/$$case.txt; \
+		if [ $$status -eq 1 ] && grep -q "^DIFFER" $(HANDOFF_DIR)/$$case.txt; then echo "$$case: differs, as it should"; \
+		else echo "$$case: not found to differ (exit $$status)"; failed=1; fi; \
+	done; \
+	rm -f $(HANDOFF_DIR)/bad_value.lib $(HANDOFF_DIR)/bad_pin.lib; \
+	test $$failed -eq 0 && echo "view comparison failed both bad cases, as it should"
 
 .PHONY: handoff handoff-a0 handoff-b0
 handoff: handoff-a0 handoff-b0

@@ -21,7 +21,8 @@ if {$::env(HANDOFF_CORNER) eq "none"} {
 
 # One corner a session, because with several loaded the fast view takes the
 # slow clock-to-output. The port drivers are left out, since the integrator's
-# own drivers come on top of every arc.
+# own drivers come on top of every arc. HANDOFF_VIEW names the view: gcv for
+# the constraints of grade 80, gcv_100 for those of grade 100.
 foreach lib $::env(HANDOFF_LIBS) {
     read_liberty $lib
 }
@@ -33,7 +34,8 @@ foreach line [split [read $file] \n] {
     }
 }
 close $file
-set sdc $out/gcv_timing.sdc
+set view $::env(HANDOFF_VIEW)
+set sdc $out/${view}_timing.sdc
 set file [open $sdc w]
 puts -nonewline $file $text
 close $file
@@ -42,4 +44,4 @@ read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name gcv_$::env(HANDOFF_CORNER) -cell_name gcv $out/gcv_$::env(HANDOFF_CORNER).lib
+write_timing_model -library_name ${view}_$::env(HANDOFF_CORNER) -cell_name gcv $out/${view}_$::env(HANDOFF_CORNER).lib

@@ -176,7 +176,11 @@ routed B0 netlist equal to it (`equiv-b0`), runs the whole `signoff run` on
 (`gds-xor`) and the spare map (`spare-map`, which writes
 `doc/spare_map.rst`). It ends with the hand-off views of both revisions in
 `build/handoff/a0` and `build/handoff/b0` (GDS, LEF, netlist, SDC of both
-modes, and SPEF and Liberty for each corner). It took 71 minutes in run 41.
+modes at both grades, and SPEF and Liberty for each corner). Each corner's
+Liberty view is written with the constraints of each grade and compared by
+`scripts/compare_liberty.py`; a grade 100 view is kept only where the two
+differ, and `grades.txt` says which (`test-compare-liberty` is its bad
+case). It took 71 minutes in run 41.
 `make signoff SIGNOFF_RECORD=--record` also renews `runs/signoff.csv` after
 a change that moves the main figures.
 

@@ -135,6 +135,17 @@ The handshake tolerates a reset of either side at any point.
   finds ``core_ready`` low, and its synchronized copy resets to 1, so that a
   core in reset is seen as not ready within three HCLK cycles.
 
+The time until the core is ready counts in core cycles. By the structure of
+the RTL, ``core_ready`` rises at the fifth ``clk`` edge after ``rst_n``
+rises: two edges in the reset synchronizer, two in the request synchronizer
+and one to load ``core_ready``. That is 40 to 50 ns after the release at
+grade 100 and 50 to 62.5 ns at grade 80, and the slave sees it two HCLK
+edges later. When both resets end together, a transfer that the slave takes
+in the first HCLK cycles after ``hresetn`` therefore ends in ERROR at grade
+80. At grade 100 the same transfer may find the core ready and complete as an
+ordinary one. The locked testbench expects ERROR there at both grades, and
+the item is listed among the open items of the sign-off.
+
 2.3 Modes
 ---------
 

@@ -47,3 +47,19 @@ gcv_b0,setup_slack_ns,2.72051
 gcv_b0,synth_cells,46551
 gcv_b0,timed_endpoints,57272
 gcv_b0,wire_length_um,3.26207e+06
+gcv_b0_100,bench_outstanding_slots,8
+gcv_b0_100,bench_tile_interval_cycles,127.44
+gcv_b0_100,bench_verdict_latency_cycles,94
+gcv_b0_100,cell_area_um2,660726
+gcv_b0_100,core_area_um2,5.50226e+06
+gcv_b0_100,die_area_um2,5.60275e+06
+gcv_b0_100,excepted_endpoints,9364
+gcv_b0_100,exceptions,16
+gcv_b0_100,hold_slack_ns,0.076348
+gcv_b0_100,max_delays_ns,70
+gcv_b0_100,period_ns,10
+gcv_b0_100,power_mw,123.328
+gcv_b0_100,setup_slack_ns,0.220512
+gcv_b0_100,synth_cells,46551
+gcv_b0_100,timed_endpoints,57272
+gcv_b0_100,wire_length_um,3.26207e+06

@@ -46,9 +46,13 @@ and ``clk`` are bounded by one core period. The hand-off carries the
 functional constraints of both grades (``gcv_func.sdc`` and
 ``gcv_func_100.sdc``) and the scan shift constraints, which are common. The
 Liberty views hold the ports' setup, hold and clock-to-output arcs, which
-do not depend on the period, so one view a corner serves both grades. The
-slow-corner views written from run 49's layout with the constraints of each
-grade were identical byte for byte; the other corners were not compared.
+do not depend on the period. ``make handoff`` writes each corner's view
+with the constraints of each grade and compares the two
+(``scripts/compare_liberty.py``: equal text, every number within 0.1 ps or
+0.1 fF). In run 52 they agreed at all three corners on both revisions, the
+largest difference 0.00001 ns, so one view a corner serves both grades, and
+``grades.txt`` in each hand-off folder says so. Where the two differ, the
+hand-off keeps a grade 100 view (``gcv_100_CORNER.lib``) beside the other.
 
 The port budgets of the table below count from the mean clock arrival at the
 block's registers, and assume that the neighbors' clock trees arrive near
@@ -66,27 +70,27 @@ Interface     Clock    Input (ns)   Output (ns)
 The core clock tree of the block has an insertion delay of 2.6 to 3.2 ns at
 every flop and macro clock pin at the slow corner, with a skew of at most
 0.6 ns, so the chip's tree must deliver ``clk`` to the block's pin in phase
-with the neighbors' trees less that delay. Run 41 (release 1.2) measured
-2.729 to 3.123 ns at the slow corner on the sign-off extraction, with a skew
-of 0.394 ns. HCLK is asynchronous to ``clk`` and has its own tree.
+with the neighbors' trees less that delay. Run 52 (release 2.0) measured
+2.682 to 3.136 ns at the slow corner on the sign-off extraction, with a skew
+of 0.454 ns. The tree is the same at both grades. HCLK is asynchronous to ``clk`` and has its own tree.
 
 2.1 Scan
 --------
 
 The block has eight scan chains between ``scan_in[k]`` and ``scan_out[k]``
 on the south edge. Shift mode holds ``test_mode`` and ``scan_en`` high and
-shifts at 25 MHz (40 ns). The chains of the final A0 layout (run 41) are
+shifts at 25 MHz (40 ns). The chains of the final A0 layout (run 52) are
 given in the table below. B0 keeps them, since its change reconnects only
 the data, reset and gate pins of spare cells.
 
 ======= ======== ======== ==============================================
 Chain   Clock    Flops    Note
 ======= ======== ======== ==============================================
-0       hclk     84       the AHB clock domain
-1 to 3  clk      1624     each
-4       clk      1625
-5, 6    clk      1624     each
-7       clk      1625
+0       hclk     117      the AHB clock domain
+1       clk      1631
+2, 3    clk      1632     each
+4       clk      1631
+5 to 7  clk      1632     each
 ======= ======== ======== ==============================================
 
 A chain's flops sit in order of placement. The core-clock chains hold the
@@ -118,16 +122,19 @@ layer up to met5.
 
 The static IR drop is held to 3% per rail (54 mV) with 5 mW for each SRAM,
 for the block and the chip's grid together. With every strap end held at
-the supply, the final A0 layout drops 4.26 mV (0.237%) on VDD and 4.21 mV
-(0.234%) on VSS at 104.7 mW, or about 58 mA per rail (run 41). The chip's
-grid may therefore drop up to 49.7 mV (2.76%) per rail at the strap ends.
+the supply, the final A0 layout drops 4.24 mV (0.235%) on VDD and 4.20 mV
+(0.233%) on VSS at grade 80 (106.1 mW, about 59 mA per rail), and 5.05 mV
+(0.281%) and 5.02 mV (0.279%) at grade 100 (123.3 mW, about 69 mA), in run
+52. The chip's grid may therefore drop up to 49.7 mV (2.76%) per rail at the
+strap ends at grade 80, and 48.9 mV (2.72%) at grade 100.
 A strap end that is left unconnected raises the block's own share.
 
 Every segment and via cut of both rails carries at most 80% of the
-technology LEF's average current limit at 90 C, in the same analysis. The
-worst is a via4 cut at the east window bank's ring, at 0.321 of its limit
-on VSS, and 0.254 on VDD (run 41). The workload draws at most 1.11 times
-that power at the fast corner (1.95 V), within the 1.25 that 80% allows.
+technology LEF's average current limit at 90 C, in the analysis of grade
+100, which draws more. The worst is a via4 cut near the east strap ends, at
+(2655.7, 1003.7) um, at 0.359 of its limit on VSS, and 0.290 on VDD (run
+52). The workload draws at most 1.12 times that power at the fast corner
+(1.95 V), within the 1.25 that 80% allows.
 
 Three things stay unchecked at the block's level. The current density of
 the signal nets is not judged. The drop and current are static, so dynamic
@@ -138,26 +145,31 @@ beyond the strap ends is the chip's.
 ---------------
 
 The block's power on the testbench's workload run (four cameras at one tile
-per 128 cycles) is given in the table below for each corner, from the final
-A0 layout with its sign-off extraction (run 41, ``make power-corners``).
-Each figure holds 5 mW for each SRAM, which the limits add, because the SRAM
-views give typical figures only and leave out most of the array's power.
-B0 draws the same within 0.01 mW.
+per 128 cycles) is given in the table below for each grade and corner, from
+the final A0 layout with its sign-off extraction and the activity of each
+grade's sign-off run (run 52, ``make power-corners``). Each figure holds
+5 mW for each SRAM, which the limits add, because the SRAM views give
+typical figures only and leave out most of the array's power. B0 draws the
+same within 0.01 mW at both grades (run 52's sign-off runs of B0). The
+slow corner was not measured in run 52; it drew 0.89 of the typical power in
+release 1.2 (run 41).
 
-================= =========== ==============
-Corner            Power (mW)  Of the typical
-================= =========== ==============
-tt, 1.80 V, 25 C  104.7       1.000
-ss, 1.60 V, 100 C 93.2        0.890
-ff, 1.95 V, -40 C 113.3       1.082
-ff, 1.95 V, 100 C 116.8       1.115
-================= =========== ==============
+================= ============= ============== ============= ==============
+Corner            Grade 80 (mW) Of the typical Grade 100     Of the typical
+                                               (mW)
+================= ============= ============== ============= ==============
+tt, 1.80 V, 25 C  106.1         1.000          123.3         1.000
+ff, 1.95 V, -40 C 114.9         1.083          134.3         1.089
+ff, 1.95 V, 100 C 118.4         1.116          138.5         1.123
+================= ============= ============== ============= ==============
 
-At the typical corner the clock network takes 23.6 mW, the registers
-26.9 mW, the other logic 7.7 mW and the SRAMs 46.5 mW, of which 35 mW is the
-added figure. Each SRAM port's clock is gated in the block, so the SRAMs'
-share follows the use of their ports. An idle block still draws the clock
-network and the clock power of its ungated registers.
+At the typical corner the clock network takes 24.7 mW at grade 80 and
+30.8 mW at grade 100, the registers 27.0 and 33.6 mW, the other logic 7.8
+and 9.7 mW, and the SRAMs 46.5 and 49.2 mW, of which 35 mW is the added
+figure. The goals are 115 and 28 mW at grade 80 and 135 and 35 mW at grade
+100, at the typical corner. Each SRAM port's clock is gated in the block, so
+the SRAMs' share follows the use of their ports. An idle block still draws
+the clock network and the clock power of its ungated registers.
 
 3.2 Density fill
 ----------------

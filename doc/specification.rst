@@ -951,8 +951,9 @@ The table below gives the grid's targets. The current density target is the
 project's own. It is 80% of the technology LEF's average limit
 (``DCCURRENTDENSITY AVERAGE`` at 90 C) for every segment and via cut of both
 rails, at the workload's power of the IR analysis, which is run at the
-typical corner. The fast corner at 1.95 V draws up to 1.11 times the
-typical power, and the standard cells alone 1.21 times (run 41), both
+typical corner, and at grade 100, which draws more. The fast corner at
+1.95 V draws up to 1.12 times the typical power at both grades (run 52), and
+the standard cells alone drew 1.21 times in release 1.2 (run 41), both
 within the 1.25 that the 80% target allows.
 
 ==================== ============================== ==============================
@@ -1044,8 +1045,9 @@ Last, delay cells ahead of the root are tried from the longest down, and one
 is kept only if the latest sink stays within 3.12 ns in that estimate,
 because the delay that a cell adds there differs from its table figure by
 a few hundredths of a ns either way. The routed
-tree then lies about 0.1 ns wider than the estimate, between 2.73 and 3.12 ns
-in the sign-off extraction (run 41). The figures of each layout are in
+tree then lies about 0.1 ns wider than the estimate: between 2.73 and
+3.12 ns in the sign-off extraction in release 1.2 (run 41), and between 2.68
+and 3.14 ns in release 2.0 (run 52). The figures of each layout are in
 ``runs/``.
 
 13.4 HCLK

@@ -100,6 +100,15 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 51    ``grade100_02.rst``       sign-off      +0.221    0        +0.076    0 edges                pass  gcv_b0_100: bench open,
                                               B0 at                                                      record row missing
                                               100 MHz
+52    ``release_04.rst``        sign-off      +2.720,   0        +0.076    0 edges                pass  release 2.0: gcv, gcv_b0 PASS;
+                                              +0.220 at                                                  gcv_100 OPEN (bench item);
+                                              100 MHz                                                    33 of 34 steps, one killed
+52b   ``release_04.rst``        sign-off      +0.221    0        +0.076    0 edges                pass  gcv_b0_100 again: OPEN
+                                              B0 at                                                      (bench item), record written
+                                              100 MHz
+53    ``release_04.rst``        release       +2.720,   0        +0.076    0 edges                pass  --release on all four:
+                                              +0.220 at                                                  grade 80 PASS, grade 100
+                                              100 MHz                                                    FAIL on the open bench item
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

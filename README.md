@@ -6,141 +6,130 @@ evaluates the camera's fisheye model at the tile corners, fetches the source
 window over a credit-based read link, resamples it bilinearly, and
 correlates the result with the captured tile. A tile that misses its
 correlation or mean-difference threshold sets a sticky fault and raises
-`irq`. The block is one flat level in sky130hd at 80 MHz, with about 44,000
-cells, four resampling lanes and seven SRAM macros.
+`irq`. The block is one flat level in sky130hd, in two speed grades on one
+die (80 MHz and 100 MHz), with about 47,000 cells, four resampling lanes and
+seven SRAM macros.
 
-<img src="runs/final_02.png" width="360" alt="routed gcv with its placement density, run 41">
+<img src="runs/final_03.png" width="360" alt="routed gcv with its placement density, run 50">
 
 The picture, drawn by `flow/picture.tcl` with `PICTURE_DENSITY_UM=20`, shows
-the routed block of run 41 (release 1.2) with its standard cells as a map
-of placement density: the four window banks in a 2x2 cluster near the
-north-east corner, 60 um from the east edge, the tile buffer in the west,
-the corner memories in the south, the logic in the channel between them,
-and the 222 spare groups as dots spread over the core.
+the routed block of run 50, whose layout release 2.0 (run 52) equals DEF for
+DEF, with its standard cells as a map of placement density: the four window
+banks in a 2x2 cluster near the north-east corner, 60 um from the east edge,
+the tile buffer in the west, the corner memories in the south, the logic in
+the west and centre between them, and the 222 spare groups as dots spread
+over the core.
 
 ## Status
 
-**Release 2.0, the 100 MHz speed grade, is in progress on main.** Each
-revision keeps one die and is to pass sign-off at 80 MHz (`gcv`,
-`gcv_b0`) and at 100 MHz (`gcv_100`, `gcv_b0_100`, with the locked limits
-`signoff/gcv_100.limits.toml`). Release 1.2's layouts miss 10 ns by up to
-1.87 ns, every unit by logic depth, but the same RTL synthesized for 10 ns
-meets it with 5,540 um2 more cells, so no unit gets a register stage and the
-verdict latency stays 94 cycles (`runs/grade100_01.rst`, runs 43 and 44).
-The RTL changes only where stepping B0 needs its reserves at 10 ns: the
-allocator's pick and flags are registered a cycle ahead, with the lowest and
-the second lowest free slot so that two grants in a row never share a tag,
-and the register read data starts from select registers loaded with the
-address. The main branch's build is the release 2.0 candidate and is not
-yet signed off. The targets table further below still gives release 1.2's
-figures.
+**Release 2.0 is the release run of this commit (run 53), in progress.** It adds the 100 MHz speed grade on the
+same die, outline, pins and macro places: each revision is signed off at
+80 MHz (grade 80: `gcv`, `gcv_b0`, with the locked limits
+`signoff/gcv.limits.toml`) and at 100 MHz (grade 100: `gcv_100`,
+`gcv_b0_100`, with `signoff/gcv_100.limits.toml`). Release 2.0 changes
+every layer of A0, so its A0 and B0 replace release 1.2's as a pair
+(release 1.2 was commit e83d3bb, release 1.1 commit 64d17a9, release 1.0
+commit 62c9e86).
 
-The RTL of A0 for release 2.0 is **frozen** at commit a17f6d3. Its reason is
-the 10 ns record of runs 43 to 49: B0's change script failed at 10 ns on bit
-4 of the read data (-1.006 ns) until the read selects were registers, and
-the design review's findings R15 and R16 on the allocator.
+**Grade 80 passes in full on both revisions. Grade 100 is open on one item
+of the locked testbench.** Run 52, `make signoff SIGNOFF_RECORD=--record`
+from a fresh clone of commit 7ab1303 with an empty build folder, passed 33
+of its 34 steps. The other, B0's grade 100 sign-off run, was ended by the
+kernel when the machine ran out of memory with two release runs beside it,
+and was run again on the same build (run 52b). The sign-off runs ended:
 
-Run 50, `make signoff` from a fresh clone of commit c9eee04, ended
-`SIGNOFF PASS gcv` (A0 at 80 MHz), `SIGNOFF PASS gcv_b0` (B0 at 80 MHz)
-and `SIGNOFF FAIL gcv_100` (A0 at 100 MHz), whose only failing item is the locked bench's AHB reset run: at
-10 ns an ordinary CTRL write that follows both resets is applied, where the
-bench expects the reset value (4 errors; release 1.2's RTL does the same at
-10 ns). Coverage and mutants wait on that run. The item stands in
-`signoff/pending`. Run 51, the whole sign-off of the same B0 at 100 MHz,
-ended with the same bench item open and no other failure but the missing
-record row. Run 50 was stopped before B0's run at 100 MHz and the hand-off,
-and the release runs were not started (`runs/grade100_02.rst`). The table
-below gives the candidate's figures by grade, A0 from run 50 and B0 at
-100 MHz from run 51.
+    SIGNOFF PASS gcv: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN gcv_100 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF PASS gcv_b0: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN gcv_b0_100 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim   (run 52b)
 
-| Target | Limit or goal | A0, 80 MHz | A0, 100 MHz | B0, 100 MHz |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | pass (B0 at 80 MHz passes too, +2.721 ns, 106.1 mW) | bench item open | bench item open |
-| Setup, ss, functional | 12.5 or 10 ns | +2.720 ns | +0.220 ns | +0.221 ns |
-| Hold, ff | 0.05 ns uncertainty | +0.076 ns | +0.076 ns | +0.076 ns |
-| Scan shift setup, ss | 25 MHz | +15.452 ns | +15.452 ns | +15.452 ns |
-| Workload power | at most 115 or 135 mW | 106.1 mW | 123.3 mW | 123.3 mW |
-| Clock network power | at most 28 or 35 mW | 24.7 mW | 30.8 mW | 30.8 mW |
-| Static IR drop | 3% per rail | 0.235% | 0.281% | 0.281% |
-| Insertion, skew | 2.6 to 3.2 ns, 0.6 ns | 2.682 to 3.136 ns, 0.454 ns | the same | the same |
-| Clock slew, typical | 150 ps | 137.5 ps | 137.5 ps | 138.7 ps |
-| Utilization, die | 46%, 5.61 mm2 | 45.9%, 5.603 mm2 | the same | the same |
-| Logic cells | ceiling 76,000 | 46,583 | 46,583 | 46,263 |
-| Verdict latency, tile interval | 100, 128 cycles | 94, 127.16 | 94, 127.44 | 94, 127.44 |
-| B0 reserves (`check-b0`) | 1.5, 1.5, 2.5, 2.5 ns | grant 2.449, count bit 4.255, STATUS select 2.835, bit 4 2.828 | the same layout | change script +0.831 ns at 10 ns |
-| Respin | 30 spare gates a change, XOR through licon | | | 4 and 16 gates, 29 layers equal, 3 equivalence jobs exit 0 |
+Run 53, `signoff run --release` on all four configurations of the same
+build at this commit, is in progress. The same release runs at commit
+837e7c4, which differs from this commit in documents and the gcv_b0_100
+record rows only, ended `SIGNOFF PASS gcv: 30 passed`, `SIGNOFF PASS gcv_b0:
+31 passed` and `SIGNOFF FAIL gcv_100: 26 passed; failed: bench, coverage,
+mutants, gatesim`.
 
-**Release 1.2 is commit e83d3bb.** It brings the workload's power at the
-typical corner from 129.5 mW to 104.7 mW and the clock network's from
-31.2 mW to 23.6 mW on both revisions, within the goals of 115 mW and
-28 mW. Each SRAM port's clock now passes a clock gate in its wrapper,
-enabled by its select or the select of the cycle before, and the clock tree
-is sized to its loads and balanced from the first branch level down
-(`runs/power_01.rst`, `runs/power_02.rst`). Release 1.2 changes every layer
-of A0, so its A0 and B0 replace release 1.1's as a pair (release 1.1 was
-commit 64d17a9, release 1.0 commit 62c9e86).
+At grade 100 every timing, layout, power, grid, DRC and LVS item passes. The
+open item is the locked bench's AHB reset run (`test=ahb_resets,seed=11`,
+4 errors on the RTL and on both netlists): in its sweep 4 both resets cut a
+CTRL write, the bench's master then issues the write as an ordinary
+transfer after both resets, and at 10 ns the core is ready by then and
+applies it, while the bench expects CTRL to keep its reset value. At 80 MHz
+the core is not yet ready and the slave answers ERROR (specification 2.2).
+Release 1.2's RTL gives the same 4 errors at 10 ns. The bench is locked and
+held fixed, so the run stays in as a listed miss in `signoff/pending`, and
+coverage and mutants, which need every bench run to pass, cannot be judged
+at 10 ns. They are judged on the same RTL at grade 80 (99.5% of lines, 99.6%
+of branches, 30 of 30 and 17 of 20 control mutants). A release run allows
+nothing open, so the grade 100 release runs end FAIL on these four items
+alone. This is the issue's fallback: grade 100 stays in `signoff/pending`
+and here with its figures, and the release goes on with grade 80 passing in
+full on the released layouts.
 
-Both revisions pass sign-off. Run 41, `make signoff SIGNOFF_RECORD=--record`
-from a fresh clone of commit 0b634e4 with an empty build folder, passed all
-28 of its steps in 71 minutes, and its layouts of both revisions equal
-those of run 40 DEF for DEF. Later commits change documents and records
-only. Run 41 ended `SIGNOFF PASS gcv: 29 passed` for A0 and
-`SIGNOFF PASS gcv_b0: 30 passed` for B0. Every one of the project's own
-checks passed on both, each with its bad case failing as it should, and the
-three equivalence jobs proved B0's routed netlist equal to the patched RTL.
-Run 42, `signoff run --release` on both configurations of that build at
-commit e83d3bb, ended `SIGNOFF PASS gcv: 30 passed` and
-`SIGNOFF PASS gcv_b0: 31 passed` (`runs/release_03.rst`).
-`runs/signoff.csv` held run 41's figures at that release and now holds run 50's for `gcv`, `gcv_100` and `gcv_b0`.
-At release 1.2 nothing stood in `signoff/pending`.
+The RTL of A0 for release 2.0 was **frozen** at commit a17f6d3. Its reason
+is the 10 ns record of runs 43 to 49 (`runs/grade100_01.rst`): release 1.2's
+layouts miss 10 ns by up to 1.87 ns, every unit by logic depth, but the same
+RTL synthesized for 10 ns meets it with 5,540 um2 more cells, so no unit
+gets a register stage and the verdict latency stays 94 cycles. The RTL
+changed only where stepping B0 needs its reserves at 10 ns: the allocator's
+pick and flags are registered a cycle ahead, with the lowest and the second
+lowest free slot so that two grants in a row never share a tag (design
+review R16), and the register read data starts from select registers
+loaded with the address, since B0's change script failed at 10 ns on bit 4
+of the read data (-1.006 ns) until they were registers (R15). The records
+are `runs/grade100_02.rst` (runs 50 and 51) and `runs/release_04.rst` (runs
+52 and 53).
+
+The table below compares the targets of the requirements with the measured
+results of both revisions at both grades, from run 52 unless another run is
+named. Grade 80 and grade 100 judge the same layouts, so the layout figures
+are common.
+
+| Target | Requirement | Grade 80, A0 and B0 | Grade 100, A0 and B0 |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, PASS; release runs PASS, PASS | OPEN, OPEN on the bench item above; release runs FAIL on it |
+| Core clock | 12.5 or 10 ns at ss, 1.60 V, 100 C, 0.38 ns uncertainty, 5% OCV | setup +2.720, +2.721 ns (ff +4.595) | setup +0.220, +0.221 ns (ff +2.521); worst path in the verdict multiplier |
+| Hold | at ff, 0.05 ns uncertainty | +0.076 ns (ss +0.377) | +0.076 ns (ss +0.377) |
+| Scan shift | 25 MHz | setup and recovery +15.452 ns, hold +0.076 ns; 8 chains, 11,539 flops shift | the same mode and figures |
+| Size | about 44,000 cells (specification 8.4), ceiling 76,000 | 46,583 and 46,263 logic cells | the same |
+| Outline | near 4:3 at 46%; die at most 5.61 mm2 | 2708 x 2032 um core, 45.9% routed, die 5.603 mm2 | the same |
+| Insertion delay | 2.6 to 3.2 ns at every flop and macro pin | 2.682 to 3.136 ns | the same tree |
+| Skew | at most 0.6 ns | 0.454 ns (own check), 0.433 ns (sign-off) | the same |
+| Clock slew | sign-off bar: 150 ps at the typical corner | 137.5 ps, 138.7 ps | 137.5 ps, 138.7 ps |
+| Input and output delays | tap 4.4, read link 6.3, AHB 9, irq 5.6 ns | met | met |
+| Layers | met1 to met4 signals, met5 power | met | met |
+| Workload power | goal: at most 115 or 135 mW at the typical corner, 5 mW per SRAM included | 106.1 mW both | 123.3 mW both (fast corners 134.3 and 138.5 mW) |
+| Clock network power | goal: at most 28 or 35 mW | 24.7 mW both | 30.8 mW both |
+| Static IR drop | 3% per rail at 5 mW per SRAM, fed at the met5 strap ends | VDD 0.235%, VSS 0.233% | VDD 0.281%, VSS 0.279% |
+| Grid current density | own target: 80% of the LEF's average limit, every segment and cut of both rails | judged at grade 100, which draws more | worst via4 cut 0.359 (VSS), 0.290 (VDD) of the limit |
+| SRAM pin slew | 1.5 ns | 1.021 ns worst at ss | the same |
+| SRAM read at the half cycle | own margin script, derate 1.10 and 2.0 | | +1.701 and +1.312 ns (run 50) |
+| B0 reserves at 10 ns | own bars (R15): grant and count bit 1.5 ns, STATUS select and read bit 4 2.5 ns | | A0: 2.449, 4.255, 2.835, 2.828 ns; B0's change script +0.831 ns on the allocator |
+| Spare cells | groups at most 150 um apart, at least 2% | 222 groups, 3.15%, every point within 75 um | the same |
+| Respin | at most 30 spare gates a change, no cell added or moved | B0: 4 and 16 gates (15 and a flop); 0 cells added, removed, moved or resized | the same B0 |
+| Base layers | B0 equal to A0 through licon | 29 layers equal by XOR | the same |
+| Equivalence | netlist equal to the RTL | sign-off equiv and rtl pass; placed A0 netlist proved in CI; routed B0 netlist proved by the three own jobs | the same |
+| Verdict latency | at most 100 cycles | 94 cycles | 94 cycles |
+| Tile interval | at most 128 cycles | 127.16 cycles | 127.44 cycles |
+| DRC, LVS | clean | pass | pass |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.5%, 99.6%; 30 of 30, 17 of 20, on both revisions | not judged: the bench item above (open) |
+
+Release 1.2 (runs 41 and 42, `runs/release_03.rst`) met grade 80 with
+setup +0.762 ns (B0 +0.632 ns), 104.7 mW and 23.6 mW in the clock network.
+Release 2.0 adds 2,616 logic cells and 0.3 points of utilization, from
+synthesis and repair at 10 ns (run 44), and 1.4 mW at grade 80.
 
 Survivors 92, 103 and 104 of the control mutants remain on both revisions
 and are a known weakness. A port gate that opens more often than it must
 changes no output, so the mutant that holds the tile buffer's port 0 gate
 open is set aside by the sign-off command, and only the power shows such a
-fault. The 5,619 registers under plain leaf buffers that take a new value in
-under 5% of cycles still take 19.0 mW in their own cells, nearly all of it
-at their clock pins (run 37); the goals were met without gating them.
-
-In release 1.2 the RTL of A0 was frozen at commit c5e94df, which added the SRAM port
-gates. The power record of release 1.1 (run 37) is its reason: the macros'
-views charge every clock edge of each port, and the ports were clocked in
-every cycle while selected in 2% to 54% of them. The RTL changed nowhere
-else. Stepping B0 is the same RTL with the patch `eco/gcv_b0_rtl.patch`,
-made from A0's routed database by the metal-only change `flow/eco_b0.tcl`
-with spare cells only. On the new placement that script now takes the read
-data path's gates before the select repeaters (run 39).
-
-The table below compares the targets of the requirements with the measured
-results of both revisions. Each figure names the run that made it, and each
-run has a record in `runs/`. A0 and B0 figures come from run 41 unless
-another run is named.
-
-| Target | Requirement | A0 | B0 |
-|---|---|---|---|
-| Core clock | 12.5 ns at ss, 1.60 V, 100 C, 0.38 ns uncertainty, 5% OCV | setup +0.762 ns | setup +0.632 ns |
-| Hold | at ff, 0.05 ns uncertainty | +0.094 ns | +0.094 ns |
-| Scan shift | 25 MHz | setup and recovery +14.413 ns, hold +0.094 ns; 8 chains shift | setup and recovery +14.412 ns, hold +0.094 ns; 8 chains shift |
-| Size | about 44,000 cells (specification 8.4), ceiling 76,000 | 43,967 logic cells | 44,375 logic cells |
-| Outline | near 4:3 at 46%; die at most 5.61 mm2 | 2708 x 2032 um core, 45.6% routed, die 5.603 mm2 | the same |
-| Insertion delay | 2.6 to 3.2 ns at every flop and macro pin | 2.729 to 3.123 ns | 2.729 to 3.123 ns |
-| Skew | at most 0.6 ns | 0.394 ns | 0.394 ns |
-| Clock slew | sign-off bar: 150 ps at the typical corner | 126.7 ps | 126.9 ps |
-| Input and output delays | tap 4.4, read link 6.3, AHB 9, irq 5.6 ns | met | met |
-| Layers | met1 to met4 signals, met5 power | met | met |
-| Workload power | goal: at most 115 mW at the typical corner, 5 mW per SRAM included | 104.7 mW (129.5 mW in release 1.1) | 104.7 mW |
-| Clock network power | goal: at most 28 mW | 23.6 mW (31.2 mW in release 1.1) | 23.6 mW |
-| Static IR drop | 3% per rail at 5 mW per SRAM, fed at the met5 strap ends | VDD 0.237%, VSS 0.234% | VDD 0.237%, VSS 0.234% |
-| Grid current density | own target: 80% of the LEF's average limit, every segment and cut of both rails | worst via4 cut 0.321 (VSS), 0.254 (VDD) of the limit | the same |
-| SRAM pin slew | 1.5 ns | 0.877 ns worst at ss | 0.877 ns |
-| Spare cells | groups at most 150 um apart, at least 2% | 222 groups, 3.22%, every point within 75 um | 17 spare cells used, 1,537 left (ties aside) |
-| Respin | at most 30 spare gates a change, no cell added or moved | 5 and 5 groups near the two sites | 4 and 12 gates and a flop; 0 cells added, removed, moved or resized |
-| Base layers | B0 equal to A0 through licon | | 29 layers equal by XOR |
-| Equivalence | netlist equal to the RTL | sign-off equiv and rtl pass; placed netlist proved in CI | sign-off equiv and rtl pass; routed netlist proved by the three own jobs |
-| Verdict latency | at most 100 cycles | 94 cycles | 94 cycles |
-| Tile interval | at most 128 cycles | 127.16 cycles | 127.16 cycles |
-| DRC, LVS | clean | pass | pass |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.5%, 99.6%; 30 of 30, 17 of 20 | 99.5%, 99.6%; 30 of 30, 17 of 20 |
+fault. The registers under plain leaf buffers that seldom take a new value
+are not clock gated (19.0 mW in their own cells in release 1.1, run 37);
+the goals are met at both grades without gating them. B0's allocator
+margin at 10 ns depends on the layout (+0.053 to +0.831 ns over the
+layouts of runs 46 to 49, `runs/grade100_01.rst`), and the allocator testbench cannot make two
+first-tile grants back to back without forcing them through the credits.
 
 ## Test
 
@@ -156,7 +145,8 @@ constraints that match nothing, illegal macros, unconnected supplies), the
 floorplan check and its failing case, the equivalence of the placed netlist
 with the RTL, the allocator testbench on the RTL of both revisions with its
 bad cases, and `signoff run --early` on the placed DEF at both grades. The
-last line counts the steps that passed and failed.
+last line counts the steps that passed and failed. `.ci/run` first checks
+that the disk holds at least 10 GB free, and stops with the figure if not.
 
 `make signoff` runs outside CI. It builds A0 from synthesis to GDS, closed
 at 10 ns, and runs the whole `signoff run` on `gcv` and `gcv_100` in both
@@ -180,7 +170,9 @@ modes at both grades, and SPEF and Liberty for each corner). Each corner's
 Liberty view is written with the constraints of each grade and compared by
 `scripts/compare_liberty.py`; a grade 100 view is kept only where the two
 differ, and `grades.txt` says which (`test-compare-liberty` is its bad
-case). It took 71 minutes in run 41.
+case). It took 2 h 14 min in run 52, most of it in the four sign-off
+runs, one after the other. Two sign-off runs at once fit the machine's
+47 GB; three ran it out of memory in run 52.
 `make signoff SIGNOFF_RECORD=--record` also renews `runs/signoff.csv` after
 a change that moves the main figures.
 

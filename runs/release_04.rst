@@ -43,8 +43,14 @@ wrote the views of both grades. The new check of the hand-off views
 was run on its views afterwards.
 
 Run 53 is ``signoff run --release`` on all four configurations of run 52's
-build at commit 837e7c4, each with its own output folder, at most two at a
-time.
+build at commit f73142b, the release commit, each with its own output
+folder. A first set at commit 837e7c4 ended with the same verdicts for
+``gcv``, ``gcv_100`` and ``gcv_b0`` (the three lines marked 837e7c4 below).
+At f73142b the first release run of ``gcv_b0_100`` was ended by the kernel
+in its DRC step, again for lack of memory, when a third sign-off run had
+been started beside two in their DRC steps; it was run again with one other
+beside it. Two sign-off runs at once fit the machine's 47 GB, and three do
+not, even when two are in their DRC steps.
 
 2 Verdicts
 ==========
@@ -62,8 +68,13 @@ The verdict lines are given below.
     run 53   SIGNOFF PASS gcv: 30 passed; not applicable: frozen, rebuilt, levels, faults
     run 53   SIGNOFF FAIL gcv_100 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim;
              not applicable: frozen, rebuilt, levels, faults
-    run 53   @B0_REL@
-    run 53   @B0_100_REL@
+    run 53   SIGNOFF PASS gcv_b0: 31 passed; not applicable: rebuilt, levels, faults
+    run 53   SIGNOFF FAIL gcv_b0_100 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim;
+             not applicable: rebuilt, levels, faults
+    837e7c4  SIGNOFF PASS gcv: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    837e7c4  SIGNOFF FAIL gcv_100 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim;
+             not applicable: frozen, rebuilt, levels, faults
+    837e7c4  SIGNOFF PASS gcv_b0: 31 passed; not applicable: rebuilt, levels, faults
 
 Grade 80 passes in full on both revisions, at sign-off and at release. At
 grade 100 every item passes but the locked bench's AHB reset run

@@ -22,7 +22,7 @@ over the core.
 
 ## Status
 
-**Release 2.0 is the release run of this commit (run 53), in progress.** It adds the 100 MHz speed grade on the
+**Release 2.0 is commit f73142b.** It adds the 100 MHz speed grade on the
 same die, outline, pins and macro places: each revision is signed off at
 80 MHz (grade 80: `gcv`, `gcv_b0`, with the locked limits
 `signoff/gcv.limits.toml`) and at 100 MHz (grade 100: `gcv_100`,
@@ -44,11 +44,14 @@ and was run again on the same build (run 52b). The sign-off runs ended:
     SIGNOFF OPEN gcv_b0_100 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim   (run 52b)
 
 Run 53, `signoff run --release` on all four configurations of the same
-build at this commit, is in progress. The same release runs at commit
-837e7c4, which differs from this commit in documents and the gcv_b0_100
-record rows only, ended `SIGNOFF PASS gcv: 30 passed`, `SIGNOFF PASS gcv_b0:
-31 passed` and `SIGNOFF FAIL gcv_100: 26 passed; failed: bench, coverage,
-mutants, gatesim`.
+build at commit f73142b, ended:
+
+    SIGNOFF PASS gcv: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL gcv_100 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gcv_b0: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL gcv_b0_100 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim
+
+Later commits change documents and records only.
 
 At grade 100 every timing, layout, power, grid, DRC and LVS item passes. The
 open item is the locked bench's AHB reset run (`test=ahb_resets,seed=11`,

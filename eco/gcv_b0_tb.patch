@@ -749,7 +749,7 @@
      endtask
  
      // -------------------------------------------------------------------------
-@@ -2006,6 +2009,8 @@
+@@ -2027,6 +2030,8 @@
          ticking = 0;
      endtask
  
@@ -758,7 +758,7 @@
      // -------------------------------------------------------------------------
      // Main
      // -------------------------------------------------------------------------
-@@ -2144,7 +2149,7 @@
+@@ -2165,7 +2170,7 @@
      initial begin
          wait (started != 0);
          if (test == "slots") begin

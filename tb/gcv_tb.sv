@@ -1892,11 +1892,28 @@ module gcv_tb;
         end
     endtask
 
+    // sweep points by kind, response and when the transfer ended against the reset
+    int    sweep_outcomes [5][4][3];
+    string response_names [4] = '{"OKAY", "ERROR", "abandoned", "hung"};
+    string ending_names   [3] = '{"before the reset", "across it", "after it"};
+
+    task automatic report_outcomes(input int kind);
+        string line;
+        line = "";
+        for (int response = 0; response < 4; response++)
+            for (int ending = 0; ending < 3; ending++)
+                if (sweep_outcomes[kind][response][ending] != 0)
+                    line = {line, $sformatf("%s%0d %s %s", line == "" ? "" : ", ", sweep_outcomes[kind][response][ending],
+                                            response_names[response], ending_names[ending])};
+        $display("sweep %0d outcomes at %0.1f ns: %s", kind, period_ns, line);
+    endtask
+
     // Kinds: 0 hresetn cuts a write, 1 hresetn cuts a read, 2 rst_n cuts a write, 3 rst_n cuts a read,
     // 4 both cut a write. The offset is from the edge before the address phase.
     task automatic sweep_point(input int kind, input real offset);
         logic [31:0] data;
         logic [31:0] count;
+        logic [31:0] ctrl_value;
         real cleared_ns;
         real assert_ns;
         real accept_ns;
@@ -1952,6 +1969,7 @@ module gcv_tb;
         done_ns   = ahb_done_ns;
         taken = resp == OKAY && done_ns <= assert_ns;
         late  = accept_ns > assert_ns + 59.0;
+        sweep_outcomes[kind][resp][done_ns <= assert_ns ? 0 : late != 0 ? 2 : 1]++;
 
         // A transfer whose address phase came after the reset is an ordinary one.
         if (ahb && resp != ABANDONED && taken == 0 && late == 0)
@@ -1968,11 +1986,13 @@ module gcv_tb;
             fail($sformatf("%s: read answered OKAY with 0x%08h", where, data));
 
         if (core) begin
-            // no access replayed after the core reset
+            // A write that both resets cut and that was answered OKAY after them was applied once, after the
+            // core reset. Any other write was refused, abandoned or cleared, and no access is replayed.
+            ctrl_value = write && resp == OKAY && late != 0 ? 32'h1 : 32'h2;
             wait_core_ready();
-            reg_expect(CTRL, 32'hFFFF_FFFF, 32'h2, {where, ": CTRL after rst_n"});
+            reg_expect(CTRL, 32'hFFFF_FFFF, ctrl_value, {where, ": CTRL after rst_n"});
             repeat (30) @(posedge hclk);
-            reg_expect(CTRL, 32'hFFFF_FFFF, 32'h2, {where, ": CTRL later"});
+            reg_expect(CTRL, 32'hFFFF_FFFF, ctrl_value, {where, ": CTRL later"});
         end else begin
             // The last clear must not be later than the transfer allows, or an access was repeated.
             repeat (20) @(posedge hclk);
@@ -2002,6 +2022,7 @@ module gcv_tb;
             for (real offset = -15.0; offset < 300.0; offset += 6.9)
                 sweep_point(kind, offset + real'($urandom % 30) / 10.0);
             $display("sweep %0d done at %0.1f us", kind, $realtime / 1000.0);
+            report_outcomes(kind);
         end
         ticking = 0;
     endtask

@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------------------
+# bench.mk : AHB reset run on the RTL and its bad cases
+# ------------------------------------------------------------------------------
+
+BENCH_DIR     := $(abspath $(BUILD))/bench
+BENCH_FILES   := tb/gcv_tb_fabric.sv tb/gcv_tb.sv
+BENCH_PERIODS := 12.5 10
+AHB_RESET_RUN := +test=ahb_resets +seed=11
+BENCH_LINES   := ^(sweep [0-9] outcomes|ERROR|BENCH)
+
+# $(call bench_run,FOLDER,RTL,PLUSARGS) runs the testbench on the files RTL
+# and passes only on BENCH PASS with no error line.
+bench_run = mkdir -p $(1) && { $(call GATE_SIM,gcv_tb,$(BENCH_FILES) $(2) $(SRAM_MODELS)) $(3) > $(1)/bench.log 2>&1; \
+	status=$$?; grep -E '$(BENCH_LINES)' $(1)/bench.log | head -12; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(1)/bench.log && ! grep -q '^\(ERROR\|BENCH FAIL\)' $(1)/bench.log; then \
+		echo "BENCH PASSED: log $(1)/bench.log"; exit 0; fi; \
+	tail -n 3 $(1)/bench.log; echo "BENCH FAILED: simulator exit $$status, log $(1)/bench.log"; exit 1; }
+
+# $(call bench_bad,NAME,PERIOD,FINDING) applies tests/cases/NAME.patch to a
+# copy of rtl/ and passes only when the AHB reset run at PERIOD fails there
+# with an error line that matches FINDING.
+bench_bad = folder=$(BENCH_DIR)/$(1)_$(2); rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl && \
+	patch -d $$folder -p1 --batch --forward --no-backup-if-mismatch --reject-file=- < tests/cases/$(1).patch > /dev/null \
+		|| { echo "tests/cases/$(1).patch does not apply"; exit 1; }; \
+	if ( $(call bench_run,$$folder,$(addprefix $$folder/,$(RTL_FILES)),$(AHB_RESET_RUN) +period_ns=$(2)) ) > $$folder.log 2>&1; then \
+		cat $$folder.log; echo "AHB reset run passed $(1) at $(2) ns"; exit 1; \
+	elif grep -E '^ERROR .*($(3))' $$folder/bench.log | head -3; then \
+		echo "AHB reset run failed $(1) at $(2) ns, as it should"; \
+	else \
+		cat $$folder.log; echo "AHB reset run stopped on $(1) at $(2) ns without the expected finding"; exit 1; \
+	fi
+
+.PHONY: ahb-resets test-ahb-resets
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+# The AHB reset run at both grades, with the outcome of every sweep point
+# counted by response and by when the transfer ended.
+ahb-resets:
+	@for period in $(BENCH_PERIODS); do \
+		( $(call bench_run,$(BENCH_DIR)/ahb_resets_$$period,$(RTL_FILES),$(AHB_RESET_RUN) +period_ns=$$period) ) || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
+# Bad cases
+# ------------------------------------------------------------------------------
+
+# A refused write that the slave replays once the core is ready, and OKAY
+# for a transfer that found the core not ready, fail at both grades. A write
+# that the core drops in its first cycles after reset shows only at 10 ns,
+# because at 12.5 ns every write taken in those cycles is refused.
+test-ahb-resets:
+	@for period in $(BENCH_PERIODS); do \
+		( $(call bench_bad,ahb_error_replayed,$$period,CTRL (after rst_n|later): 0x004 reads 0x00000001. expected 0x00000002) ) || exit 1; \
+		( $(call bench_bad,ahb_okay_dropped,$$period,OKAY for a transfer that rst_n cut before the core could take it) ) || exit 1; \
+	done
+	@$(call bench_bad,ahb_write_dropped,10,CTRL (after rst_n|later): 0x004 reads 0x00000002. expected 0x00000001)

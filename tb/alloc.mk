@@ -7,7 +7,7 @@ ALLOC_BENCH      := tb/gcv_alloc_tb.sv tb/gcv_tb_fabric.sv
 ALLOC_NETLIST    ?= $(abspath $(BUILD))/gcv/gcv_final.v
 ALLOC_B0_NETLIST ?= $(abspath $(BUILD))/b0/layout/gcv_b0_final.v
 ALLOC_SEED       ?= 1
-ALLOC_LINES      := ^(alloc |grant |first tiles|queued pair|seven outstanding|eight outstanding|nine outstanding|ninth request|outstanding pair|ERROR)
+ALLOC_LINES      := ^(alloc |grant |first tiles|queued pair|freed below|seven outstanding|eight outstanding|nine outstanding|ninth request|outstanding pair|ERROR)
 
 # $(call alloc_run,FOLDER,DESIGN,PLUSARGS) runs the testbench on the files
 # DESIGN and passes on its verdict line alone.
@@ -60,10 +60,13 @@ alloc-gate-b0:
 # Bad cases
 # ------------------------------------------------------------------------------
 
-# A pick that keeps the granted slot must give one tag to two grants, and a
-# late B0 limit must let a ninth window out.
+# A pick that keeps the granted slot must give one tag to two grants, so
+# must a pick that passes over a slot freed in the grant's cycle, and a late
+# B0 limit must let a ninth window out.
 test-alloc: b0-sources
 	@$(call alloc_mutant,$(ALLOC_DIR)/pick_bad,rtl,tests/cases/alloc_pick_bad.sed)
 	@$(call alloc_bad,$(ALLOC_DIR)/pick_bad,,already in flight|has tag,a pick that keeps the granted slot)
+	@$(call alloc_mutant,$(ALLOC_DIR)/free_below_bad,rtl,tests/cases/alloc_free_below_bad.sed)
+	@$(call alloc_bad,$(ALLOC_DIR)/free_below_bad,,freed below: grants [0-9]+ and [0-9]+ both have tag,a pick that passes over a slot freed below the grant)
 	@$(call alloc_mutant,$(ALLOC_DIR)/limit_bad,$(B0_SRC)/rtl,tests/cases/alloc_limit_bad.sed)
 	@$(call alloc_bad,$(ALLOC_DIR)/limit_bad,+b0,windows in flight at the fabric|grants. expected 8,a late outstanding limit)

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// gcv_alloc_tb.sv : back-to-back grants and the B0 outstanding limit
+// gcv_alloc_tb.sv : back-to-back grants, freed slots and the B0 limit
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -184,6 +184,8 @@ module gcv_alloc_tb;
     int grant_cycle  [GRANTS];
     int grant_tag    [GRANTS];
     int grant_camera [GRANTS];
+    int grant_rows   [GRANTS];
+    int last_beat    [16];
 
     always @(posedge clk) begin
         if (reset_seen != 0) begin
@@ -194,11 +196,14 @@ module gcv_alloc_tb;
                     grant_cycle[grant_count]  = cycle;
                     grant_tag[grant_count]    = rd_req_tag;
                     grant_camera[grant_count] = rd_req_camera;
+                    grant_rows[grant_count]   = rd_req_rows;
                 end
                 $display("grant %0d: cycle %0d, tag %0d, camera %0d, origin (%0d, %0d), %0d rows", grant_count, cycle,
                          rd_req_tag, rd_req_camera, rd_req_x, rd_req_y, rd_req_rows);
                 grant_count++;
             end
+            if (rd_rsp_valid === 1'b1 && !$isunknown(rd_rsp_tag))
+                last_beat[rd_rsp_tag] = cycle;
             if (irq_watch != 0 && irq_failed == 0 && irq !== 1'b0) begin
                 irq_failed = 1;
                 fail($sformatf("irq %b with only the fault bits enabled", irq));
@@ -305,7 +310,7 @@ module gcv_alloc_tb;
 
     localparam TILE_WORDS = 65536;
     localparam CFG_WORDS  = 2048;
-    localparam TILES      = 17;
+    localparam TILES      = 26;
 
     logic [47:0] cfg_list   [CFG_WORDS];
     logic [31:0] tile_words [TILE_WORDS];
@@ -606,6 +611,125 @@ module gcv_alloc_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Slot freed below the granted one
+    // -------------------------------------------------------------------------
+
+    // Tile 17 is abandoned with its window on slot 0, and the fabric keeps
+    // the window's last beat. Tiles 18 to 21 take slots 1 to 4 and spend the
+    // credits in the stalled fabric, and tiles 22 to 25 queue their requests.
+    // When the stall ends, the four queued requests are granted in
+    // consecutive cycles, and the last beat is let go so that slot 0 goes
+    // FREE in the cycle of the second grant. That grant must take slot 6
+    // and the next one slot 0.
+    //
+    // A last beat driven on the edge of the first credit pulse frees the
+    // slot in the cycle of the first grant, so the beat is held one cycle
+    // longer to meet the second.
+    localparam FREE_DELAY = 1;
+
+    task automatic freed_below();
+        int base;
+        int beats;
+        int window_beats;
+        int start;
+        int reused;
+        int lag;
+
+        base = grant_count;
+        u_fabric.hold_mask = 12'h001;
+        send_beats(17, 8);
+        wait_grants(base + 1, 2000, "freed below, tile 17");
+        expect_grant(base, 0, t_camera[17], "freed below, tile 17");
+
+        // every beat of slot 0 but the last
+        window_beats = 3 * grant_rows[base];
+        beats = 0;
+        start = cycle;
+        u_fabric.hold_mask = 12'h000;
+        while (beats < window_beats - 1 && cycle - start < 2000) begin
+            @(negedge clk);
+            if (rd_rsp_valid === 1'b1 && rd_rsp_tag == 4'd0)
+                beats++;
+        end
+        u_fabric.hold_mask = 12'h001;
+        if (beats != window_beats - 1)
+            fail($sformatf("freed below: %0d beats of tag 0 after %0d cycles, expected %0d", beats, cycle - start,
+                           window_beats - 1));
+
+        u_fabric.stall_from = cycle;
+        u_fabric.stall_to   = 32'h7FFF_FFFF;
+        for (int k = 18; k < 22; k++)
+            send_tile(k);
+        wait_grants(base + 5, 2000, "freed below, credits spent");
+        for (int k = 22; k < 26; k++)
+            send_tile(k);
+        tap_idle(600);
+        expect_grant_count(base + 5, "freed below, four queued");
+        for (int k = 18; k < 22; k++)
+            expect_grant(base + k - 17, k - 17, t_camera[k], "freed below, credits spent");
+        expect_status(5, 0, "freed below, four queued");
+
+        // end the stall, then let the last beat of slot 0 go
+        u_fabric.hold_mask = 12'hFFF;
+        @(negedge clk);
+        u_fabric.stall_to = cycle;
+        repeat (FREE_DELAY) @(negedge clk);
+        u_fabric.hold_mask = 12'hFFE;
+        start = cycle;
+        do
+            @(negedge clk);
+        while (!(rd_rsp_valid === 1'b1 && rd_rsp_tag == 4'd0) && cycle - start < 100);
+        u_fabric.hold_mask = 12'hFFF;
+        if (!(rd_rsp_valid === 1'b1 && rd_rsp_tag == 4'd0))
+            fail("freed below: last beat of tag 0 not sent 100 cycles after its release");
+        wait_grants(base + 9, 200, "freed below");
+        repeat (20) @(posedge clk);
+        expect_grant_count(base + 9, "freed below");
+
+        $display("freed below: last beat of tag 0 at cycle %0d, grants at %0d to %0d with tags %0d, %0d, %0d, %0d",
+                 last_beat[0], grant_cycle[base + 5], grant_cycle[base + 8], grant_tag[base + 5],
+                 grant_tag[base + 6], grant_tag[base + 7], grant_tag[base + 8]);
+        for (int n = base + 6; n < base + 9; n++)
+            if (grant_cycle[n] - grant_cycle[n - 1] != 1)
+                fail($sformatf("freed below: grants %0d and %0d are %0d cycles apart, expected consecutive cycles",
+                               n - 1, n, grant_cycle[n] - grant_cycle[n - 1]));
+        for (int n = base + 5; n < base + 9; n++)
+            for (int m = base + 1; m < n; m++)
+                if (grant_tag[m] == grant_tag[n])
+                    fail($sformatf("freed below: grants %0d and %0d both have tag %0d", m, n, grant_tag[n]));
+
+        // A grant that passes over slot 0 and a grant of slot 0 in the next
+        // cycle place the free in the first one's cycle.
+        reused = -1;
+        for (int n = base + 5; n < base + 9; n++)
+            if (grant_tag[n] == 0 && reused < 0)
+                reused = n;
+        if (reused < 0)
+            fail("freed below: slot 0 not granted again after its last beat");
+        else if (reused == base + 5)
+            fail($sformatf("freed below: slot 0 granted at cycle %0d, first of the four, so it was free before them",
+                           grant_cycle[reused]));
+        else
+            $display("freed below: slot 0 went FREE in the grant of tag %0d (request at cycle %0d), tag 0 at cycle %0d",
+                     grant_tag[reused - 1], grant_cycle[reused - 1], grant_cycle[reused]);
+        if (reused >= 0) begin
+            lag = grant_cycle[reused] - last_beat[0];
+            if (lag < 1 || lag > GRANT_LAG_MAX)
+                fail($sformatf("freed below: slot 0 granted again %0d cycles after the last beat of its window", lag));
+        end
+        expect_grant(base + 5, 5, t_camera[22], "freed below");
+        expect_grant(base + 6, 6, t_camera[23], "freed below");
+        expect_grant(base + 7, 0, t_camera[24], "freed below");
+        expect_grant(base + 8, 7, t_camera[25], "freed below");
+        expect_status(8, RD_CREDITS, "freed below, slot 0 reused");
+
+        u_fabric.hold_mask = 12'h0;
+        wait_checked(17, "freed below");
+        wait_idle("freed below");
+        expect_verdicts(17, 9, "freed below");
+    endtask
+
+    // -------------------------------------------------------------------------
     // Main
     // -------------------------------------------------------------------------
 
@@ -661,6 +785,7 @@ module gcv_alloc_tb;
         first_tiles();
         queued_pair();
         limit_pair();
+        freed_below();
         finish_run();
     end
 

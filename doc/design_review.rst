@@ -163,9 +163,10 @@ named by their plusargs in ``design.json``.
        the grant chooses, and each flag is formed from its count's next
        value.
      - The locked bench on RTL and both netlists, the allocator testbench
-       (two grants in consecutive cycles, seven outstanding in B0) on RTL
-       and netlists with its two bad cases, and the slot pipeline model
-       with its bad variants.
+       (two grants in consecutive cycles, a slot freed below the grant in
+       the grant's cycle, seven outstanding in B0) on RTL and netlists
+       with its three bad cases, and the slot pipeline model with its bad
+       variants.
    * - R17
      - About 22,000 um2 lie between the cells and 46% routed utilization,
        and the die is the chip slot, so a fallback that grows the outline

@@ -104,14 +104,22 @@ Three simulations of the routed netlist are the project's own, in
   return the two grants must come in consecutive cycles with the two lowest
   free tags, after which every tile must pass. With seven windows
   outstanding and two requests queued, A0 must grant both and B0 exactly
-  one, and B0 must hold the ninth request until a window completes. The
+  one, and B0 must hold the ninth request until a window completes. In the
+  last case (``freed below``) an abandoned tile's window on slot 0 waits
+  for its last beat while four queued requests are granted in consecutive
+  cycles, and the beat is released so that slot 0 goes FREE in the cycle
+  of the second grant. That grant must take tag 6 and the next one tag 0,
+  which places the free in the grant's own cycle from the ports alone. The
   same bench runs on the RTL of both revisions (``make alloc``, in CI).
 
 Each has a committed bad case in ``tests/cases/`` that its test target must
 see fail. The allocator's are a pick that keeps the granted slot, which
-gave one tag to two grants, and a B0 limit read from a copy of count bit 3
-taken a cycle late, which let a ninth window out (``make test-alloc``). Both run with the kit's functional cell models and no delays, so
-hold in the chains is left to the shift-mode timing of the sign-off command.
+gave one tag to two grants, a pick that always moves to the second lowest
+free slot (``alloc_free_below_bad.sed``), which gave tag 6 to two grants in
+the ``freed below`` case, and a B0 limit read from a copy of count bit 3
+taken a cycle late, which let a ninth window out (``make test-alloc``).
+Both run with the kit's functional cell models and no delays, so hold in
+the chains is left to the shift-mode timing of the sign-off command.
 
 4 Gaps
 ======
@@ -137,10 +145,15 @@ The checks that the testbench does not make are listed below.
 * The four-state check covers one reset case only: both resets together,
   with idle inputs.
 * The allocator testbench cannot bring two grants together for the first
-  tiles after reset, because the corner unit takes more than ten cycles a
-  job, so it forces the pair with spent credits and with the B0 limit. It
-  does not aim at a slot freed below the granted one in the grant's own
-  cycle, nor at all twelve slots busy. The slot pipeline model reaches the
-  first case at its smaller size.
+  tiles after reset. The credit counter then holds ``RD_CREDITS`` (4) and
+  all twelve slots are FREE, so the credit and free-slot flags stay set
+  until four requests wait at the fabric, and each request is granted in
+  the cycle after the corner unit pushes it. The corner unit pushes one
+  request at the end of a job, and a job takes at least twelve cycles
+  (settle, gather, eight fit-test steps and the done cycle), so the first
+  two grants are at least twelve cycles apart. Two requests wait together
+  only while a flag is clear, which is why the testbench holds four
+  requests in the stalled fabric to spend the credits, or reaches the B0
+  limit. It does not aim at all twelve slots busy.
 * Chains 2 and 4 end on flops without reset, so their scan outputs are
   unknown after reset in functional mode, which the interface allows.

@@ -153,11 +153,13 @@ test-current-density:
 		--current VDD=$(IR_DIR)/VDD.current.csv --current VSS=$(CHECK_DIR)/$(case).csv,$($(case).expect))) \
 	test $$failed -eq 0 && echo "current density check failed both bad cases, as it should"
 
-# The workload's power at the typical corner of the IR analysis and at the
-# fast corner at 1.95 V, cold and hot, with the SRAM power of the limits added
-# to each SRAM's Liberty figure. The ratio shows what the 80% target leaves.
+# The workload's power at the typical corner of the IR analysis, at the slow
+# corner of the timing sign-off, and at the fast corner at 1.95 V, cold and
+# hot, with the SRAM power of the limits added to each SRAM's Liberty figure.
+# The SRAM views are typical only, so every corner takes their typical
+# figure. The ratio shows what the 80% target leaves.
 POWER_RUN     ?= $(SIGNOFF_DIR)
-POWER_CORNERS := tt_025C_1v80:tt_025C_1v80 ff_n40C_1v95:ff_n40C_1v95 ff_100C_1v95:ff_n40C_1v95
+POWER_CORNERS := tt_025C_1v80:tt_025C_1v80 ss_100C_1v60:ss_100C_1v60 ff_n40C_1v95:ff_n40C_1v95 ff_100C_1v95:ff_n40C_1v95
 SRAM_MW       := $(shell sed -n 's/^macro_mw\.sky130_sram_2kbyte_1rw1r_32x512_8 *= *//p' signoff/gcv.limits.toml)
 
 .PHONY: power-corners

@@ -73,6 +73,12 @@ comma := ,
 GATE_SIM = poppy sim -nospecify --threads 1 --build-threads 1 -DFUNCTIONAL -DUNIT_DELAY= \
 	$(foreach model,$(KIT_MODELS),-v $(model)) --top $(1) $(2)
 
+# $(call SIM_TIMESCALE,UNIT/PRECISION) gives a time unit to the files that
+# set none. The main testbench relies on it, because the sign-off command
+# passes the bench's timescale from design.json. Without it the simulator
+# rounds the half period of 6.25 ns to 6 ns.
+SIM_TIMESCALE = --timescale $(1)
+
 # $(call four_state,FOLDER) resets FOLDER/gcv.v from X and lists the outputs
 # left unknown.
 four_state = $(call GATE_SIM,gcv_reset_tb,tb/gcv_reset_tb.sv $(1)/gcv.v $(SRAM_MODELS)) > $(1)/reset.log 2>&1; \

@@ -24,6 +24,7 @@ all: place
 -include tb/gate.mk
 -include tb/alloc.mk
 -include tb/bench.mk
+-include tb/port_gates.mk
 -include flow/checks.mk
 -include eco/eco.mk
 -include eco/layout_b0.mk

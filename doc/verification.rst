@@ -23,6 +23,16 @@ STATUS, FAULT_TILE and ``irq`` are compared once it is retired. Every case
 ends with the counters compared against the model's totals, and with the link
 idle: no slot requested and every credit returned.
 
+The port clock gate check (``tb/gcv_port_gate_check.sv``) is bound to both
+SRAM wrappers. At every edge of ``clk`` it compares the rising edges of each
+gated port clock with the rule of section 10.1 of the specification, using
+its own model of the previous select. ``make port-gates`` runs it on the RTL
+in the twelve runs at 12.5 ns and in eleven at 10 ns, leaving out the AHB
+reset run, which fails there on its own. ``make test-port-gates`` must see
+it fail on copies of the RTL with the tile buffer's port 0 gate held open,
+with the corner memories' port 1 closing edge removed, and with the test
+enable removed from the port 0 gates of the 512-word memories.
+
 2 Runs
 ======
 
@@ -139,9 +149,11 @@ The checks that the testbench does not make are listed below.
 * A port clock gate that is open more often than it must be changes no
   output, so the testbench cannot see it. The sign-off command sets aside
   the mutant that holds the tile buffer's port 0 gate open for that
-  reason, and only the workload's power shows such a fault. A gate that
-  is closed too often is caught, for example by the read during write
-  that follows a missing closing edge.
+  reason. Such a fault is found by the port clock gate check and in the
+  workload's power. A gate that is closed too often is caught by the
+  testbench only where it leads to a read during write. Every run still
+  passes without the corner memories' port 1 closing edge, which only the
+  port clock gate check finds.
 * The four-state check covers one reset case only: both resets together,
   with idle inputs.
 * The allocator testbench cannot bring two grants together for the first

@@ -749,7 +749,7 @@
      endtask
  
      // -------------------------------------------------------------------------
-@@ -2027,6 +2030,8 @@
+@@ -2031,6 +2034,8 @@
          ticking = 0;
      endtask
  
@@ -758,7 +758,7 @@
      // -------------------------------------------------------------------------
      // Main
      // -------------------------------------------------------------------------
-@@ -2165,7 +2170,7 @@
+@@ -2169,7 +2174,7 @@
      initial begin
          wait (started != 0);
          if (test == "slots") begin

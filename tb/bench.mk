@@ -5,12 +5,13 @@
 BENCH_DIR     := $(abspath $(BUILD))/bench
 BENCH_FILES   := tb/gcv_tb_fabric.sv tb/gcv_tb.sv
 BENCH_PERIODS := 12.5 10
+BENCH_TIMESCALE := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['timescale'])")
 AHB_RESET_RUN := +test=ahb_resets +seed=11
 BENCH_LINES   := ^(sweep [0-9] outcomes|ERROR|BENCH)
 
 # $(call bench_run,FOLDER,RTL,PLUSARGS) runs the testbench on the files RTL
 # and passes only on BENCH PASS with no error line.
-bench_run = mkdir -p $(1) && { $(call GATE_SIM,gcv_tb,$(BENCH_FILES) $(2) $(SRAM_MODELS)) $(3) > $(1)/bench.log 2>&1; \
+bench_run = mkdir -p $(1) && { $(call GATE_SIM,gcv_tb,$(call SIM_TIMESCALE,$(BENCH_TIMESCALE)) $(BENCH_FILES) $(2) $(SRAM_MODELS)) $(3) > $(1)/bench.log 2>&1; \
 	status=$$?; grep -E '$(BENCH_LINES)' $(1)/bench.log | head -12; \
 	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(1)/bench.log && ! grep -q '^\(ERROR\|BENCH FAIL\)' $(1)/bench.log; then \
 		echo "BENCH PASSED: log $(1)/bench.log"; exit 0; fi; \

@@ -1899,12 +1899,16 @@ module gcv_tb;
 
     task automatic report_outcomes(input int kind);
         string line;
-        line = "";
+        string separator;
+        line      = "";
+        separator = "";
         for (int response = 0; response < 4; response++)
             for (int ending = 0; ending < 3; ending++)
-                if (sweep_outcomes[kind][response][ending] != 0)
-                    line = {line, $sformatf("%s%0d %s %s", line == "" ? "" : ", ", sweep_outcomes[kind][response][ending],
-                                            response_names[response], ending_names[ending])};
+                if (sweep_outcomes[kind][response][ending] != 0) begin
+                    line = {line, separator, $sformatf("%0d %s %s", sweep_outcomes[kind][response][ending],
+                                                       response_names[response], ending_names[ending])};
+                    separator = ", ";
+                end
         $display("sweep %0d outcomes at %0.1f ns: %s", kind, period_ns, line);
     endtask
 

@@ -244,3 +244,47 @@ as written, and each is handled in the specification.
        count and request removal. B0 gates that net.
      - Slot-pipeline model (B0 variant); B0 sign-off and gate
        simulation.
+
+3 Verification findings
+=======================
+
+The cases below were found in the testbench and its checks after release
+2.0, not in the plan. Each is answered by a check that is seen to fail on a
+bad copy of the RTL (``tests/cases/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - Both resets cut a CTRL write, and the master issues it after them.
+       At 10 ns the core is ready by then and applies it, while the AHB
+       reset run expected the reset value whatever the response (4 errors
+       at 10 ns, runs 50 and 52).
+     - moderate
+     - The expected CTRL value follows from the transfer's response and
+       timing. The outcome after both resets is stated as free in the
+       interface document (section 4).
+     - ``+test=ahb_resets`` at both grades; ``make ahb-resets`` and
+       ``make test-ahb-resets`` (three bad slaves, run 54).
+   * - V2
+     - A port clock gate held open changes no output, and a missing
+       closing edge on a corner memory's port 1 passes every testbench run.
+     - moderate
+     - A checker bound to both SRAM wrappers counts each gated clock's
+       edges against the rule of specification 10.1.
+     - ``make port-gates`` (23 runs) and ``make test-port-gates`` (gate
+       held open, closing edge missing, test enable missing).
+   * - V3
+     - No case frees a slot below the granted one in the grant's own
+       cycle, where the pick must move to the freed slot.
+     - moderate
+     - A directed case in the allocator testbench reaches that cycle from
+       the ports and checks the tags.
+     - ``make alloc`` and ``make alloc-gate``/``alloc-gate-b0``; bad case
+       ``alloc_free_below_bad.sed`` in ``make test-alloc``.

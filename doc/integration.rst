@@ -147,18 +147,19 @@ beyond the strap ends is the chip's.
 The block's power on the testbench's workload run (four cameras at one tile
 per 128 cycles) is given in the table below for each grade and corner, from
 the final A0 layout with its sign-off extraction and the activity of each
-grade's sign-off run (run 52, ``make power-corners``). Each figure holds
-5 mW for each SRAM, which the limits add, because the SRAM views give
-typical figures only and leave out most of the array's power. B0 draws the
-same within 0.01 mW at both grades (run 52's sign-off runs of B0). The
-slow corner was not measured in run 52; it drew 0.89 of the typical power in
-release 1.2 (run 41).
+grade's sign-off run (run 52, ``make power-corners``, the slow corner in
+run 54 on the same layout and activity). Each figure holds 5 mW for each
+SRAM, which the limits add, because the SRAM views give typical figures only
+and leave out most of the array's power. The SRAMs' share is therefore an
+estimate at every corner but the typical one. B0 draws the same within
+0.01 mW at both grades (run 52's sign-off runs of B0).
 
 ================= ============= ============== ============= ==============
 Corner            Grade 80 (mW) Of the typical Grade 100     Of the typical
                                                (mW)
 ================= ============= ============== ============= ==============
 tt, 1.80 V, 25 C  106.1         1.000          123.3         1.000
+ss, 1.60 V, 100 C 94.4          0.889          108.6         0.881
 ff, 1.95 V, -40 C 114.9         1.083          134.3         1.089
 ff, 1.95 V, 100 C 118.4         1.116          138.5         1.123
 ================= ============= ============== ============= ==============

@@ -121,6 +121,37 @@ clears what it wrote. If the two are seen in the same cycle, ERROR wins. After
 ``rst_n`` the core is not ready until it has left reset and seen the request
 low, so a transfer in the first cycle after ``rst_n`` ends in ERROR.
 
+When both resets end together, the order of the core's readiness and the
+first transfer is free. A transfer that the slave takes in the first HCLK
+cycles after both resets ends in one of two ways:
+
+* ERROR, with no effect in the core, or
+* OKAY, with the access applied exactly once.
+
+The outcome is decided by ``core_ready`` as the slave sees it, the output of
+its two-flop synchronizer (``core_ready_sync``), at the first HCLK edge of the
+transfer's wait states at which either that copy or the synchronized
+acknowledge reads low. Both copies reset to 1 with the slave and read the
+real levels two HCLK edges after the slave has left reset. If ``core_ready``
+was low then, the transfer ends in ERROR. If it was high, the transfer is
+handed to the core and ends OKAY. The core sets ``core_ready`` at the fifth
+``clk`` edge after ``rst_n`` rises (specification, section 2.2), so the
+outcome depends on the core period and on the phase of the two clocks. The
+table below gives the outcome that the testbench's AHB reset run found for
+the writes that both resets cut and that the master then issued as ordinary
+transfers (sweep 4, runs 54 and 55).
+
+======= ==================== ============================ ==================
+Grade   ``core_ready`` rises Transfers taken after both   Outcome
+        after ``rst_n``      resets in sweep 4
+======= ==================== ============================ ==================
+80 MHz  50 to 62.5 ns        2                            ERROR in both
+100 MHz 40 to 50 ns          2                            OKAY in both
+======= ==================== ============================ ==================
+
+Each grade showed one outcome only. The other is allowed at either grade,
+and software that writes right after both resets must check the response.
+
 5 Registers
 ===========
 

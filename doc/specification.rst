@@ -141,10 +141,11 @@ rises: two edges in the reset synchronizer, two in the request synchronizer
 and one to load ``core_ready``. That is 40 to 50 ns after the release at
 grade 100 and 50 to 62.5 ns at grade 80, and the slave sees it two HCLK
 edges later. When both resets end together, a transfer that the slave takes
-in the first HCLK cycles after ``hresetn`` therefore ends in ERROR at grade
-80. At grade 100 the same transfer may find the core ready and complete as an
-ordinary one. The locked testbench expects ERROR there at both grades, and
-the item is listed among the open items of the sign-off.
+in the first HCLK cycles after ``hresetn`` may therefore end in ERROR with no
+effect, or find the core ready and complete as an ordinary one. The order is
+free at both grades. The interface document (section 4) names the signal and
+the edge that decide it and the outcome that the testbench found at each
+grade.
 
 2.3 Modes
 ---------

@@ -72,7 +72,8 @@ Run                              Content                                      Co
                                  together, eight entries against a ninth
                                  tile, the reset bypass in test mode
 ``+test=ahb_resets +seed=11``    each reset swept over every cycle of a       R4, S3
-                                 write and a read
+                                 write and a read, outcomes counted per
+                                 sweep
 ``+test=slots +seed=12``         four cameras in raster order against held    slots, S2
                                  responses, abandoned tiles, all twelve
                                  slots in use with slot 10 granted after
@@ -85,6 +86,60 @@ In the slots run the fabric holds back the beats of chosen tags, so the slots
 fill in the order that the allocator gives (section 6.2 of the
 specification), and the run fails unless STATUS shows twelve slots
 outstanding at once.
+
+The AHB reset run has five sweeps of 46 points: ``hresetn`` cutting a write
+and a read, ``rst_n`` cutting a CTRL write and an ID read, and both resets
+cutting a CTRL write. The expected CTRL value of a point follows from the
+transfer's own response and timing. A write that both resets cut and that
+was answered OKAY after them must hold the written value 0x1, read once the
+core is ready and again 30 HCLK cycles later. A write answered ERROR or
+abandoned, or answered OKAY before the resets, must leave the reset value
+0x2. At the end of each sweep the run prints how many points ended each
+way. The counts of the sign-off command's bench runs at both grades (run 55)
+are given in the table below. A point ended before the reset when its
+transfer was answered before the reset was asserted, and after it when the
+master took its address phase after the release.
+
+===== ============================================ ============================================
+Sweep 80 MHz (12.5 ns)                             100 MHz (10 ns)
+===== ============================================ ============================================
+0     21 OKAY before, 3 OKAY after, 22 abandoned   23 OKAY before, 2 OKAY after, 21 abandoned
+1     22 OKAY before, 2 OKAY after, 22 abandoned   23 OKAY before, 2 OKAY after, 21 abandoned
+2     21 OKAY before, 11 OKAY across, 14 ERROR     23 OKAY before, 9 OKAY across, 14 ERROR
+3     23 OKAY before, 8 OKAY across, 15 ERROR      23 OKAY before, 9 OKAY across, 14 ERROR
+4     23 OKAY before, 2 ERROR after, 21 abandoned  23 OKAY before, 2 OKAY after, 21 abandoned
+===== ============================================ ============================================
+
+The project's simulator draws other random offsets from the same seed, so
+``make ahb-resets`` gives counts that differ by one to three points in
+sweeps 0 to 3 (run 54), and the same split of sweep 4.
+
+Sweep 4 shows one outcome at each grade for the transfers taken after both
+resets, ERROR at 80 MHz and OKAY at 100 MHz. No points were added to force
+the other outcome. ``make ahb-resets`` runs the AHB reset run on the RTL at
+both periods, and ``make test-ahb-resets`` applies three bad cases to a copy
+of the slave and sees the run fail.
+
+============================ ================================= =========================================
+Bad case                     Fault                             Failing lines (run 54)
+============================ ================================= =========================================
+``ahb_error_replayed``       a write answered ERROR is         ``sweep 2 at 1.3 ns: CTRL later: 0x004
+                             replayed once the core is ready   reads 0x00000001, expected 0x00000002``
+                                                               at 12.5 ns, the same at -12.4 ns at
+                                                               10 ns, and sweep 4 at 12.5 ns
+``ahb_okay_dropped``         OKAY for a transfer that found    ``sweep 2 at -12.4 ns: OKAY for a
+                             the core not ready, which is      transfer that rst_n cut before the core
+                             dropped                           could take it`` at both periods
+``ahb_write_dropped``        the core acknowledges and drops   ``sweep 4 at -12.4 ns: CTRL after rst_n:
+                             every write in its first 16       0x004 reads 0x00000002, expected
+                             cycles after it is ready          0x00000001`` at 10 ns
+============================ ================================= =========================================
+
+The last case passes at 12.5 ns, because there every transfer taken after
+both resets is refused before it reaches the core, so it is run at 10 ns
+alone. A slave that applies a write that it refused in sweep 4 at 10 ns, or
+a core that drops such a write at 12.5 ns, cannot occur in this run, since
+each grade shows the one outcome only.
 
 The sign-off command runs the bench in the simulator for the bench,
 coverage, mutant and gate-level checks. The twelve runs took 19 s together in

@@ -109,6 +109,13 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 53    ``release_04.rst``        release       +2.720,   0        +0.076    0 edges                pass  --release on all four:
                                               +0.220 at                                                  grade 80 PASS, grade 100
                                               100 MHz                                                    FAIL on the open bench item
+54    ``bench_03.rst``          own checks    n/a       n/a      n/a       n/a                    n/a   AHB reset run passes on the
+                                                                                                         RTL at both periods, bad
+                                                                                                         cases fail; ss power 94.36,
+                                                                                                         108.61 mW
+55    ``bench_03.rst``          function      n/a       n/a      n/a       n/a                    n/a   gcv_100, gcv_b0_100 bench,
+                                checks                                                                   gatesim, coverage, mutants
+                                                                                                         pass at 10 ns
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

@@ -29,6 +29,7 @@ all: place
 -include eco/eco.mk
 -include eco/layout_b0.mk
 -include eco/checks_b0.mk
+-include formal/formal.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration

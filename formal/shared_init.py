@@ -6,6 +6,9 @@ from pyosys import libyosys as ys
 
 PLAIN_FF_TYPES = {"$dff", "$dffe", "$ff"}
 RESET_FF_TYPES = {"$adff", "$adffe"}
+OTHER_STATE_TYPES = {"$dffsr", "$dffsre", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce",
+                     "$dlatch", "$adlatch", "$dlatchsr", "$sr", "$anyinit",
+                     "$mem", "$mem_v2", "$memrd", "$memrd_v2", "$memwr", "$memwr_v2"}
 
 
 def wire_key(bit):
@@ -43,9 +46,9 @@ class SharedInitPass(ys.Pass):
                 kind = cell.type.str()
                 if kind in RESET_FF_TYPES:
                     continue
+                if kind in OTHER_STATE_TYPES:
+                    ys.log_error("shared_init: %s of type %s not handled\n" % (cell.name.str(), kind))
                 if kind not in PLAIN_FF_TYPES:
-                    if kind.startswith("$") and ("ff" in kind or "latch" in kind or kind == "$sr"):
-                        ys.log_error("shared_init: register type %s not handled\n" % kind)
                     continue
                 keys = []
                 for bit in cell.getPort(ys.IdString("\\Q")).bits():

@@ -5,7 +5,7 @@
 FORMAL_DIR     := $(abspath $(BUILD))/formal
 FORMAL_SECONDS ?= 300
 
-.PHONY: mutant-proofs test-mutant-proofs
+.PHONY: mutant-proofs test-mutant-proofs mutant-104-environment
 
 # Mutant 92 against the corner unit with every input free.
 mutant-proofs:
@@ -20,3 +20,9 @@ test-mutant-proofs:
 	status=$$?; \
 	if [ $$status -eq 1 ]; then echo "mutant proof found the bad case's counterexample, as it should"; \
 	else echo "mutant proof ended with status $$status on the bad case, expected a counterexample"; exit 1; fi
+
+# Mutant 104 against the scheduler under the assumptions of
+# scheduler_idle_entry.sed. A pass would still not prove the mutant in full.
+mutant-104-environment:
+	@formal/prove_mutant.sh $(FORMAL_DIR)/mutant_104 gcv_scheduler rtl/gcv_scheduler.v \
+		tests/cases/mut_104_run_finished.sed formal/scheduler_idle_entry.sed $(FORMAL_SECONDS)

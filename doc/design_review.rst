@@ -288,3 +288,12 @@ bad copy of the RTL (``tests/cases/``).
        the ports and checks the tags.
      - ``make alloc`` and ``make alloc-gate``/``alloc-gate-b0``; bad case
        ``alloc_free_below_bad.sed`` in ``make test-alloc``.
+   * - V4
+     - Control mutants 92, 103 and 104 survive every testbench run on both
+       revisions at both grades, and were argued equivalent without proof.
+     - minor
+     - Mutant 92 is proved equivalent on the corner unit with every input
+       free. 104 ended undecided even under assumed inputs, and 103 needs
+       the gather datapath, so both stay listed as survivors.
+     - ``make mutant-proofs`` and ``make test-mutant-proofs`` (run 57);
+       sign-off mutant check at both grades.

@@ -209,6 +209,13 @@ The checks that the testbench does not make are listed below.
   testbench only where it leads to a read during write. Every run still
   passes without the corner memories' port 1 closing edge, which only the
   port clock gate check finds.
+* Control mutants 103 and 104 survive the testbench at both grades on both
+  revisions. Each is argued to change no output, but neither is proved:
+  the proof of 104 on the scheduler ended undecided even under assumed
+  inputs, and 103 needs the gather datapath with the macro's read data
+  modelled. Mutant 92 is proved equivalent on the corner unit
+  (``make mutant-proofs``), although the sign-off command still counts it
+  as a survivor.
 * The four-state check covers one reset case only: both resets together,
   with idle inputs.
 * The allocator testbench cannot bring two grants together for the first

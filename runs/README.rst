@@ -116,6 +116,9 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 55    ``bench_03.rst``          function      n/a       n/a      n/a       n/a                    n/a   gcv_100, gcv_b0_100 bench,
                                 checks                                                                   gatesim, coverage, mutants
                                                                                                          pass at 10 ns
+57    ``mutants_03.rst``        proofs        n/a       n/a      n/a       n/a                    n/a   control mutant 92 proved
+                                                                                                         equivalent; 104 undecided,
+                                                                                                         103 not attempted
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

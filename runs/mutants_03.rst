@@ -2,9 +2,9 @@
 .. mutants_03.rst : proofs for the three control survivors
 .. ----------------------------------------------------------------------------
 
-==============================================
-Mutants: proofs for survivors 92, 103 and 104
-==============================================
+=======================================================
+Mutants: proofs for survivors 92, 103 and 104 (run 57)
+=======================================================
 
 1 Result
 ========
@@ -75,7 +75,7 @@ The proof runs on ``gcv_corner_unit`` with its fit test, every input free::
     miter                         : i/o = 1701/    1  lat =    0  and =      0  lev =  0
     UNSATISFIABLE  Time =     0.01 sec
     Status = 1  Frames = -1   Cex is not defined.
-    mutant proof /work/h_mut/build/formal/mutant_92: PROVED
+    mutant proof build/formal/mutant_92: PROVED
 
 The induction removed all 2570 registers of the two halves, and the output
 of the miter became constant. The proof took 38 s. Induction over one or
@@ -95,7 +95,7 @@ the fit state. The same proof must find its counterexample::
     Output 0 of miter "miter" was asserted in frame 2. Time =     0.00 sec
     Networks are not equivalent.
     Status = 0  Frames = -1   CEX: Po =   0  Frame =   2  FF = 1015  PI = 1701  Bit =    6118  1s =       2 ( 0.04 %)
-    mutant proof /work/h_mut/build/formal/write_bad: COUNTEREXAMPLE
+    mutant proof build/formal/write_bad: COUNTEREXAMPLE
     mutant proof found the bad case's counterexample, as it should
 
 A budget of 20 s (``make mutant-proofs FORMAL_SECONDS=20``) ends the proof
@@ -138,7 +138,7 @@ answer::
     Reached timeout (240 seconds) in frame 3.
     Networks are UNDECIDED.   Time =   253.43 sec
     Status = -1  Frames = -1   Cex is not defined.
-    mutant proof /work/h_mut/build/formal/mutant_104: UNDECIDED
+    mutant proof build/formal/mutant_104: UNDECIDED
 
 A run with a budget of 420 s also ended undecided, in frame 4 of property
 directed reachability. The induction leaves 1994 registers, because the
@@ -156,9 +156,8 @@ At the wrapper's own pins it is not equivalent, because ``p0_rdata`` loads
 the macro output after each write. The argument of section 3.2 of the
 earlier record needs the gather unit's use of the read data, the four lanes,
 the correlator and the bank writer's rule that port 0 never writes in a
-gather read cycle, with the macro replaced by a model of its read data. That
-proof was judged out of reach in the time given and was not attempted.
-Mutant 103 stays listed.
+gather read cycle, with the macro replaced by a model of its read data. A proof over that
+much of the datapath was not attempted, so mutant 103 stays listed.
 
 6 Unchecked
 ===========

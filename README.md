@@ -124,15 +124,20 @@ Release 2.0 adds 2,616 logic cells and 0.3 points of utilization, from
 synthesis and repair at 10 ns (run 44), and 1.4 mW at grade 80.
 
 Survivors 92, 103 and 104 of the control mutants remain on both revisions
-and are a known weakness. A port gate that opens more often than it must
-changes no output, so the mutant that holds the tile buffer's port 0 gate
-open is set aside by the sign-off command, and only the power shows such a
-fault. The registers under plain leaf buffers that seldom take a new value
+at both grades. Mutant 92 is proved equivalent to the design on the corner
+unit (`make mutant-proofs`, run 57); 104 ended undecided and 103 was not
+attempted, so both stay a known weakness. A port gate that opens more often
+than it must changes no output, so the sign-off command sets aside the
+mutant that holds the tile buffer's port 0 gate open, and the port gate
+check (`make port-gates`) now finds it. The registers under plain leaf buffers that seldom take a new value
 are not clock gated (19.0 mW in their own cells in release 1.1, run 37);
 the goals are met at both grades without gating them. B0's allocator
 margin at 10 ns depends on the layout (+0.053 to +0.831 ns over the
-layouts of runs 46 to 49, `runs/grade100_01.rst`), and the allocator testbench cannot make two
-first-tile grants back to back without forcing them through the credits.
+layouts of runs 46 to 49, `runs/grade100_01.rst`). The allocator testbench
+cannot make two first-tile grants back to back without spending the
+credits, because the credit protocol grants each request in the cycle after
+its push and the first pushes are at least twelve cycles apart (verification
+plan, section 4).
 
 ## Test
 
@@ -147,7 +152,10 @@ through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), the
 floorplan check and its failing case, the equivalence of the placed netlist
 with the RTL, the allocator testbench on the RTL of both revisions with its
-bad cases, and `signoff run --early` on the placed DEF at both grades. The
+bad cases, the AHB reset run on the RTL at both periods with its three bad
+slaves (`ahb-resets`, `test-ahb-resets`), the SRAM port gate check in 23
+testbench runs with its three bad cases (`port-gates`, `test-port-gates`),
+and `signoff run --early` on the placed DEF at both grades. The
 last line counts the steps that passed and failed. `.ci/run` first checks
 that the disk holds at least 10 GB free, and stops with the figure if not.
 
@@ -161,8 +169,8 @@ scan shift through every chain (`scan-shift`), the four-state simulation
 after reset (`four-state`) and the current density of the supply grid
 against 80% of the technology LEF's average limits
 (`check-current-density`, on the 100 MHz run's currents), the SRAM gate
-slack (`sram-gates`) and the allocator testbench on the netlist
-(`alloc-gate`). It then makes B0 from A0's routed database
+slack (`sram-gates`), the allocator testbench on the netlist
+(`alloc-gate`), and the AHB reset run and the port gate check on the RTL. It then makes B0 from A0's routed database
 (`eco-b0`, with its bad case), synthesizes the patched RTL and proves the
 routed B0 netlist equal to it (`equiv-b0`), runs the whole `signoff run` on
 `gcv_b0` and `gcv_b0_100`, and the own checks on B0, with the base-layer XOR against A0
@@ -182,7 +190,7 @@ a change that moves the main figures.
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make gds`, `make equiv`, `make early`, `make handoff`, `make b0-sources`,
 `make eco-b0`, `make function-b0`, `make power-sources`,
-`make power-corners` (the workload's power at the typical and fast corners),
+`make power-corners` (the workload's power at the typical, slow and fast corners),
 `make power-record` (power by group, SRAM port, clock tree level and unit, from a sign-off run),
 `make power-estimate` (the workload's power on the clock tree stage's database),
 `make sram-gates` (setup slack at the SRAM port gates),

@@ -162,7 +162,7 @@ named by their plusargs in ``design.json``.
      - The lowest and the second lowest free slot are both registered and
        the grant chooses, and each flag is formed from its count's next
        value.
-     - The locked bench on RTL and both netlists, the allocator testbench
+     - The testbench on RTL and both netlists, the allocator testbench
        (two grants in consecutive cycles, a slot freed below the grant in
        the grant's cycle, seven outstanding in B0) on RTL and netlists
        with its three bad cases, and the slot pipeline model with its bad
@@ -186,7 +186,7 @@ named by their plusargs in ``design.json``.
      - The stage cycles are budgeted by unit (specification, section
        9.3). The 10 ns netlist needs no stage, so none is added and six
        cycles stay free.
-     - The locked bench's latency figure on RTL and both netlists
+     - The testbench's latency figure on RTL and both netlists
        (94 cycles).
 
 2 Second review

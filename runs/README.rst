@@ -116,9 +116,15 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 55    ``bench_03.rst``          function      n/a       n/a      n/a       n/a                    n/a   gcv_100, gcv_b0_100 bench,
                                 checks                                                                   gatesim, coverage, mutants
                                                                                                          pass at 10 ns
+56    ``release_05.rst``        sign-off      +2.720,   0        +0.076    0 edges                pass  release 2.1: all four PASS,
+                                              +0.220 at                                                  39 of 39 steps, layouts of
+                                              100 MHz                                                    run 52
 57    ``mutants_03.rst``        proofs        n/a       n/a      n/a       n/a                    n/a   control mutant 92 proved
                                                                                                          equivalent; 104 undecided,
                                                                                                          103 not attempted
+58    ``release_05.rst``        release       +2.720,   0        +0.076    0 edges                pass  --release on all four at
+                                              +0.220 at                                                  4b842d6: all PASS
+                                              100 MHz
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

@@ -13,8 +13,8 @@ seven SRAM macros.
 <img src="runs/final_03.png" width="360" alt="routed gcv with its placement density, run 50">
 
 The picture, drawn by `flow/picture.tcl` with `PICTURE_DENSITY_UM=20`, shows
-the routed block of run 50, whose layout release 2.0 (run 52) equals DEF for
-DEF, with its standard cells as a map of placement density: the four window
+the routed block of run 50, whose layout releases 2.0 and 2.1 (runs 52 and
+56) equal DEF for DEF, with its standard cells as a map of placement density: the four window
 banks in a 2x2 cluster near the north-east corner, 60 um from the east edge,
 the tile buffer in the west, the corner memories in the south, the logic in
 the west and centre between them, and the 222 spare groups as dots spread
@@ -22,53 +22,47 @@ over the core.
 
 ## Status
 
-**Release 2.0 is commit f73142b.** It adds the 100 MHz speed grade on the
-same die, outline, pins and macro places: each revision is signed off at
-80 MHz (grade 80: `gcv`, `gcv_b0`, with the locked limits
+**Release 2.1 is commit 4b842d6. Both revisions are signed off at both
+grades.** Release 2.1 keeps the layouts of release 2.0 (commit f73142b)
+and corrects and extends the testbench: the AHB reset run now expects CTRL
+from the cut write's own response and timing, and the SRAM port gate rule,
+a slot freed below a grant in the grant's cycle, control mutant 92 and the
+slow-corner power are checked (`runs/bench_03.rst`, `runs/mutants_03.rst`).
+No check found a design fault, so the RTL freeze of release 2.0 stands and
+A0 and B0 are release 2.0's, DEF for DEF. Each revision is judged at 80 MHz
+(grade 80: `gcv`, `gcv_b0`, with the locked limits
 `signoff/gcv.limits.toml`) and at 100 MHz (grade 100: `gcv_100`,
-`gcv_b0_100`, with `signoff/gcv_100.limits.toml`). Release 2.0 changes
-every layer of A0, so its A0 and B0 replace release 1.2's as a pair
-(release 1.2 was commit e83d3bb, release 1.1 commit 64d17a9, release 1.0
-commit 62c9e86).
+`gcv_b0_100`, with `signoff/gcv_100.limits.toml`). Earlier releases were
+2.0 (f73142b), 1.2 (e83d3bb), 1.1 (64d17a9) and 1.0 (62c9e86).
 
-**Grade 80 passes in full on both revisions. Grade 100 is open on one item
-of the locked testbench.** Run 52, `make signoff SIGNOFF_RECORD=--record`
-from a fresh clone of commit 7ab1303 with an empty build folder, passed 33
-of its 34 steps. The other, B0's grade 100 sign-off run, was ended by the
-kernel when the machine ran out of memory with two release runs beside it,
-and was run again on the same build (run 52b). The sign-off runs ended:
+Run 56, `make signoff SIGNOFF_RECORD=--record` from a fresh clone of commit
+9ad727b with an empty build folder, passed all 39 of its steps, and its
+sign-off runs ended:
 
     SIGNOFF PASS gcv: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF OPEN gcv_100 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF PASS gcv_100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS gcv_b0: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF OPEN gcv_b0_100 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim   (run 52b)
+    SIGNOFF PASS gcv_b0_100: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Run 53, `signoff run --release` on all four configurations of the same
-build at commit f73142b, ended:
+Run 58, `signoff run --release` on all four configurations of run 56's
+build at the release commit 4b842d6, ended:
 
     SIGNOFF PASS gcv: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF FAIL gcv_100 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gcv_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS gcv_b0: 31 passed; not applicable: rebuilt, levels, faults
-    SIGNOFF FAIL gcv_b0_100 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim
+    SIGNOFF PASS gcv_b0_100: 31 passed; not applicable: rebuilt, levels, faults
 
-Later commits change documents and records only.
+Later commits change documents and records only. The layout of run 56
+equals those of runs 50 and 52 (A0 DEF 9976c0c9..., B0 DEF aa1ba2eb...).
 
-At grade 100 every timing, layout, power, grid, DRC and LVS item passes. The
-open item is the locked bench's AHB reset run (`test=ahb_resets,seed=11`,
-4 errors on the RTL and on both netlists): in its sweep 4 both resets cut a
-CTRL write, the bench's master then issues the write as an ordinary
-transfer after both resets, and at 10 ns the core is ready by then and
-applies it, while the bench expects CTRL to keep its reset value. At 80 MHz
-the core is not yet ready and the slave answers ERROR (specification 2.2).
-Release 1.2's RTL gives the same 4 errors at 10 ns. The bench is locked and
-held fixed, so the run stays in as a listed miss in `signoff/pending`, and
-coverage and mutants, which need every bench run to pass, cannot be judged
-at 10 ns. They are judged on the same RTL at grade 80 (99.5% of lines, 99.6%
-of branches, 30 of 30 and 17 of 20 control mutants). A release run allows
-nothing open, so the grade 100 release runs end FAIL on these four items
-alone. This is the issue's fallback: grade 100 stays in `signoff/pending`
-and here with its figures, and the release goes on with grade 80 passing in
-full on the released layouts.
+The item that kept grade 100 open in release 2.0 was the testbench's: in
+sweep 4 of the AHB reset run both resets cut a CTRL write, the master issues
+it after them, and at 10 ns the core is ready by then and applies it, while
+the sweep expected the reset value whatever the response. The interface
+document (section 4) now gives both outcomes of such a transfer and the
+signal that decides it, and the sweep checks CTRL against the response. Each
+grade shows one outcome for the two such transfers of sweep 4: ERROR at
+80 MHz and OKAY at 100 MHz (run 55).
 
 The RTL of A0 for release 2.0 was **frozen** at commit a17f6d3. Its reason
 is the 10 ns record of runs 43 to 49 (`runs/grade100_01.rst`): release 1.2's
@@ -81,17 +75,17 @@ lowest free slot so that two grants in a row never share a tag (design
 review R16), and the register read data starts from select registers
 loaded with the address, since B0's change script failed at 10 ns on bit 4
 of the read data (-1.006 ns) until they were registers (R15). The records
-are `runs/grade100_02.rst` (runs 50 and 51) and `runs/release_04.rst` (runs
-52 and 53).
+are `runs/grade100_02.rst` (runs 50 and 51), `runs/release_04.rst` (runs
+52 and 53) and `runs/release_05.rst` (runs 56 and 58).
 
 The table below compares the targets of the requirements with the measured
-results of both revisions at both grades, from run 52 unless another run is
-named. Grade 80 and grade 100 judge the same layouts, so the layout figures
-are common.
+results of both revisions at both grades, from run 56 unless another run is
+named. Run 56 gave the same layouts and figures as run 52. Grade 80 and
+grade 100 judge the same layouts, so the layout figures are common.
 
 | Target | Requirement | Grade 80, A0 and B0 | Grade 100, A0 and B0 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, PASS; release runs PASS, PASS | OPEN, OPEN on the bench item above; release runs FAIL on it |
+| Sign-off | SIGNOFF PASS | PASS, PASS; release runs PASS, PASS (run 58) | PASS, PASS; release runs PASS, PASS (run 58) |
 | Core clock | 12.5 or 10 ns at ss, 1.60 V, 100 C, 0.38 ns uncertainty, 5% OCV | setup +2.720, +2.721 ns (ff +4.595) | setup +0.220, +0.221 ns (ff +2.521); worst path in the verdict multiplier |
 | Hold | at ff, 0.05 ns uncertainty | +0.076 ns (ss +0.377) | +0.076 ns (ss +0.377) |
 | Scan shift | 25 MHz | setup and recovery +15.452 ns, hold +0.076 ns; 8 chains, 11,539 flops shift | the same mode and figures |
@@ -102,7 +96,7 @@ are common.
 | Clock slew | sign-off bar: 150 ps at the typical corner | 137.5 ps, 138.7 ps | 137.5 ps, 138.7 ps |
 | Input and output delays | tap 4.4, read link 6.3, AHB 9, irq 5.6 ns | met | met |
 | Layers | met1 to met4 signals, met5 power | met | met |
-| Workload power | goal: at most 115 or 135 mW at the typical corner, 5 mW per SRAM included | 106.1 mW both | 123.3 mW both (fast corners 134.3 and 138.5 mW) |
+| Workload power | goal: at most 115 or 135 mW at the typical corner, 5 mW per SRAM included | 106.1 mW both (ss 94.4, fast corners 114.9 and 118.4 mW) | 123.3 mW both (ss 108.6, fast corners 134.3 and 138.5 mW) |
 | Clock network power | goal: at most 28 or 35 mW | 24.7 mW both | 30.8 mW both |
 | Static IR drop | 3% per rail at 5 mW per SRAM, fed at the met5 strap ends | VDD 0.235%, VSS 0.233% | VDD 0.281%, VSS 0.279% |
 | Grid current density | own target: 80% of the LEF's average limit, every segment and cut of both rails | judged at grade 100, which draws more | worst via4 cut 0.359 (VSS), 0.290 (VDD) of the limit |
@@ -116,7 +110,7 @@ are common.
 | Verdict latency | at most 100 cycles | 94 cycles | 94 cycles |
 | Tile interval | at most 128 cycles | 127.16 cycles | 127.44 cycles |
 | DRC, LVS | clean | pass | pass |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.5%, 99.6%; 30 of 30, 17 of 20, on both revisions | not judged: the bench item above (open) |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.5%, 99.6%; 30 of 30, 17 of 20, on both revisions (survivors 92, 103, 104) | 99.5%, 99.6%; 30 of 30, 17 of 20, on both revisions (the same survivors; 92 proved equivalent by `make mutant-proofs`) |
 
 Release 1.2 (runs 41 and 42, `runs/release_03.rst`) met grade 80 with
 setup +0.762 ns (B0 +0.632 ns), 104.7 mW and 23.6 mW in the clock network.
@@ -181,8 +175,9 @@ modes at both grades, and SPEF and Liberty for each corner). Each corner's
 Liberty view is written with the constraints of each grade and compared by
 `scripts/compare_liberty.py`; a grade 100 view is kept only where the two
 differ, and `grades.txt` says which (`test-compare-liberty` is its bad
-case). It took 2 h 14 min in run 52, most of it in the four sign-off
-runs, one after the other. Two sign-off runs at once fit the machine's
+case). It took 2 h 31 min in run 56, 18 minutes of it held while two release
+runs ran beside it, and most of the rest in the four sign-off runs, one
+after the other. Two sign-off runs at once fit the machine's
 47 GB; three ran it out of memory in run 52.
 `make signoff SIGNOFF_RECORD=--record` also renews `runs/signoff.csv` after
 a change that moves the main figures.

@@ -92,11 +92,11 @@ max    = 5610000
 # ------------------------------------------------------------------------------
 
 # Workload power at the typical corner, 5 mW per SRAM included, and the clock
-# network's share of it
+# network's share of it, with the quiet registers behind clock gates
 [[goal]]
 figure = "power_mw"
-max    = 115
+max    = 97
 
 [[goal]]
 figure = "clock_power_mw"
-max    = 28
+max    = 24

@@ -92,11 +92,12 @@ max    = 5610000
 # ------------------------------------------------------------------------------
 
 # Workload power at the typical corner, 5 mW per SRAM included, and the clock
-# network's share of it, at the energy per cycle of the 80 MHz goals
+# network's share of it, with the quiet registers behind clock gates, at the
+# energy per cycle of the 80 MHz goals
 [[goal]]
 figure = "power_mw"
-max    = 135
+max    = 112
 
 [[goal]]
 figure = "clock_power_mw"
-max    = 35
+max    = 30

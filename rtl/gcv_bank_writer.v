@@ -5,6 +5,7 @@
 module gcv_bank_writer (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
 
     // response words, two a beat
     input  wire         beat_push,

@@ -209,6 +209,7 @@ module gcv_control #(
     gcv_corner_unit u_corner_unit (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .test_enable         (test_enable),
         .cfg_lookahead       (cfg_lookahead),
         .cam_width           (cam_width),
         .cam_height          (cam_height),
@@ -320,6 +321,7 @@ module gcv_control #(
     gcv_bank_writer u_bank_writer (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_enable    (test_enable),
         .beat_push      (beat_push),
         .beat_upper     (beat_upper),
         .beat_address   (beat_address),
@@ -344,6 +346,7 @@ module gcv_control #(
     gcv_scheduler u_scheduler (
         .clk               (clk),
         .rst_n             (rst_n),
+        .test_enable       (test_enable),
         .header_valid      (header_valid),
         .header_entry      (header_entry),
         .header_camera     (header_camera),

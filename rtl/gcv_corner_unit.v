@@ -5,6 +5,7 @@
 module gcv_corner_unit (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
 
     // configuration and camera models
     input  wire         cfg_lookahead,

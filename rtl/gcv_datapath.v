@@ -291,6 +291,7 @@ module gcv_datapath (
     gcv_verdict u_verdict (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .test_enable         (test_enable),
         .sums_valid          (sums_valid),
         .sum_a               (verdict_sum_a),
         .sum_b               (verdict_sum_b),

@@ -5,6 +5,7 @@
 module gcv_scheduler (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
 
     // capture
     input  wire         header_valid,

@@ -5,6 +5,7 @@
 module gcv_verdict (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_enable,
 
     // sums
     input  wire        sums_valid,

@@ -82,16 +82,40 @@ module gcv_bank_writer (
                 end
             end
 
-            always @(posedge clk) begin
-                if (push & (tail == 2'd0)) begin
-                    entry0 <= {beat_slot, beat_final, beat_address, push_data};
-                end
-                if (push & (tail == 2'd1)) begin
-                    entry1 <= {beat_slot, beat_final, beat_address, push_data};
-                end
-                if (push & (tail == 2'd2)) begin
-                    entry2 <= {beat_slot, beat_final, beat_address, push_data};
-                end
+            // entries, each clocked only when the tail points at it
+            wire [2:0] entry_clk;
+
+            gcv_clock_gate u_entry0_gate (
+                .clk         (clk),
+                .enable      (push & (tail == 2'd0)),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk[0])
+            );
+
+            gcv_clock_gate u_entry1_gate (
+                .clk         (clk),
+                .enable      (push & (tail == 2'd1)),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk[1])
+            );
+
+            gcv_clock_gate u_entry2_gate (
+                .clk         (clk),
+                .enable      (push & (tail == 2'd2)),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk[2])
+            );
+
+            always @(posedge entry_clk[0]) begin
+                entry0 <= {beat_slot, beat_final, beat_address, push_data};
+            end
+
+            always @(posedge entry_clk[1]) begin
+                entry1 <= {beat_slot, beat_final, beat_address, push_data};
+            end
+
+            always @(posedge entry_clk[2]) begin
+                entry2 <= {beat_slot, beat_final, beat_address, push_data};
             end
 
             always @(*) begin

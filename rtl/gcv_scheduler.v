@@ -224,15 +224,23 @@ module gcv_scheduler (
         end
     end
 
-    always @(posedge clk) begin
-        if (dispatch) begin
-            run_x0 <= chosen_x0;
-            run_y0 <= chosen_y0;
-            {run_c11, run_c01, run_c10, run_c00} <= chosen_corners;
-            run_camera <= chosen_camera;
-            run_tile_x <= chosen_tile_x;
-            run_tile_y <= chosen_tile_y;
-        end
+    // run fields, clocked only at a dispatch
+    wire run_clk;
+
+    gcv_clock_gate u_run_gate (
+        .clk         (clk),
+        .enable      (dispatch),
+        .test_enable (test_enable),
+        .gated_clk   (run_clk)
+    );
+
+    always @(posedge run_clk) begin
+        run_x0 <= chosen_x0;
+        run_y0 <= chosen_y0;
+        {run_c11, run_c01, run_c10, run_c00} <= chosen_corners;
+        run_camera <= chosen_camera;
+        run_tile_x <= chosen_tile_x;
+        run_tile_y <= chosen_tile_y;
     end
 
     // -------------------------------------------------------------------------
@@ -429,17 +437,34 @@ module gcv_scheduler (
                 end
             end
 
-            always @(posedge clk) begin
-                if (allocate) begin
-                    camera[2*entry +: 2] <= header_camera;
-                    tile_x[7*entry +: 7] <= header_tile_x;
-                    tile_y[6*entry +: 6] <= header_tile_y;
-                end
-                if (job_select[entry]) begin
-                    origin_x[11*entry +: 11] <= job_x0;
-                    origin_y[11*entry +: 11] <= job_y0;
-                    corners[128*entry +: 128] <= job_corners;
-                end
+            // header and job fields, each clocked only at its load
+            wire header_clk;
+            wire job_clk;
+
+            gcv_clock_gate u_header_gate (
+                .clk         (clk),
+                .enable      (allocate),
+                .test_enable (test_enable),
+                .gated_clk   (header_clk)
+            );
+
+            gcv_clock_gate u_job_gate (
+                .clk         (clk),
+                .enable      (job_select[entry]),
+                .test_enable (test_enable),
+                .gated_clk   (job_clk)
+            );
+
+            always @(posedge header_clk) begin
+                camera[2*entry +: 2] <= header_camera;
+                tile_x[7*entry +: 7] <= header_tile_x;
+                tile_y[6*entry +: 6] <= header_tile_y;
+            end
+
+            always @(posedge job_clk) begin
+                origin_x[11*entry +: 11] <= job_x0;
+                origin_y[11*entry +: 11] <= job_y0;
+                corners[128*entry +: 128] <= job_corners;
             end
         end
     endgenerate

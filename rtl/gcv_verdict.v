@@ -62,7 +62,25 @@ module gcv_verdict (
     reg  [29:0] variance_b;
     reg  [30:0] covariance;
 
-    always @(posedge clk) begin
+    // Operands, and each multiplier stage in the cycle after its input
+    // stage loads. The multiplier's registers hold between tiles.
+    wire operand_load;
+    wire stage_load;
+    wire product_load;
+    wire operand_clk;
+
+    assign operand_load = sums_valid | step[1] | step[2] | step[4] | step[7] | step[8] | step[9];
+    assign stage_load = step[1] | step[2] | step[3] | step[5] | step[8] | step[9] | step[10];
+    assign product_load = step[2] | step[3] | step[4] | step[6] | step[9] | step[10] | step[11];
+
+    gcv_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (operand_load),
+        .test_enable (test_enable),
+        .gated_clk   (operand_clk)
+    );
+
+    always @(posedge operand_clk) begin
         if (sums_valid) begin
             multiplicand <= {14'd0, sum_a};
             multiplier   <= {14'd0, sum_a};
@@ -95,6 +113,9 @@ module gcv_verdict (
 
     gcv_verdict_multiplier u_multiplier (
         .clk          (clk),
+        .test_enable  (test_enable),
+        .stage_load   (stage_load),
+        .product_load (product_load),
         .multiplicand (multiplicand),
         .multiplier   (multiplier),
         .product      (product)
@@ -120,16 +141,41 @@ module gcv_verdict (
         .sum      (moment_difference)
     );
 
-    always @(posedge clk) begin
-        if (step[3]) begin
-            variance_a <= moment_difference[29:0];
-        end
-        if (step[4]) begin
-            variance_b <= moment_difference[29:0];
-        end
-        if (step[5]) begin
-            covariance <= moment_difference;
-        end
+    wire variance_a_clk;
+    wire variance_b_clk;
+    wire covariance_clk;
+
+    gcv_clock_gate u_variance_a_gate (
+        .clk         (clk),
+        .enable      (step[3]),
+        .test_enable (test_enable),
+        .gated_clk   (variance_a_clk)
+    );
+
+    gcv_clock_gate u_variance_b_gate (
+        .clk         (clk),
+        .enable      (step[4]),
+        .test_enable (test_enable),
+        .gated_clk   (variance_b_clk)
+    );
+
+    gcv_clock_gate u_covariance_gate (
+        .clk         (clk),
+        .enable      (step[5]),
+        .test_enable (test_enable),
+        .gated_clk   (covariance_clk)
+    );
+
+    always @(posedge variance_a_clk) begin
+        variance_a <= moment_difference[29:0];
+    end
+
+    always @(posedge variance_b_clk) begin
+        variance_b <= moment_difference[29:0];
+    end
+
+    always @(posedge covariance_clk) begin
+        covariance <= moment_difference;
     end
 
     // -------------------------------------------------------------------------
@@ -155,7 +201,16 @@ module gcv_verdict (
         .sum      (bound_sum)
     );
 
-    always @(posedge clk) begin
+    wire bound_clk;
+
+    gcv_clock_gate u_bound_gate (
+        .clk         (clk),
+        .enable      (step[10] | step[11]),
+        .test_enable (test_enable),
+        .gated_clk   (bound_clk)
+    );
+
+    always @(posedge bound_clk) begin
         if (step[10]) begin
             bound <= {16'd0, product[59:16]};
         end

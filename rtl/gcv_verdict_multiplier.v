@@ -4,6 +4,9 @@
 
 module gcv_verdict_multiplier (
     input  wire        clk,
+    input  wire        test_enable,
+    input  wire        stage_load,
+    input  wire        product_load,
     input  wire [29:0] multiplicand,
     input  wire [29:0] multiplier,
     output reg  [59:0] product
@@ -45,7 +48,24 @@ module gcv_verdict_multiplier (
         .rows_out (reduced)
     );
 
-    always @(posedge clk) begin
+    wire stage_clk;
+    wire product_clk;
+
+    gcv_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (stage_load),
+        .test_enable (test_enable),
+        .gated_clk   (stage_clk)
+    );
+
+    gcv_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (product_load),
+        .test_enable (test_enable),
+        .gated_clk   (product_clk)
+    );
+
+    always @(posedge stage_clk) begin
         stage_row0 <= reduced[58:0];
         stage_row1 <= reduced[113:67];
         stage_row2 <= reduced[178:142];
@@ -79,7 +99,7 @@ module gcv_verdict_multiplier (
         .sum      (total)
     );
 
-    always @(posedge clk) begin
+    always @(posedge product_clk) begin
         product <= total;
     end
 

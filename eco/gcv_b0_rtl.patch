@@ -45,7 +45,7 @@
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              irq <= 1'b0;
-@@ -549,9 +565,7 @@
+@@ -557,9 +573,7 @@
          top_read = top_read | ({32{read_word[WORD_SUM_AB]}} & {8'd0, sum_ab});
      end
  

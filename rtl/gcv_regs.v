@@ -432,16 +432,24 @@ module gcv_regs (
         for (index = 0; index < COUNTERS; index = index + 1) begin : counter
             reg  [15:0] count;
             wire        clear;
+            wire        count_clk;
 
             assign clear = top_write & (word == WORD_CNT_CHECKED + index);
 
+            gcv_clock_gate u_count_gate (
+                .clk         (clk),
+                .enable      (clear | counter_event[index]),
+                .test_enable (test_enable),
+                .gated_clk   (count_clk)
+            );
+
             // a write in the cycle of an event clears and loses the event
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge count_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     count <= 16'd0;
                 end else if (clear) begin
                     count <= 16'd0;
-                end else if (counter_event[index]) begin
+                end else begin
                     count <= count + 16'd1;
                 end
             end

@@ -189,14 +189,34 @@ sram-gates:
 		|| { tail -5 $(CHECK_DIR)/sram_gates.log; exit 1; }
 	@grep -E "port [01]|^SRAM GATES" $(CHECK_DIR)/sram_gates.log
 
-# Power by group, SRAM port, clock tree level and unit, from a sign-off run's
-# power report, activity and extraction.
-.PHONY: power-record
+# Power by group, SRAM port, clock tree level, unit and register group, and the
+# enable duty of every clock gate against the bounds of the specification, from
+# a sign-off run's power report, activity and extraction. A grade 100 run takes
+# POWER_PERIOD_NS=10.
+POWER_PERIOD_NS     ?= 12.5
+POWER_SPECIFICATION ?= doc/specification.rst
+POWER_RECORD = python3 scripts/power_record.py $(abspath $(POWER_RUN)) --clock-period-ns $(POWER_PERIOD_NS) \
+	--specification $(abspath $(POWER_SPECIFICATION))
+
+.PHONY: power-record test-power-record
 power-record:
 	@mkdir -p $(CHECK_DIR)
-	python3 scripts/power_record.py $(abspath $(POWER_RUN)) > $(CHECK_DIR)/power_record.txt \
-		|| { cat $(CHECK_DIR)/power_record.txt; exit 1; }
+	$(POWER_RECORD) > $(CHECK_DIR)/power_record.txt || { cat $(CHECK_DIR)/power_record.txt; exit 1; }
 	@cat $(CHECK_DIR)/power_record.txt
+
+# The bad case ties high the enable of the gate that the first row of the
+# bounds names, in a copy of the run's activity, and the record must then fail
+# on that gate's bound.
+test-power-record:
+	@mkdir -p $(CHECK_DIR); failed=0; \
+	$(POWER_RECORD) --tie-first-bound $(CHECK_DIR)/power_tied.tcl > $(CHECK_DIR)/power_tie.log 2>&1 \
+		|| { cat $(CHECK_DIR)/power_tie.log; echo "power record bad case: no activity copy made"; exit 1; }; \
+	cat $(CHECK_DIR)/power_tie.log; \
+	gate=$$(sed -n 's/^TIED \([^ ]*\) .*/\1/p' $(CHECK_DIR)/power_tie.log); \
+	test -n "$$gate" || { echo "power record bad case: no gate tied"; exit 1; }; \
+	$(call bad_case,power_tied,$(POWER_RECORD) --activity $(CHECK_DIR)/power_tied.tcl,"clock gate $$gate: enable duty 1.0000 above its bound") \
+	rm -f $(CHECK_DIR)/power_tied.tcl; \
+	test $$failed -eq 0 && echo "power record failed the tied enable, as it should"
 
 # The workload's power on the clock tree stage's database, with the activity
 # of a sign-off run and wires estimated from the placement, so that a tree can

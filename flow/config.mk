@@ -68,6 +68,11 @@ export SCAN_CHAINS           = 8
 # The nets that the B0 changes attach to, which repair must leave alone.
 export B0_KEPT_NETS = u_control.u_fetch.alloc_grant u_regs.status_w1c_strobe u_regs.status_read_select
 
+# The outstanding count's registers start legalisation at the centre of the
+# grant's loads, since B0 joins the two through spare cells.
+export ALLOCATOR_GRANT_NET   = u_control.u_fetch.alloc_grant
+export ALLOCATOR_COUNT_CELLS = u_control.u_fetch.outstanding_count*
+
 # Extra spare groups go beside the cells whose names match these patterns:
 # the register that gates the slot allocator's grant, and the status register.
 export SPARE_EXTRA_CELLS = u_control.u_fetch.outstanding_count* u_regs.status*

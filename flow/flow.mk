@@ -40,7 +40,7 @@ place: $(PLACED_DEF)
 # flow from that stage.
 PLACE_HOOKS := $(addprefix flow/,check_sdc.tcl post_floorplan.tcl scan_swap.tcl pins.tcl macros.tcl check_macros.tcl \
                tapcell.tcl pdn.tcl post_pdn.tcl check_supplies.tcl outline.tcl padding.tcl post_place.tcl \
-               spares.tcl scan_stitch.tcl check_timing_setup.tcl)
+               allocator_place.tcl spares.tcl scan_stitch.tcl check_timing_setup.tcl)
 CTS_HOOKS   := flow/clock_tree.tcl flow/post_cts.tcl flow/clock_report.tcl flow/late_stages.mk
 
 $(FLOW_RESULTS)/3_place.odb: $(SYNTH_DIR)/gcv.v $(FLOW_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \

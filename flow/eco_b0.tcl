@@ -114,7 +114,7 @@ proc copies {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {__(clk)?buf_\d+$} $master]} {
+            if {[regexp {__(clk)?buf(buf)?_\d+$} $master]} {
                 set flip 1
             } elseif {[regexp {__(clk)?inv_\d+$|__bufinv_\d+$} $master]} {
                 set flip -1
@@ -423,7 +423,7 @@ proc reset_root {name} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
         set master [[$driver getInst] getMaster]
-        if {![string match *__buf_* [$master getName]] && ![string match *__clkbuf_* [$master getName]]} break
+        if {![regexp {__(clk)?buf(buf)?_\d+$} [$master getName]]} break
         set net [[[$driver getInst] findITerm A] getNet]
     }
     return [$net getName]

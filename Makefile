@@ -66,7 +66,9 @@ functions:
 # sign-off command at both grades (80 and 100 MHz), in both modes and at every
 # corner, and the project's own checks with their bad cases. The clock checks
 # read each run's extraction of the slow corner, and the grid current check
-# the 100 MHz run's, which draws more. The hand-off views of both come last.
+# the 100 MHz run's, which draws more. The power record of each run checks
+# the clock gate enables against their bounds. The hand-off views of both
+# come last.
 # Every step runs even when an earlier one fails, and the last line counts
 # them.
 OWN_CHECKS = check-clock check-layout check-b0 sram-gates scan-shift four-state alloc-gate \
@@ -96,12 +98,17 @@ signoff: gds b0-sources
 		step $(MAKE) --no-print-directory $$check SPEF=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef; \
 	done; \
 	step $(MAKE) --no-print-directory check-current-density IR_DIR=$(SIGNOFF_100_DIR)/ir; \
+	step $(MAKE) --no-print-directory power-record POWER_RUN=$(SIGNOFF_DIR); \
+	step $(MAKE) --no-print-directory power-record POWER_RUN=$(SIGNOFF_100_DIR) POWER_PERIOD_NS=10; \
+	step $(MAKE) --no-print-directory test-power-record POWER_RUN=$(SIGNOFF_DIR); \
 	for target in $(B0_STEPS); do step $(MAKE) --no-print-directory $$target; done; \
 	step signoff run signoff/gcv_b0.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_B0_DIR); \
 	step signoff run signoff/gcv_b0_100.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_B0_100_DIR); \
 	for check in $(B0_CHECKS) check-current-density; do \
 		step $(MAKE) --no-print-directory $$check $(B0_VARS); \
 	done; \
+	step $(MAKE) --no-print-directory power-record POWER_RUN=$(SIGNOFF_B0_DIR); \
+	step $(MAKE) --no-print-directory power-record POWER_RUN=$(SIGNOFF_B0_100_DIR) POWER_PERIOD_NS=10; \
 	step $(MAKE) --no-print-directory handoff; \
 	step $(MAKE) --no-print-directory test-compare-liberty; \
 	echo "signoff: $$passed passed, $$failed failed"; \

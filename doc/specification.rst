@@ -161,6 +161,60 @@ Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper
 The gated groups are the lanes, gather and correlator accumulators, the lens
 model, the capture stash and the configuration registers.
 
+2.4 Clock gates
+---------------
+
+Register groups that load in few cycles are clocked through a gate of their
+own, so that their clock pins stop while they hold. Each gate is a
+``gcv_clock_gate`` with the test enable of the other gates, and it is enabled
+in every cycle in which any register of its group may change: each load, each
+synchronous clear and each count. Where the enable is exactly the load
+condition, the registers have no hold path. Asynchronous reset reaches the
+registers as before. Every enable is a register or shallow logic on
+registers, because the gate's latch receives the clock about 0.46 ns before
+the registers behind it.
+
+Some registers stay on ungated leaves. The spare flops must be clocked in
+every cycle for B0. The HCLK side of the slave is small. Every register whose
+load or D input follows the slot grant (the fetch unit's request queue, pick,
+credit, outstanding count, slot table, ``rd_req_*`` and grant registers) would
+put a gate's enable at the end of B0's count-bit chain. The registers that
+B0's second change loads or reads (the retire pulses, the STATUS read select
+and the register read data) stay ungated for the same reason.
+
+The gates of quiet registers are listed in the table below. The bound is the
+highest share of cycles with the enable high that the workload of one tile
+every 128 cycles may show. It follows from the data flow with a margin of
+about two, and the power record fails when a gate exceeds it.
+
+==================================================== ========================== ========= ============================================== =====
+Gate                                                 Group                      Registers Enable                                         Bound
+==================================================== ========================== ========= ============================================== =====
+``u_control.u_scheduler.g_entry[*].u_header_gate``   tile header of an entry    15 each   header for this entry                          0.02
+``u_control.u_scheduler.g_entry[*].u_job_gate``      origin and corners         150 each  corner job done for this entry                 0.02
+``u_control.u_scheduler.u_run_gate``                 lane run fields            165       dispatch                                       0.02
+``u_control.u_bank_writer.g_bank[*].u_entry0_gate``  write queue entry 0        46 each   push with the tail at entry 0                  0.15
+``u_control.u_bank_writer.g_bank[*].u_entry1_gate``  write queue entry 1        46 each   push with the tail at entry 1                  0.15
+``u_control.u_bank_writer.g_bank[*].u_entry2_gate``  write queue entry 2        46 each   push with the tail at entry 2                  0.15
+``u_datapath.u_verdict.u_operand_gate``              multiplier operands        60        ``sums_valid`` or steps 1, 2, 4, 7, 8, 9       0.12
+``u_datapath.u_verdict.u_multiplier.u_stage_gate``   multiplier first stage     173       steps 1, 2, 3, 5, 8, 9, 10                     0.12
+``u_datapath.u_verdict.u_multiplier.u_product_gate`` multiplier product         60        steps 2, 3, 4, 6, 9, 10, 11                    0.12
+``u_datapath.u_verdict.u_variance_a_gate``           variance of the tile       30        step 3                                         0.02
+``u_datapath.u_verdict.u_variance_b_gate``           variance of the window     30        step 4                                         0.02
+``u_datapath.u_verdict.u_covariance_gate``           covariance                 31        step 5                                         0.02
+``u_datapath.u_verdict.u_bound_gate``                correlation bound          60        steps 10 and 11                                0.03
+``u_regs.counter[*].u_count_gate``                   event counter              16 each   its event or a write to it                     0.08
+==================================================== ========================== ========= ============================================== =====
+
+The bounds are derived as follows. An entry takes one header and one corner
+job per tile that it holds, and a lane run starts once per tile, so these
+enables are high in at most one cycle of 128 (0.008). A window of 72 beats
+writes 36 words into each bank per tile, spread over three queue entries, so
+an entry loads in about 12 cycles of 128 (0.094). The verdict unit works 12
+steps per tile, with seven operand loads, so its multiplier gates are high in
+7 cycles of 128 (0.055). The busiest counter counts corner evaluations, at
+most one every 24 cycles (0.042).
+
 3 Arithmetic
 ============
 

@@ -188,6 +188,33 @@ named by their plusargs in ``design.json``.
        cycles stay free.
      - The testbench's latency figure on RTL and both netlists
        (94 cycles).
+   * - R19
+     - A register group whose load follows the slot grant is gated with
+       its enable taken after B0's change point. In B0 the gate's enable
+       pin ends the count-bit chain through three spare inverters and a
+       multiplexer, and the gate sees the clock about 0.46 ns before its
+       registers, so ``gcv_b0_100`` fails setup at the gate while A0's
+       site check passes.
+     - serious
+     - Every register whose load or D input follows the grant stays on
+       ungated leaves, and so do the registers that B0's second change
+       loads or reads (specification, section 2.4). B0 is made and timed
+       at 10 ns on each trial layout before the freeze.
+     - The change script's 10 ns setup check on each trial layout (run
+       60: -0.562 ns on the first, +1.610 ns once the count was placed
+       beside the grant's loads) and ``gcv_b0_100`` sign-off.
+   * - R20
+     - A clock gate placed above a last-level subtree adds about 0.46 ns
+       to every sink below it, which leaves the insertion window or pads
+       every other branch, and a gate driving several leaf inputs over
+       250 um passes the 150 ps clock slew.
+     - serious
+     - The new gates are leaf cells only: the tree script copies each
+       gate once for every cluster of at most six of its registers, and
+       the leaf cells under each last-level inverter are counted again.
+     - The project's clock check (insertion and skew) and sign-off's clock
+       slew on the routed layout, and the leaf-cell count of the power
+       record before and after (runs 59 and 60).
 
 2 Second review
 ===============

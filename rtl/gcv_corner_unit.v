@@ -178,9 +178,21 @@ module gcv_corner_unit (
 
     genvar position;
 
+    // One gate serves the whole queue, so each position keeps its own load
+    // condition. The gate opens on lookahead_check, which every look-ahead
+    // push needs, to keep the trigger logic out of its enable.
+    wire queue_clk;
+
+    gcv_clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (header_valid | lookahead_check),
+        .test_enable (test_enable),
+        .gated_clk   (queue_clk)
+    );
+
     generate
         for (position = 0; position < 16; position = position + 1) begin : g_queue
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge queue_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     queue[4*position +: 4] <= 4'd0;
                 end else if (lookahead_push & (queue_second == position)) begin
@@ -297,20 +309,63 @@ module gcv_corner_unit (
 
     assign lens_tag = {2'b00, start_index};
 
-    always @(posedge clk or negedge rst_n) begin
+    // job taken from the queue
+    wire issue_clk;
+
+    gcv_clock_gate u_issue_gate (
+        .clk         (clk),
+        .enable      (queue_pop),
+        .test_enable (test_enable),
+        .gated_clk   (issue_clk)
+    );
+
+    always @(posedge issue_clk or negedge rst_n) begin
         if (!rst_n) begin
-            issue_state <= ISSUE_IDLE;
             issue_la <= 1'b0;
             issue_id <= 3'd0;
             issue_camera <= 2'd0;
             issue_x <= 7'd0;
             issue_y <= 6'd0;
-            need <= 4'd0;
-            lens_start <= 1'b0;
+        end else begin
+            issue_la <= queue_head[3];
+            issue_id <= queue_head[2:0];
+            issue_camera <= head_camera;
+            issue_x <= head_x;
+            issue_y <= head_y;
+        end
+    end
+
+    // The corner of the next lens start is clocked while starts are due, and
+    // keeps start_next as its load condition, because lens_ready comes late
+    // from the lens model.
+    wire start_clk;
+
+    gcv_clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      ((issue_state == ISSUE_START) & (need != 4'd0)),
+        .test_enable (test_enable),
+        .gated_clk   (start_clk)
+    );
+
+    always @(posedge start_clk or negedge rst_n) begin
+        if (!rst_n) begin
             lens_camera <= 2'd0;
             start_index <= 2'd0;
             lens_u <= 11'd0;
             lens_v <= 10'd0;
+        end else if (start_next) begin
+            lens_camera <= issue_camera;
+            start_index <= next_index;
+            lens_u <= {issue_x + {6'd0, next_index[0]}, 4'd0};
+            lens_v <= {issue_y + {5'd0, next_index[1]}, 4'd0};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_state <= ISSUE_IDLE;
+            need <= 4'd0;
+            lens_start <= 1'b0;
             corners_out <= 3'd0;
             shadow_load <= 4'd0;
             ev_corner <= 1'b0;
@@ -322,11 +377,6 @@ module gcv_corner_unit (
             case (issue_state)
                 ISSUE_IDLE: begin
                     if (queue_pop) begin
-                        issue_la <= queue_head[3];
-                        issue_id <= queue_head[2:0];
-                        issue_camera <= head_camera;
-                        issue_x <= head_x;
-                        issue_y <= head_y;
                         issue_state <= ISSUE_DECIDE;
                     end
                 end
@@ -361,10 +411,6 @@ module gcv_corner_unit (
             // lens starts, held until taken
             if (start_next) begin
                 lens_start <= 1'b1;
-                lens_camera <= issue_camera;
-                start_index <= next_index;
-                lens_u <= {issue_x + {6'd0, next_index[0]}, 4'd0};
-                lens_v <= {issue_y + {5'd0, next_index[1]}, 4'd0};
             end else if (start_taken) begin
                 lens_start <= 1'b0;
             end
@@ -379,7 +425,9 @@ module gcv_corner_unit (
     // left pair, cache C00, cache C10}
     localparam PASS_WIDTH = 22;
 
+    /* verilator lint_off MULTIDRIVEN */
     reg [4*PASS_WIDTH-1:0] pass_queue;
+    /* verilator lint_on MULTIDRIVEN */
     reg [1:0]              pass_read;
     reg [1:0]              pass_write;
 
@@ -414,16 +462,25 @@ module gcv_corner_unit (
 
     generate
         for (pass_entry = 0; pass_entry < 4; pass_entry = pass_entry + 1) begin : g_pass
-            always @(posedge clk) begin
-                if (decide & (pass_write == pass_entry)) begin
-                    pass_queue[PASS_WIDTH*pass_entry +: PASS_WIDTH] <= pass_in;
-                end
+            wire pass_clk;
+
+            gcv_clock_gate u_pass_gate (
+                .clk         (clk),
+                .enable      (decide & (pass_write == pass_entry)),
+                .test_enable (test_enable),
+                .gated_clk   (pass_clk)
+            );
+
+            always @(posedge pass_clk) begin
+                pass_queue[PASS_WIDTH*pass_entry +: PASS_WIDTH] <= pass_in;
             end
         end
     endgenerate
 
     // result queue: lens results in start order, {tag, sy, sx}
+    /* verilator lint_off MULTIDRIVEN */
     reg [143:0] result_queue;
+    /* verilator lint_on MULTIDRIVEN */
     reg [1:0]   result_read;
     reg [1:0]   result_write;
     reg [2:0]   result_count;
@@ -452,10 +509,17 @@ module gcv_corner_unit (
 
     generate
         for (result_entry = 0; result_entry < 4; result_entry = result_entry + 1) begin : g_result
-            always @(posedge clk) begin
-                if (lens_done & (result_write == result_entry)) begin
-                    result_queue[36*result_entry +: 36] <= {lens_done_tag, lens_sy, lens_sx};
-                end
+            wire result_clk;
+
+            gcv_clock_gate u_result_gate (
+                .clk         (clk),
+                .enable      (lens_done & (result_write == result_entry)),
+                .test_enable (test_enable),
+                .gated_clk   (result_clk)
+            );
+
+            always @(posedge result_clk) begin
+                result_queue[36*result_entry +: 36] <= {lens_done_tag, lens_sy, lens_sx};
             end
         end
     endgenerate
@@ -475,7 +539,9 @@ module gcv_corner_unit (
     reg         job_cache_c00;
     reg         job_cache_c10;
     reg [3:0]   waiting;
+    /* verilator lint_off MULTIDRIVEN */
     reg [127:0] corners;
+    /* verilator lint_on MULTIDRIVEN */
 
     assign pass_pop = (collect_state == COLLECT_IDLE) & (pass_count != 3'd0);
 
@@ -570,10 +636,24 @@ module gcv_corner_unit (
 
     generate
         for (corner = 0; corner < 4; corner = corner + 1) begin : g_corner
-            always @(posedge clk) begin
-                if (read_stage[1] & (read_stage_index[3:2] == corner)) begin
+            wire read_load;
+            wire result_load;
+            wire corner_clk;
+
+            assign read_load = read_stage[1] & (read_stage_index[3:2] == corner);
+            assign result_load = result_pop & (result_head[33:32] == corner);
+
+            gcv_clock_gate u_corner_gate (
+                .clk         (clk),
+                .enable      (read_load | result_load),
+                .test_enable (test_enable),
+                .gated_clk   (corner_clk)
+            );
+
+            always @(posedge corner_clk) begin
+                if (read_load) begin
                     corners[32*corner +: 32] <= read_data;
-                end else if (result_pop & (result_head[33:32] == corner)) begin
+                end else begin
                     corners[32*corner +: 32] <= result_head[31:0];
                 end
             end
@@ -594,6 +674,7 @@ module gcv_corner_unit (
     reg        cache_write;
     reg [7:0]  cache_address;
     reg [31:0] cache_data;
+    reg        cache_data_load;
 
     wire        fit_feed;
     wire        fit_valid;
@@ -662,6 +743,7 @@ module gcv_corner_unit (
             write_step <= 3'd0;
             cache_write <= 1'b0;
             cache_address <= 8'd0;
+            cache_data_load <= 1'b1;
         end else begin
             if (collect_state != COLLECT_FIT) begin
                 fit_step <= 1'b0;
@@ -676,17 +758,42 @@ module gcv_corner_unit (
             end
             cache_write <= write_enable;
             cache_address <= {job_camera[0], write_word};
+            cache_data_load <= (collect_state == COLLECT_GATHER) | (collect_state == COLLECT_FIT);
         end
     end
 
-    always @(posedge clk) begin
+    // cache_data drives the memory's write data pins in every cycle, not
+    // only in write cycles. The write data follows the corners and
+    // write_step, which change only in the gather and fit states, so the
+    // clock runs in the cycle after those states and after reset.
+    wire cache_data_clk;
+
+    gcv_clock_gate u_cache_data_gate (
+        .clk         (clk),
+        .enable      (cache_data_load),
+        .test_enable (test_enable),
+        .gated_clk   (cache_data_clk)
+    );
+
+    always @(posedge cache_data_clk) begin
         cache_data <= write_data;
-        if (fit_valid & ~fit_y) begin
-            x_fail_size <= fit_size;
-            x_fail_edge <= fit_edge;
-            x_fail_step <= fit_step_fail;
-            x_origin <= fit_origin;
-        end
+    end
+
+    // x axis result
+    wire x_axis_clk;
+
+    gcv_clock_gate u_x_axis_gate (
+        .clk         (clk),
+        .enable      (fit_valid & ~fit_y),
+        .test_enable (test_enable),
+        .gated_clk   (x_axis_clk)
+    );
+
+    always @(posedge x_axis_clk) begin
+        x_fail_size <= fit_size;
+        x_fail_edge <= fit_edge;
+        x_fail_step <= fit_step_fail;
+        x_origin <= fit_origin;
     end
 
     assign cm_p0_cs = cache_write ? {job_camera[1], ~job_camera[1]} : 2'b00;
@@ -739,12 +846,22 @@ module gcv_corner_unit (
         end
     end
 
-    always @(posedge clk) begin
+    // window of the job, from its record or the fit test
+    wire window_clk;
+
+    gcv_clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      ((collect_state == COLLECT_SETTLE) | fit_finish),
+        .test_enable (test_enable),
+        .gated_clk   (window_clk)
+    );
+
+    always @(posedge window_clk) begin
         if (collect_state == COLLECT_SETTLE) begin
             result_x0 <= record_x0[11*job_camera +: 11];
             result_y0 <= record_y0[11*job_camera +: 11];
             result_slot <= record_slot_now;
-        end else if (fit_finish) begin
+        end else begin
             result_x0 <= x_origin;
             result_y0 <= fit_origin;
             result_rows <= fit_rows;
@@ -755,9 +872,18 @@ module gcv_corner_unit (
     // Collect sequence
     // -------------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
+    // job taken from the pass queue
+    wire job_clk;
+
+    gcv_clock_gate u_job_gate (
+        .clk         (clk),
+        .enable      (pass_pop),
+        .test_enable (test_enable),
+        .gated_clk   (job_clk)
+    );
+
+    always @(posedge job_clk or negedge rst_n) begin
         if (!rst_n) begin
-            collect_state <= COLLECT_IDLE;
             job_la <= 1'b0;
             job_id <= 3'd0;
             job_camera <= 2'd0;
@@ -767,6 +893,17 @@ module gcv_corner_unit (
             job_left <= 1'b0;
             job_cache_c00 <= 1'b0;
             job_cache_c10 <= 1'b0;
+        end else begin
+            {job_la, job_id, job_camera, job_x, job_settle, job_hit} <= pass_head[21:7];
+            job_left <= pass_head[2];
+            job_cache_c00 <= pass_head[1];
+            job_cache_c10 <= pass_head[0];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            collect_state <= COLLECT_IDLE;
             ev_lookahead_used <= 1'b0;
             ev_lookahead_wasted <= 1'b0;
         end else begin
@@ -775,10 +912,6 @@ module gcv_corner_unit (
             case (collect_state)
                 COLLECT_IDLE: begin
                     if (pass_pop) begin
-                        {job_la, job_id, job_camera, job_x, job_settle, job_hit} <= pass_head[21:7];
-                        job_left <= pass_head[2];
-                        job_cache_c00 <= pass_head[1];
-                        job_cache_c10 <= pass_head[0];
                         collect_state <= COLLECT_SETTLE;
                     end
                 end
@@ -835,6 +968,34 @@ module gcv_corner_unit (
     // Per-camera state
     // -------------------------------------------------------------------------
 
+    // A camera's last entry, record entry and record slot are too few
+    // registers for a gate of their own, so each field has one gate for all
+    // four cameras.
+    wire last_entry_clk;
+    wire record_entry_clk;
+    wire record_slot_clk;
+
+    gcv_clock_gate u_last_entry_gate (
+        .clk         (clk),
+        .enable      (header_valid),
+        .test_enable (test_enable),
+        .gated_clk   (last_entry_clk)
+    );
+
+    gcv_clock_gate u_record_entry_gate (
+        .clk         (clk),
+        .enable      (settle),
+        .test_enable (test_enable),
+        .gated_clk   (record_entry_clk)
+    );
+
+    gcv_clock_gate u_record_slot_gate (
+        .clk         (clk),
+        .enable      (grant_record),
+        .test_enable (test_enable),
+        .gated_clk   (record_slot_clk)
+    );
+
     generate
         for (camera = 0; camera < 4; camera = camera + 1) begin : g_camera
             wire issue_here;
@@ -842,6 +1003,10 @@ module gcv_corner_unit (
             wire grant_here;
             wire settle_here;
             wire store_here;
+            wire trigger_here;
+            wire raster_clk;
+            wire record_clk;
+            wire store_clk;
 
             reg [6:0]   camera_expect_x;
             reg [5:0]   camera_expect_y;
@@ -868,8 +1033,25 @@ module gcv_corner_unit (
             assign grant_here = grant_record & (grant_camera == camera);
             assign settle_here = settle & collect_here;
             assign store_here = done_now & job_la & collect_here;
+            assign trigger_here = lookahead_fire[camera] & ~settle_here & ~grant_here;
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge last_entry_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    camera_last_entry <= 3'd0;
+                end else if (header_valid & (header_camera == camera)) begin
+                    camera_last_entry <= header_entry;
+                end
+            end
+
+            // raster state
+            gcv_clock_gate u_raster_gate (
+                .clk         (clk),
+                .enable      (raster_update & issue_here),
+                .test_enable (test_enable),
+                .gated_clk   (raster_clk)
+            );
+
+            always @(posedge raster_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     camera_expect_x <= 7'd0;
                     camera_expect_y <= 6'd0;
@@ -877,27 +1059,42 @@ module gcv_corner_unit (
                     camera_raster <= 1'b0;
                     camera_row_valid <= 1'b0;
                     camera_row_clean <= 1'b0;
-                    camera_last_entry <= 3'd0;
-                    camera_record_state <= RECORD_EMPTY;
-                    camera_record_claimed <= 1'b0;
+                end else begin
+                    camera_expect_x <= next_expect_x;
+                    camera_expect_y <= next_expect_y;
+                    camera_expect_valid <= 1'b1;
+                    camera_raster <= next_raster;
+                    camera_row_valid <= next_row_valid;
+                    camera_row_clean <= next_row_clean;
+                end
+            end
+
+            // tile of the record, taken at a trigger that no settle or grant
+            // overrides
+            gcv_clock_gate u_record_gate (
+                .clk         (clk),
+                .enable      (trigger_here),
+                .test_enable (test_enable),
+                .gated_clk   (record_clk)
+            );
+
+            always @(posedge record_clk or negedge rst_n) begin
+                if (!rst_n) begin
                     camera_record_x <= 7'd0;
                     camera_record_y <= 6'd0;
+                end else begin
+                    camera_record_x <= lookahead_next_x;
+                    camera_record_y <= lookahead_next_y;
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    camera_record_state <= RECORD_EMPTY;
+                    camera_record_claimed <= 1'b0;
                     camera_record_slot_valid <= 1'b0;
                     camera_record_forward <= 1'b0;
                 end else begin
-                    if (header_valid & (header_camera == camera)) begin
-                        camera_last_entry <= header_entry;
-                    end
-
-                    if (raster_update & issue_here) begin
-                        camera_expect_x <= next_expect_x;
-                        camera_expect_y <= next_expect_y;
-                        camera_expect_valid <= 1'b1;
-                        camera_raster <= next_raster;
-                        camera_row_valid <= next_row_valid;
-                        camera_row_clean <= next_row_clean;
-                    end
-
                     if (settle_claim & issue_here) begin
                         camera_record_claimed <= 1'b1;
                     end else if (lookahead_fire[camera]) begin
@@ -919,8 +1116,6 @@ module gcv_corner_unit (
                         camera_record_slot_valid <= 1'b1;
                     end else if (lookahead_fire[camera]) begin
                         camera_record_state <= RECORD_QUEUED;
-                        camera_record_x <= lookahead_next_x;
-                        camera_record_y <= lookahead_next_y;
                     end else if (store_here) begin
                         camera_record_state <= RECORD_HELD;
                         camera_record_slot_valid <= 1'b0;
@@ -928,18 +1123,30 @@ module gcv_corner_unit (
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge record_entry_clk) begin
                 if (settle_here) begin
                     camera_record_entry <= job_id;
                 end
+            end
+
+            always @(posedge record_slot_clk) begin
                 if (grant_here) begin
                     camera_record_slot <= grant_slot;
                 end
-                if (store_here) begin
-                    camera_record_fit <= result_fit;
-                    camera_record_x0 <= result_x0;
-                    camera_record_y0 <= result_y0;
-                end
+            end
+
+            // record of a stored look-ahead job
+            gcv_clock_gate u_store_gate (
+                .clk         (clk),
+                .enable      (store_here),
+                .test_enable (test_enable),
+                .gated_clk   (store_clk)
+            );
+
+            always @(posedge store_clk) begin
+                camera_record_fit <= result_fit;
+                camera_record_x0 <= result_x0;
+                camera_record_y0 <= result_y0;
             end
 
             assign expect_x[7*camera +: 7] = camera_expect_x;

@@ -696,6 +696,7 @@ module gcv_corner_unit (
 
     gcv_fit_test u_fit_test (
         .clk          (clk),
+        .test_enable  (test_enable),
         .axis_valid   (fit_feed),
         .axis_y       (fit_step),
         .corner00     (fit_step ? corners[31:16] : corners[15:0]),

@@ -4,6 +4,7 @@
 
 module gcv_fit_test (
     input  wire        clk,
+    input  wire        test_enable,
 
     // one axis per cycle, x then y
     input  wire        axis_valid,
@@ -14,7 +15,7 @@ module gcv_fit_test (
     input  wire [15:0] corner11,
     input  wire [10:0] frame_size,
 
-    // per-axis result, four cycles later
+    // per-axis result, four cycles later, held while result_valid is low
     output reg         result_valid,
     output reg         result_y,
     output reg         fail_size,
@@ -23,6 +24,10 @@ module gcv_fit_test (
     output reg  [10:0] origin,
     output reg  [4:0]  rows
 );
+
+    // Only the valid bits run on the free clock. The corner unit reads the
+    // results with result_valid alone, so the rest of each stage is clocked
+    // by the valid bit of the stage before it.
 
     // -------------------------------------------------------------------------
     // Stage 1: weighted corner sums and corner steps
@@ -73,8 +78,20 @@ module gcv_fit_test (
     assign n10 = (a25 <<< 4) + (b25 <<< 8) - (b25 <<< 4) + 25'sd128;
     assign n01 = (a25 <<< 4) + (c25 <<< 8) - (c25 <<< 4) + 25'sd128;
 
+    wire stage1_clk;
+
+    gcv_clock_gate u_stage1_gate (
+        .clk         (clk),
+        .enable      (axis_valid),
+        .test_enable (test_enable),
+        .gated_clk   (stage1_clk)
+    );
+
     always @(posedge clk) begin
         stage1_valid <= axis_valid;
+    end
+
+    always @(posedge stage1_clk) begin
         stage1_y <= axis_y;
         stage1_size <= frame_size;
         stage1_s00 <= corner00;
@@ -113,8 +130,20 @@ module gcv_fit_test (
     reg        [16:0] stage2_aj0;
     reg        [16:0] stage2_aj1;
 
+    wire stage2_clk;
+
+    gcv_clock_gate u_stage2_gate (
+        .clk         (clk),
+        .enable      (stage1_valid),
+        .test_enable (test_enable),
+        .gated_clk   (stage2_clk)
+    );
+
     always @(posedge clk) begin
         stage2_valid <= stage1_valid;
+    end
+
+    always @(posedge stage2_clk) begin
         stage2_y <= stage1_y;
         stage2_size <= stage1_size;
         stage2_p00 <= {{2{stage1_s00[15]}}, stage1_s00[15:4]};
@@ -170,8 +199,20 @@ module gcv_fit_test (
     reg signed [13:0] stage3_top;
     reg        [17:0] stage3_step;
 
+    wire stage3_clk;
+
+    gcv_clock_gate u_stage3_gate (
+        .clk         (clk),
+        .enable      (stage2_valid),
+        .test_enable (test_enable),
+        .gated_clk   (stage3_clk)
+    );
+
     always @(posedge clk) begin
         stage3_valid <= stage2_valid;
+    end
+
+    always @(posedge stage3_clk) begin
         stage3_y <= stage2_y;
         stage3_size <= stage2_size;
         stage3_lo <= pixel_min;
@@ -210,8 +251,20 @@ module gcv_fit_test (
     assign clamp15 = size15 - 15'sd24;
     assign clamp_origin = clamp15[14] ? 11'd0 : clamp15[10:0];
 
+    wire stage4_clk;
+
+    gcv_clock_gate u_stage4_gate (
+        .clk         (clk),
+        .enable      (stage3_valid),
+        .test_enable (test_enable),
+        .gated_clk   (stage4_clk)
+    );
+
     always @(posedge clk) begin
         result_valid <= stage3_valid;
+    end
+
+    always @(posedge stage4_clk) begin
         result_y <= stage3_y;
         fail_size <= over_size;
         fail_edge <= over_low | over_high;

@@ -674,7 +674,6 @@ module gcv_corner_unit (
     reg        cache_write;
     reg [7:0]  cache_address;
     reg [31:0] cache_data;
-    reg        cache_data_load;
 
     wire        fit_feed;
     wire        fit_valid;
@@ -744,7 +743,6 @@ module gcv_corner_unit (
             write_step <= 3'd0;
             cache_write <= 1'b0;
             cache_address <= 8'd0;
-            cache_data_load <= 1'b1;
         end else begin
             if (collect_state != COLLECT_FIT) begin
                 fit_step <= 1'b0;
@@ -759,24 +757,10 @@ module gcv_corner_unit (
             end
             cache_write <= write_enable;
             cache_address <= {job_camera[0], write_word};
-            cache_data_load <= (collect_state == COLLECT_GATHER) | (collect_state == COLLECT_FIT);
         end
     end
 
-    // cache_data drives the memory's write data pins in every cycle, not
-    // only in write cycles. The write data follows the corners and
-    // write_step, which change only in the gather and fit states, so the
-    // clock runs in the cycle after those states and after reset.
-    wire cache_data_clk;
-
-    gcv_clock_gate u_cache_data_gate (
-        .clk         (clk),
-        .enable      (cache_data_load),
-        .test_enable (test_enable),
-        .gated_clk   (cache_data_clk)
-    );
-
-    always @(posedge cache_data_clk) begin
+    always @(posedge clk) begin
         cache_data <= write_data;
     end
 

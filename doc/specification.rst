@@ -184,35 +184,60 @@ and the register read data) stay ungated for the same reason.
 
 The gates of quiet registers are listed in the table below. The bound is the
 highest share of cycles with the enable high that the workload of one tile
-every 128 cycles may show. It follows from the data flow with a margin of
+every 128 cycles may show. It follows from the data flow, with a margin of
 about two, and the power record fails when a gate exceeds it.
 
-==================================================== ========================== ========= ============================================== =====
-Gate                                                 Group                      Registers Enable                                         Bound
-==================================================== ========================== ========= ============================================== =====
-``u_control.u_scheduler.g_entry[*].u_header_gate``   tile header of an entry    15 each   header for this entry                          0.02
-``u_control.u_scheduler.g_entry[*].u_job_gate``      origin and corners         150 each  corner job done for this entry                 0.02
-``u_control.u_scheduler.u_run_gate``                 lane run fields            165       dispatch                                       0.02
-``u_control.u_bank_writer.g_bank[*].u_entry0_gate``  write queue entry 0        46 each   push with the tail at entry 0                  0.15
-``u_control.u_bank_writer.g_bank[*].u_entry1_gate``  write queue entry 1        46 each   push with the tail at entry 1                  0.15
-``u_control.u_bank_writer.g_bank[*].u_entry2_gate``  write queue entry 2        46 each   push with the tail at entry 2                  0.15
-``u_datapath.u_verdict.u_operand_gate``              multiplier operands        60        ``sums_valid`` or steps 1, 2, 4, 7, 8, 9       0.12
-``u_datapath.u_verdict.u_multiplier.u_stage_gate``   multiplier first stage     173       steps 1, 2, 3, 5, 8, 9, 10                     0.12
-``u_datapath.u_verdict.u_multiplier.u_product_gate`` multiplier product         60        steps 2, 3, 4, 6, 9, 10, 11                    0.12
-``u_datapath.u_verdict.u_variance_a_gate``           variance of the tile       30        step 3                                         0.02
-``u_datapath.u_verdict.u_variance_b_gate``           variance of the window     30        step 4                                         0.02
-``u_datapath.u_verdict.u_covariance_gate``           covariance                 31        step 5                                         0.02
-``u_datapath.u_verdict.u_bound_gate``                correlation bound          60        steps 10 and 11                                0.03
-``u_regs.counter[*].u_count_gate``                   event counter              16 each   its event or a write to it                     0.08
-==================================================== ========================== ========= ============================================== =====
+===================================================== =============================== ========= ======================================== =====
+Gate                                                  Group                           Registers Enable                                   Bound
+===================================================== =============================== ========= ======================================== =====
+``u_control.u_scheduler.g_entry[*].u_header_gate``    tile header of an entry         15 each   header for this entry                    0.02
+``u_control.u_scheduler.g_entry[*].u_job_gate``       origin and corners              150 each  corner job done for this entry           0.02
+``u_control.u_scheduler.u_run_gate``                  lane run fields                 165       dispatch                                 0.02
+``u_control.u_bank_writer.g_bank[*].u_entry0_gate``   write queue entry 0             46 each   push with the tail at entry 0            0.15
+``u_control.u_bank_writer.g_bank[*].u_entry1_gate``   write queue entry 1             46 each   push with the tail at entry 1            0.15
+``u_control.u_bank_writer.g_bank[*].u_entry2_gate``   write queue entry 2             46 each   push with the tail at entry 2            0.15
+``u_control.u_corner_unit.u_queue_gate``              tile and look-ahead queue       64        header or look-ahead check               0.03
+``u_control.u_corner_unit.u_issue_gate``              issued job                      19        queue pop                                0.03
+``u_control.u_corner_unit.u_start_gate``              lens model start                25        start state with corners needed          0.20
+``u_control.u_corner_unit.g_pass[*].u_pass_gate``     pass queue entry                22 each   decision written to this entry           0.03
+``u_control.u_corner_unit.g_result[*].u_result_gate`` result queue entry              36 each   lens result written to this entry        0.03
+``u_control.u_corner_unit.g_corner[*].u_corner_gate`` one corner of the job           32 each   cache read or result for this corner     0.03
+``u_control.u_corner_unit.u_x_axis_gate``             fit result of the x axis        14        fit result of the x axis                 0.03
+``u_control.u_corner_unit.u_window_gate``             window of the job               31        settle state or fit finished             0.06
+``u_control.u_corner_unit.u_job_gate``                job fields                      18        pass queue pop                           0.03
+``u_control.u_corner_unit.u_last_entry_gate``         last entry of each camera       12        header                                   0.02
+``u_control.u_corner_unit.u_record_entry_gate``       look-ahead entry of each camera 12        look-ahead settled                       0.02
+``u_control.u_corner_unit.u_record_slot_gate``        look-ahead slot of each camera  16        slot granted to a look-ahead             0.02
+``u_control.u_corner_unit.g_camera[*].u_raster_gate`` raster position of a camera     17 each   decision for this camera                 0.03
+``u_control.u_corner_unit.g_camera[*].u_record_gate`` look-ahead tile of a camera     13 each   look-ahead trigger for this camera       0.03
+``u_control.u_corner_unit.g_camera[*].u_store_gate``  look-ahead result of a camera   24 each   look-ahead job done for this camera      0.03
+``u_control.u_corner_unit.u_fit_test.u_stage1_gate``  fit test stage 1                143       axis valid                               0.06
+``u_control.u_corner_unit.u_fit_test.u_stage2_gate``  fit test stage 2                136       stage 1 valid                            0.06
+``u_control.u_corner_unit.u_fit_test.u_stage3_gate``  fit test stage 3                54        stage 2 valid                            0.06
+``u_control.u_corner_unit.u_fit_test.u_stage4_gate``  fit test result                 20        stage 3 valid                            0.06
+``u_datapath.u_verdict.u_operand_gate``               multiplier operands             60        ``sums_valid`` or steps 1, 2, 4, 7, 8, 9 0.12
+``u_datapath.u_verdict.u_multiplier.u_stage_gate``    multiplier first stage          173       steps 1, 2, 3, 5, 8, 9, 10               0.12
+``u_datapath.u_verdict.u_multiplier.u_product_gate``  multiplier product              60        steps 2, 3, 4, 6, 9, 10, 11              0.12
+``u_datapath.u_verdict.u_variance_a_gate``            variance of the tile            30        step 3                                   0.02
+``u_datapath.u_verdict.u_variance_b_gate``            variance of the window          30        step 4                                   0.02
+``u_datapath.u_verdict.u_covariance_gate``            covariance                      31        step 5                                   0.02
+``u_datapath.u_verdict.u_bound_gate``                 correlation bound               60        steps 10 and 11                          0.03
+``u_regs.counter[*].u_count_gate``                    event counter                   16 each   its event or a write to it               0.08
+===================================================== =============================== ========= ======================================== =====
 
 The bounds are derived as follows. An entry takes one header and one corner
 job per tile that it holds, and a lane run starts once per tile, so these
 enables are high in at most one cycle of 128 (0.008). A window of 72 beats
 writes 36 words into each bank per tile, spread over three queue entries, so
-an entry loads in about 12 cycles of 128 (0.094). The verdict unit works 12
-steps per tile, with seven operand loads, so its multiplier gates are high in
-7 cycles of 128 (0.055). The busiest counter counts corner evaluations, at
+an entry loads in about 12 cycles of 128 (0.094). The corner unit runs at
+most two jobs per tile (the tile's own and a look-ahead), and each job loads
+each of its groups once, or twice for the window, so those enables are high
+in at most 2 or 4 cycles of 128 (0.016, 0.031). Each job puts two axes
+through the fit test, so its stages are high in 4 cycles of 128. In raster
+order a tile needs one new corner, and the start state waits at most one
+lens evaluation of 24 cycles for it (0.19). The verdict unit works 12 steps
+per tile, with seven operand loads, so its multiplier gates are high in 7
+cycles of 128 (0.055). The busiest counter counts corner evaluations, at
 most one every 24 cycles (0.042).
 
 3 Arithmetic

@@ -1115,11 +1115,18 @@ Branches near the pin come out early. The script times the tree with
 placement parasitics and adds clock delay cells from the first branch level
 down: at the input of every branch whose latest sink is more than 0.15 ns
 ahead of the latest sink of the tree, and then of every leaf more than
-0.10 ns ahead. A delay that a whole subtree needs is so paid once at its
+0.35 ns ahead. A delay that a whole subtree needs is so paid once at its
 top. The delay cells are those with the least energy for their delay: the
 ``clkdlybuf4s`` cells and ``clkbuf_2`` at branches, and ``clkbuf_1`` and the
 ``clkdlybuf4s`` cells at leaves. The smallest step at a leaf is a
 ``clkbuf_1`` of about 0.27 ns, so differences below that stay.
+
+The leaf tolerance was 0.10 ns until release 2.2, which in effect padded
+every leaf 0.27 ns or more ahead. With the quiet registers behind gate
+copies, whose delay depends on their few loads, that took 1,650 ``clkbuf_1``
+cells and 4.1 mW at grade 80 on the trial layout of run 60. At 0.35 ns about
+half of them remain, the skew in the estimate rises from 0.28 to 0.36 ns of
+the 0.6 ns allowed, and the clock network's estimate falls by 1.8 mW.
 
 Last, delay cells ahead of the root are tried from the longest down, and one
 is kept only if the latest sink stays within 3.12 ns in that estimate,

@@ -48,8 +48,11 @@ CLOCK_LEAF_DELAY_CELLS   += sky130_fd_sc_hd__clkdlybuf4s15_1:0.47 sky130_fd_sc_h
 CLOCK_ROOT_DELAY_CELLS   := sky130_fd_sc_hd__clkdlybuf4s15_2:0.59 sky130_fd_sc_hd__clkbuf_4:0.38
 CLOCK_ROOT_DELAY_CELLS   += sky130_fd_sc_hd__clkbuf_8:0.29 sky130_fd_sc_hd__clkbuf_16:0.21
 export CLOCK_BRANCH_DELAY_CELLS CLOCK_LEAF_DELAY_CELLS CLOCK_ROOT_DELAY_CELLS
+# A leaf is padded only when it is more than 0.35 ns ahead, which keeps the
+# skew under 0.4 ns of the 0.6 ns allowed and spares the delay cells that the
+# lightly loaded gate copies would otherwise take.
 export CLOCK_PAD_TOLERANCE_NS  = 0.15
-export CLOCK_LEAF_TOLERANCE_NS = 0.10
+export CLOCK_LEAF_TOLERANCE_NS = 0.35
 export CLOCK_PAD_ROUNDS        = 4
 export CLOCK_LATE_TARGET_NS    = 3.12
 # A root delay cell is tried where its table figure passes the target by at

@@ -209,6 +209,13 @@ so thresholds must be changed only while no tile is being checked
 (CTRL.ENABLE low and no tile pending). W1C bits are
 cleared by writing 1. W1S bits are set by writing 1 and cleared by the block.
 An RWC counter wraps at 2^16 and is cleared by a write of any value.
+Each counter is clocked through a gate of its own
+(``u_regs.counter[*].u_count_gate``), enabled by its event or a write to
+it, which is exactly its load condition, with a workload bound of 0.08
+(specification, section 2.4). The camera models and thresholds sit behind
+the gates of their write strobes as before. STATUS, its read select and the
+register read data stay on the plain clock, because B0's second change
+loads or reads them.
 
 5.2 Camera model
 ----------------

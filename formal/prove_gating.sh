@@ -1,0 +1,82 @@
+#!/bin/sh
+# ------------------------------------------------------------------------------
+# prove_gating.sh : sequential equivalence of a gated unit and its release
+# ------------------------------------------------------------------------------
+
+# usage: prove_gating.sh FOLDER TOP RELEASE SOURCES SECONDS [CHANGE_SED]
+# The gold side is rtl/TOP.v at git revision RELEASE, the gate side TOP.v in
+# the folder SOURCES with CHANGE_SED applied, if given. Submodules are found
+# by name in the same tree. The last line is "gating proof TOP: PROVED",
+# "COUNTEREXAMPLE" or "UNDECIDED" with the time taken, and the exit status
+# is 0, 1 or 2.
+
+set -u
+
+folder=$(realpath -m "$1")
+top=$2
+release=$3
+sources=$(realpath "$4")
+seconds=$5
+change=${6:-}
+formal=$(dirname "$(realpath "$0")")
+began=$(date +%s)
+
+verdict() {
+    echo "gating proof $top: $1 in $(($(date +%s) - began)) s${2:+, $2}"
+    exit "$3"
+}
+
+rm -rf "$folder"
+mkdir -p "$folder/gold" "$folder/gate"
+
+# release sources
+if ! git -C "$formal/.." archive "$release" rtl | tar -x -C "$folder/gold" \
+        || [ ! -f "$folder/gold/rtl/$top.v" ]; then
+    verdict UNDECIDED "no rtl/$top.v at $release" 2
+fi
+
+# current sources, with the latch and AND model of the clock gate
+cp -R "$sources" "$folder/gate/rtl"
+cp "$formal/clock_gate_model.v" "$folder/gate/rtl/gcv_clock_gate.v"
+if [ -n "$change" ]; then
+    sed -f "$change" "$sources/$top.v" > "$folder/gate/rtl/$top.v"
+    if cmp -s "$sources/$top.v" "$folder/gate/rtl/$top.v"; then
+        verdict UNDECIDED "$change changes nothing in $top.v" 2
+    fi
+    diff "$sources/$top.v" "$folder/gate/rtl/$top.v" > "$folder/change.diff"
+fi
+
+# miter
+cd "$folder"
+if ! yosys -q -l miter.log \
+        -p "plugin -i $formal/gated_init.py" \
+        -p "read_verilog -formal gold/rtl/$top.v; hierarchy -top $top -libdir gold/rtl; proc" \
+        -p "flatten; check -assert; rename $top gold; hierarchy -top gold; design -stash gold" \
+        -p "read_verilog -formal gate/rtl/$top.v; hierarchy -top $top -libdir gate/rtl; proc" \
+        -p "delete -input $top/test_enable; cd $top; connect -set test_enable 1'b0; cd .." \
+        -p "flatten; check -assert; rename $top gate; hierarchy -top gate" \
+        -p "tee -q -o gates.txt select -count t:\$dlatch" \
+        -p "design -copy-from gold -as gold gold" \
+        -p "script $formal/gating_miter.ys" > /dev/null 2>&1; then
+    tail -5 miter.log
+    verdict UNDECIDED "no miter" 2
+fi
+gates="$(grep -o '[0-9]*' gates.txt | head -1) clock gates"
+
+# Signal correspondence merges the registers that the two sides hold equal,
+# and dprove works on what is left, given all but a minute of the budget.
+# Every clock cycle is two steps of the miter.
+search=$((seconds > 120 ? seconds - 60 : 60))
+timeout "$seconds" yosys-abc -c "read_aiger miter.aig; fold; strash; print_stats; scorr -F 16; print_stats;
+    dprove -T $search; print_status" > proof.log 2>&1
+status=$?
+sed 's/\x1b\[[0-9;]*m//g' proof.log | grep -E "i/o =|asserted in frame|Networks are|UNSATISFIABLE|Reached timeout|^Status"
+
+if [ $status -eq 124 ]; then
+    verdict UNDECIDED "no answer within $seconds s" 2
+elif grep -q "^Status = 1 " proof.log; then
+    verdict PROVED "$gates" 0
+elif grep -q "^Status = 0 " proof.log; then
+    verdict COUNTEREXAMPLE "$gates" 1
+fi
+verdict UNDECIDED "$gates" 2

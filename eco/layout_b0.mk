@@ -33,8 +33,12 @@ $(B0_LAYOUT)/gcv_b0_final.odb: $(B0_START) $(call content,eco_b0,flow/eco_b0.tcl
 	$(call eco_run,$(B0_LAYOUT)) || { rm -f $@; tail -20 $(B0_LAYOUT)/eco_b0.log; exit 1; }
 	grep -E "^(PASS|FAIL) |^B0 ECO" $(B0_LAYOUT)/eco_b0.log
 
-# The committed bad case drops the spare inverters from the long nets, which
-# the checks of the change must refuse.
+# The committed bad case puts a spare inverter every 40 um, which spends more
+# spare gates than a change may use, and the script must refuse it. Release
+# 2.1's case, which dropped the inverters from the long nets, no longer
+# fails, because the count registers now sit at the grant's loads and no net
+# of the change is long. The slack check was last seen to fail on the first
+# trial layout of run 60.
 B0_BAD := $(abspath $(BUILD))/b0/eco_bad
 
 .PHONY: test-eco-b0
@@ -45,6 +49,8 @@ test-eco-b0: $(B0_START)
 		grep -E "^(PASS|FAIL) " $(B0_BAD)/eco_b0.log; echo "B0 change checks passed a bad change"; exit 1; \
 	elif grep "^FAIL " $(B0_BAD)/eco_b0.log; then \
 		echo "B0 change checks failed the bad case, as they should"; \
+	elif grep "^B0 ECO FAILED: .* spare gates for the .* change, above 30" $(B0_BAD)/eco_b0.log; then \
+		echo "B0 change refused the bad case at the spare gate limit, as it should"; \
 	else \
 		tail -5 $(B0_BAD)/eco_b0.log; echo "B0 change stopped on the bad case before its checks"; exit 1; \
 	fi

@@ -1,8 +1,8 @@
 # ------------------------------------------------------------------------------
-# eco_b0_bad.tcl : B0 change without spare inverters on long nets
+# eco_b0_bad.tcl : B0 change with a spare inverter every 40 um
 # ------------------------------------------------------------------------------
 
-# Every signal then reaches its spare gate straight from its own driver,
-# over wires far longer than a spare cell can drive.
-set ::hop_um      100000.0
-set ::weak_hop_um 100000.0
+# Every signal takes a spare inverter each 40 um on its way to its spare
+# gate, which spends more than the 30 spare gates that a change may use.
+set ::hop_um      40.0
+set ::weak_hop_um 40.0

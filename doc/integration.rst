@@ -49,8 +49,9 @@ Liberty views hold the ports' setup, hold and clock-to-output arcs, which
 do not depend on the period. ``make handoff`` writes each corner's view
 with the constraints of each grade and compares the two
 (``scripts/compare_liberty.py``: equal text, every number within 0.1 ps or
-0.1 fF). In run 52 they agreed at all three corners on both revisions, the
-largest difference 0.00001 ns, so one view a corner serves both grades, and
+0.1 fF). In run 52 (release 2.0) they agreed at all three corners on both
+revisions, the largest difference 0.00001 ns, so one view a corner serves
+both grades, and
 ``grades.txt`` in each hand-off folder says so. Where the two differ, the
 hand-off keeps a grade 100 view (``gcv_100_CORNER.lib``) beside the other.
 
@@ -70,16 +71,19 @@ Interface     Clock    Input (ns)   Output (ns)
 The core clock tree of the block has an insertion delay of 2.6 to 3.2 ns at
 every flop and macro clock pin at the slow corner, with a skew of at most
 0.6 ns, so the chip's tree must deliver ``clk`` to the block's pin in phase
-with the neighbors' trees less that delay. Run 52 (release 2.0) measured
-2.682 to 3.136 ns at the slow corner on the sign-off extraction, with a skew
-of 0.454 ns. The tree is the same at both grades. HCLK is asynchronous to ``clk`` and has its own tree.
+with the neighbors' trees less that delay. Run 62 (release 2.2) measured
+2.649 to 3.144 ns at the slow corner on the sign-off extraction, with a skew
+of 0.495 ns (release 2.0: 2.682 to 3.136 ns and 0.454 ns). The tree is the
+same at both grades. Release 2.2 pads fewer early leaves (specification,
+section 13.3), which moved the earliest sinks, the spare flops, 0.03 ns
+earlier. HCLK is asynchronous to ``clk`` and has its own tree.
 
 2.1 Scan
 --------
 
 The block has eight scan chains between ``scan_in[k]`` and ``scan_out[k]``
 on the south edge. Shift mode holds ``test_mode`` and ``scan_en`` high and
-shifts at 25 MHz (40 ns). The chains of the final A0 layout (run 52) are
+shifts at 25 MHz (40 ns). The chains of the final A0 layout (run 62) are
 given in the table below. B0 keeps them, since its change reconnects only
 the data, reset and gate pins of spare cells.
 
@@ -122,19 +126,19 @@ layer up to met5.
 
 The static IR drop is held to 3% per rail (54 mV) with 5 mW for each SRAM,
 for the block and the chip's grid together. With every strap end held at
-the supply, the final A0 layout drops 4.24 mV (0.235%) on VDD and 4.20 mV
-(0.233%) on VSS at grade 80 (106.1 mW, about 59 mA per rail), and 5.05 mV
-(0.281%) and 5.02 mV (0.279%) at grade 100 (123.3 mW, about 69 mA), in run
-52. The chip's grid may therefore drop up to 49.7 mV (2.76%) per rail at the
-strap ends at grade 80, and 48.9 mV (2.72%) at grade 100.
+the supply, the final A0 layout drops 3.70 mV (0.206%) at grade 80
+(91.1 mW) and 4.06 mV (0.226%) at grade 100 (104.6 mW) on the worse rail, in
+run 62. The chip's grid may therefore drop up to 50.3 mV (2.79%) per rail
+at the strap ends at grade 80, and 49.9 mV (2.77%) at grade 100.
 A strap end that is left unconnected raises the block's own share.
 
 Every segment and via cut of both rails carries at most 80% of the
 technology LEF's average current limit at 90 C, in the analysis of grade
 100, which draws more. The worst is a via4 cut near the east strap ends, at
-(2655.7, 1003.7) um, at 0.359 of its limit on VSS, and 0.290 on VDD (run
-52). The workload draws at most 1.12 times that power at the fast corner
-(1.95 V), within the 1.25 that 80% allows.
+(2655.7, 1003.7) um, at 0.328 of its limit on VSS, and a via4 cut at the
+west strap ends at 0.269 on VDD (run 62). The workload draws at most 1.11
+times that power at the fast corner (1.95 V), within the 1.25 that 80%
+allows.
 
 Three things stay unchecked at the block's level. The current density of
 the signal nets is not judged. The drop and current are static, so dynamic
@@ -146,31 +150,35 @@ beyond the strap ends is the chip's.
 
 The block's power on the testbench's workload run (four cameras at one tile
 per 128 cycles) is given in the table below for each grade and corner, from
-the final A0 layout with its sign-off extraction and the activity of each
-grade's sign-off run (run 52, ``make power-corners``, the slow corner in
-run 54 on the same layout and activity). Each figure holds 5 mW for each
-SRAM, which the limits add, because the SRAM views give typical figures only
-and leave out most of the array's power. The SRAMs' share is therefore an
-estimate at every corner but the typical one. B0 draws the same within
-0.01 mW at both grades (run 52's sign-off runs of B0).
+the final A0 layout of release 2.2 with its sign-off extraction and the
+activity of each grade's sign-off run (run 62, ``make power-corners``).
+Each figure holds 5 mW for each SRAM, which the limits add, because the SRAM
+views give typical figures only and leave out most of the array's power.
+The SRAMs' share is therefore an estimate at every corner but the typical
+one. B0 draws the same within 0.01 mW at both grades (run 62's sign-off
+runs of B0).
 
 ================= ============= ============== ============= ==============
 Corner            Grade 80 (mW) Of the typical Grade 100     Of the typical
                                                (mW)
 ================= ============= ============== ============= ==============
-tt, 1.80 V, 25 C  106.1         1.000          123.3         1.000
-ss, 1.60 V, 100 C 94.4          0.889          108.6         0.881
-ff, 1.95 V, -40 C 114.9         1.083          134.3         1.089
-ff, 1.95 V, 100 C 118.4         1.116          138.5         1.123
+tt, 1.80 V, 25 C  91.1          1.000          104.6         1.000
+ss, 1.60 V, 100 C 82.6          0.906          93.9          0.898
+ff, 1.95 V, -40 C 97.6          1.071          112.6         1.077
+ff, 1.95 V, 100 C 100.7         1.105          116.3         1.112
 ================= ============= ============== ============= ==============
 
-At the typical corner the clock network takes 24.7 mW at grade 80 and
-30.8 mW at grade 100, the registers 27.0 and 33.6 mW, the other logic 7.8
-and 9.7 mW, and the SRAMs 46.5 and 49.2 mW, of which 35 mW is the added
-figure. The goals are 115 and 28 mW at grade 80 and 135 and 35 mW at grade
-100, at the typical corner. Each SRAM port's clock is gated in the block, so
-the SRAMs' share follows the use of their ports. An idle block still draws
-the clock network and the clock power of its ungated registers.
+At the typical corner the clock network takes 21.3 mW at grade 80 and
+26.5 mW at grade 100, the registers 15.2 and 18.8 mW, the other logic 8.1
+and 10.0 mW, and the SRAMs 46.5 and 49.2 mW, of which 35 mW is the added
+figure. The goals are 97 and 24 mW at grade 80 and 112 and 30 mW at grade
+100, at the typical corner. Each SRAM port's clock is gated in the block,
+and so is every register group that loads in few cycles (specification,
+section 2.4), so the SRAMs' and the registers' share follows the use of
+their ports and the rate of tiles. An idle block still draws the clock
+network, the clock pins of the gate copies and the clock power of its
+ungated registers. Release 2.1 took 106.1 and 123.3 mW, with 24.7 and
+30.8 mW in the clock network.
 
 3.2 Density fill
 ----------------
@@ -221,7 +229,9 @@ STATUS[4]       reserved, reads 0                 UNCHECKED, W1C, set by SIZE
 Software written for A0 runs on B0. Software for B0 can clear UNCHECKED
 with the other STATUS bits by writing 0x1F.
 
-Release 1.2 changes every layer of A0, from the SRAM port gates of its RTL
-to its placement and routing, so its A0 and B0 replace those of release 1.1
-together. B0 of release 1.2 is a metal-only change of release 1.2's A0 and
-must never be paired with the base layers of an earlier release.
+Release 2.2 changes every layer of A0, from the clock gates of its RTL to
+its placement, clock tree and routing, so its A0 and B0 replace those of
+release 2.1 together. B0 of release 2.2 is a metal-only change of release
+2.2's A0, made again by the change script, and must never be paired with
+the base layers of an earlier release. Releases 1.2 and 2.0 replaced their
+predecessors' pairs in the same way.

@@ -159,7 +159,8 @@ the RTL ties ``scan_out`` low.
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper
 ``gcv_clock_gate``, with the test enable driven from ``scan_en | test_mode``.
 The gated groups are the lanes, gather and correlator accumulators, the lens
-model, the capture stash and the configuration registers.
+model, the capture stash, the configuration registers and the quiet
+register groups of section 2.4.
 
 2.4 Clock gates
 ---------------

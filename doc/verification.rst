@@ -209,13 +209,29 @@ The checks that the testbench does not make are listed below.
   testbench only where it leads to a read during write. Every run still
   passes without the corner memories' port 1 closing edge, which only the
   port clock gate check finds.
-* Control mutants 103 and 104 survive the testbench at both grades on both
-  revisions. Each is argued to change no output, but neither is proved:
-  the proof of 104 on the scheduler ended undecided even under assumed
-  inputs, and 103 needs the gather datapath with the macro's read data
-  modelled. Mutant 92 is proved equivalent on the corner unit
-  (``make mutant-proofs``), although the sign-off command still counts it
-  as a survivor.
+* The sign-off command draws its mutants from the netlist, so the draw
+  changed with the clock gates of release 2.2. In that draw (run 62) the
+  survivors are 5, 32, 92, 100 and 101 on A0. Control mutants 100 and 101
+  are release 2.1's 103 and 104 under new numbers, each argued to change no
+  output and not proved: the proof of 101 on the scheduler ended undecided
+  even under assumed inputs in release 2.1, and 100 needs the gather
+  datapath with the macro's read data modelled. Mutant 92, the fit test fed
+  outside its state, was proved equivalent on the ungated corner unit in
+  release 2.1. Its proof on the gated corner unit (``make mutant-proofs``)
+  is recorded in ``runs/gating_02.rst``.
+* Mutant 32 drops entry 0 from entry 4's dispatch pick. The workload never
+  holds entries 0 and 4 eligible together, so the testbench cannot see it.
+  The scheduler's dispatch proof (``make dispatch-proof``) shows that the
+  pick holds exactly one oldest eligible entry in every state reachable
+  from reset, and finds mutant 32's counterexample in five cycles
+  (``make test-dispatch-proof``).
+* Mutant 5 counts a lens start in every cycle without one, so the corner
+  unit's count of corners in flight is wrong. The count only holds back a
+  start while four corners wait in the result queue, which never happens in
+  the testbench, because the lens model takes 24 cycles a corner and the
+  results are taken at once. The mutant delays starts by a few cycles and
+  would let a fifth corner in only under that back-pressure. No check of
+  the project finds it.
 * The four-state check covers one reset case only: both resets together,
   with idle inputs.
 * The allocator testbench cannot bring two grants together for the first

@@ -35,7 +35,8 @@ class GatedInitPass(ys.Pass):
         ys.log("every register and latch into logic on that global clock. Registers and\n")
         ys.log("latches without a reset start at one free value shared by both halves, or\n")
         ys.log("at a free value of their own when only one half has them. The active-low\n")
-        ys.log("reset input is assumed low in the first two steps, the first clock cycle.\n\n")
+        ys.log("reset input is assumed low in the first two steps, the first clock cycle.\n")
+        ys.log("The registers that gated_cut adds are left as they are.\n\n")
 
     def execute(self, args, design):
         if len(args) != 3:
@@ -55,6 +56,8 @@ class GatedInitPass(ys.Pass):
         for cell in list(module.cells_.values()):
             kind = cell.type.str()
             if kind in RESET_FF_TYPES:
+                continue
+            if kind == "$ff" and cell.name.str().startswith("$gated_cut$"):
                 continue
             if kind in OTHER_STATE_TYPES:
                 ys.log_error("gated_init: %s of type %s not handled\n" % (cell.name.str(), kind))
@@ -96,7 +99,7 @@ class GatedInitPass(ys.Pass):
         # a clock edge and the first step has none.
         started = 0
         for number, cell in enumerate(list(module.cells_.values())):
-            if cell.type.str() != "$ff":
+            if cell.type.str() != "$ff" or cell.name.str().startswith("$gated_cut$"):
                 continue
             d = cell.getPort(ys.IdString("\\D"))
             matches = [start_of.get(wire_key(bit)) for bit in d.bits()]
@@ -123,4 +126,172 @@ class GatedInitPass(ys.Pass):
                % (len(shared), len(own), ", ".join(sorted({"%s.%s" % key[:2] for key in own})[:8]) or "none", started))
 
 
+class Nets:
+    """Bits joined by module connections, with the cell port driving each net."""
+
+    def __init__(self, module):
+        self.parent = {}
+        for left, right in module.connections():
+            for a, b in zip(left.bits(), right.bits()):
+                self.join(self.key(a), self.key(b))
+        self.inputs = set()
+        for wire in module.wires_.values():
+            if wire.port_input:
+                for offset in range(wire.width):
+                    self.inputs.add(self.root((wire.name.str(), offset)))
+        self.driver = {}
+        for cell in module.cells_.values():
+            for port, signal in cell.connections().items():
+                if cell.output(port):
+                    for index, bit in enumerate(signal.bits()):
+                        if bit.wire is not None:
+                            self.driver[self.root(self.key(bit))] = (cell, port, index)
+
+    @staticmethod
+    def key(bit):
+        if bit.wire is None:
+            return ("const", str(bit.data))
+        return (bit.wire.name.str(), bit.offset)
+
+    def root(self, key):
+        while self.parent.get(key, key) != key:
+            key = self.parent[key]
+        return key
+
+    def join(self, a, b):
+        a, b = self.root(a), self.root(b)
+        if a != b:
+            if a[0] == "const":
+                a, b = b, a
+            self.parent[a] = b
+
+
+class GatedCutPass(ys.Pass):
+    def __init__(self):
+        super().__init__("gated_cut", "replace combinational cones of a miter by held free values")
+
+    def help(self):
+        ys.log("\n    gated_cut <wire>...\n\n")
+        ys.log("Run on a flat miter from 'miter -equiv -flatten', before gated_init. Each\n")
+        ys.log("wire is named without its half. The logic driving gold.<wire> and\n")
+        ys.log("gate.<wire> is removed, and each half's wire takes a free value, held while\n")
+        ys.log("the registers, inputs and earlier cut wires read by its cone keep their\n")
+        ys.log("values. The gate wire takes the gold value whenever both cones read equal\n")
+        ys.log("values. Every function of the cone's inputs remains a possible behaviour,\n")
+        ys.log("so a proof of the cut miter holds for the full one.\n\n")
+
+    def execute(self, args, design):
+        module = design.selected_whole_modules_warn()[0]
+        first = module.Initstate(ys.IdString("$gated_cut$first"))
+        done = []
+        for number, name in enumerate(args[1:]):
+            self.cut(module, number, name, first, done)
+            done.append(name)
+
+    def support(self, module, nets, wire, name, done_roots):
+        found = {}
+        seen = set()
+        pending = [nets.root(Nets.key(bit)) for bit in ys.SigSpec(wire).bits()]
+        while pending:
+            net = pending.pop()
+            if net in seen or net[0] == "const":
+                continue
+            seen.add(net)
+            if net in done_roots:
+                found[done_roots[net]] = net
+                continue
+            if net in nets.inputs:
+                found[("input",) + net] = net
+                continue
+            if net not in nets.driver:
+                ys.log_error("gated_cut: net %s[%d] in the cone of %s has no driver\n" % (net[0], net[1], name))
+            cell, port, index = nets.driver[net]
+            if cell.type.str() in PLAIN_FF_TYPES | RESET_FF_TYPES:
+                key = wire_key(cell.getPort(port).bits()[index])
+                if key is None:
+                    ys.log_error("gated_cut: register %s has no public name\n" % cell.name.str())
+                found[("register",) + key[1:]] = net
+                continue
+            if cell.type.str() in OTHER_STATE_TYPES or cell.type.str() == "$anyseq":
+                ys.log_error("gated_cut: cone of %s reaches %s of type %s\n" % (name, cell.name.str(), cell.type.str()))
+            for input_port, signal in cell.connections().items():
+                if cell.input(input_port):
+                    pending.extend(nets.root(Nets.key(bit)) for bit in signal.bits())
+        return found
+
+    def held(self, module, prefix, support, width, first):
+        previous = module.addWire(ys.IdString(prefix + "previous"), support.size())
+        module.addFf(ys.IdString(prefix + "previous_ff"), support, ys.SigSpec(previous))
+        changed = module.ReduceOr(ys.IdString(prefix + "changed"),
+                                  module.Xor(ys.IdString(prefix + "change"), support, ys.SigSpec(previous)))
+        take = module.Or(ys.IdString(prefix + "take"), changed, first)
+        free = module.Anyseq(ys.IdString(prefix + "free"), width)
+        held = module.addWire(ys.IdString(prefix + "held"), width)
+        return held, module.Mux(ys.IdString(prefix + "own"), ys.SigSpec(held), free, take)
+
+    def cut(self, module, number, name, first, done):
+        nets = Nets(module)
+        wires = [module.wire(ys.IdString("\\%s.%s" % (half, name))) for half in HALVES]
+        if None in wires or wires[0].width != wires[1].width:
+            ys.log_error("gated_cut: no wire %s of one width in both halves\n" % name)
+        width = wires[0].width
+
+        # earlier cut wires are read as they are
+        done_roots = {}
+        for earlier in done:
+            for half in HALVES:
+                wire = module.wire(ys.IdString("\\%s.%s" % (half, earlier)))
+                for bit in ys.SigSpec(wire).bits():
+                    done_roots[nets.root(Nets.key(bit))] = ("cut", earlier, bit.offset)
+
+        # what each cone reads
+        found = [self.support(module, nets, wire, name, done_roots) for wire in wires]
+        signals = []
+        for half_found in found:
+            signal = ys.SigSpec()
+            for key in sorted(half_found):
+                net = half_found[key]
+                signal.append(ys.SigSpec(module.wire(ys.IdString(net[0])), net[1], 1))
+            signals.append(signal)
+
+        # Remove both drivers. Other readers of the nets see the cut value.
+        for wire in wires:
+            for bit in ys.SigSpec(wire).bits():
+                net = nets.root(Nets.key(bit))
+                if net not in nets.driver:
+                    continue
+                cell, port, index = nets.driver.pop(net)
+                bits = list(cell.getPort(port).bits())
+                spare = module.addWire(ys.IdString("$gated_cut$%d_spare_%d" % (number, len(nets.driver))), 1)
+                bits[index] = ys.SigSpec(spare).bits()[0]
+                replaced = ys.SigSpec()
+                for item in bits:
+                    replaced.append(ys.SigSpec(item, 1))
+                cell.setPort(port, replaced)
+
+        # gold value
+        prefix = "$gated_cut$%d_" % number
+        gold_held, gold_value = self.held(module, prefix + "gold_", signals[0], width, first)
+        module.addFf(ys.IdString(prefix + "gold_held_ff"), gold_value, ys.SigSpec(gold_held))
+
+        # gate value, the gold one while both cones read equal values
+        gate_held, gate_own = self.held(module, prefix + "gate_", signals[1], width, first)
+        if sorted(found[0]) == sorted(found[1]):
+            same = module.Eq(ys.IdString(prefix + "same"), signals[0], signals[1])
+        else:
+            ys.log_warning("gated_cut: the cones of %s read different registers\n" % name)
+            same = ys.SigSpec(ys.Const(0, 1))
+        gate_value = module.Mux(ys.IdString(prefix + "gate_value"), gate_own, gold_value, same)
+        module.addFf(ys.IdString(prefix + "gate_held_ff"), gate_value, ys.SigSpec(gate_held))
+
+        # Bits tied to a constant or an input keep their source.
+        for wire, value in zip(wires, (gold_value, gate_value)):
+            for index, bit in enumerate(ys.SigSpec(wire).bits()):
+                net = nets.root(Nets.key(bit))
+                if net[0] != "const" and net not in nets.inputs:
+                    module.connect(ys.SigSpec(wire, index, 1), ys.SigSpec(value.bits()[index], 1))
+        ys.log("gated_cut: %s cut, its cone reads %d bits\n" % (name, signals[0].size()))
+
+
 gated_init_pass = GatedInitPass()
+gated_cut_pass = GatedCutPass()

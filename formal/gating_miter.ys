@@ -3,13 +3,15 @@
 # ------------------------------------------------------------------------------
 
 # Expects the flat modules gold and gate in the design, and writes miter.aig
-# to the working folder.
+# to the working folder. Cut points go between the labels miter and model.
 
+miter:
 miter -equiv -flatten -make_assert gold gate miter
 hierarchy -top miter
 opt_clean
 
 # clock, reset and start state
+model:
 gated_init in_clk in_rst_n
 
 # A variable select outside its vector reads as zero in both halves. As an

@@ -3,12 +3,13 @@
 # prove_gating.sh : sequential equivalence of a gated unit and its release
 # ------------------------------------------------------------------------------
 
-# usage: prove_gating.sh FOLDER TOP RELEASE SOURCES SECONDS [CHANGE_SED]
+# usage: prove_gating.sh FOLDER TOP RELEASE SOURCES SECONDS CHANGE_SED [CUT...]
 # The gold side is rtl/TOP.v at git revision RELEASE, the gate side TOP.v in
-# the folder SOURCES with CHANGE_SED applied, if given. Submodules are found
-# by name in the same tree. The last line is "gating proof TOP: PROVED",
-# "COUNTEREXAMPLE" or "UNDECIDED" with the time taken, and the exit status
-# is 0, 1 or 2.
+# the folder SOURCES with CHANGE_SED applied, unless it is "none". Submodules
+# are found by name in the same tree. Each CUT names a wire of TOP whose
+# driving logic is replaced in both sides by gated_cut. The last line is
+# "gating proof TOP: PROVED", "COUNTEREXAMPLE" or "UNDECIDED" with the time
+# taken, and the exit status is 0, 1 or 2.
 
 set -u
 
@@ -17,7 +18,9 @@ top=$2
 release=$3
 sources=$(realpath "$4")
 seconds=$5
-change=${6:-}
+change=$6
+shift 6
+cuts="$*"
 formal=$(dirname "$(realpath "$0")")
 began=$(date +%s)
 
@@ -38,7 +41,7 @@ fi
 # current sources, with the latch and AND model of the clock gate
 cp -R "$sources" "$folder/gate/rtl"
 cp "$formal/clock_gate_model.v" "$folder/gate/rtl/gcv_clock_gate.v"
-if [ -n "$change" ]; then
+if [ "$change" != none ]; then
     sed -f "$change" "$sources/$top.v" > "$folder/gate/rtl/$top.v"
     if cmp -s "$sources/$top.v" "$folder/gate/rtl/$top.v"; then
         verdict UNDECIDED "$change changes nothing in $top.v" 2
@@ -57,17 +60,22 @@ if ! yosys -q -l miter.log \
         -p "flatten; check -assert; rename $top gate; hierarchy -top gate" \
         -p "tee -q -o gates.txt select -count t:\$dlatch" \
         -p "design -copy-from gold -as gold gold" \
-        -p "script $formal/gating_miter.ys" > /dev/null 2>&1; then
+        -p "script $formal/gating_miter.ys miter:model" \
+        ${cuts:+-p "gated_cut $cuts"} \
+        -p "script $formal/gating_miter.ys model:" > /dev/null 2>&1; then
     tail -5 miter.log
     verdict UNDECIDED "no miter" 2
 fi
-gates="$(grep -o '[0-9]*' gates.txt | head -1) clock gates"
+gates="$(grep -o '[0-9]*' gates.txt | head -1) clock gates, wires cut: $(echo $cuts | wc -w)"
 
 # Signal correspondence merges the registers that the two sides hold equal,
 # and dprove works on what is left, given all but a minute of the budget.
-# Every clock cycle is two steps of the miter.
+# Every clock cycle is two steps of the miter. A register that is loaded in
+# every cycle on one side and held on the other matches only where it is
+# read, so the induction has to span the load chain, and a conflict limit
+# far above the default keeps it from giving up on those pairs.
 search=$((seconds > 120 ? seconds - 60 : 60))
-timeout "$seconds" yosys-abc -c "read_aiger miter.aig; fold; strash; print_stats; scorr -F 16; print_stats;
+timeout "$seconds" yosys-abc -c "read_aiger miter.aig; fold; strash; print_stats; scorr -F 8 -C 100000; print_stats;
     dprove -T $search; print_status" > proof.log 2>&1
 status=$?
 sed 's/\x1b\[[0-9;]*m//g' proof.log | grep -E "i/o =|asserted in frame|Networks are|UNSATISFIABLE|Reached timeout|^Status"

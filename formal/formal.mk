@@ -54,7 +54,8 @@ gating-proofs:
 		$(GATING_RELEASE) rtl $(GATING_SECONDS) none $(GATING_CUTS_$(unit)) || status=1;) \
 	exit $$status
 
-# The corner unit takes about eight minutes, so it has a target of its own.
+# The corner unit takes about five and a half minutes, so it has a target of
+# its own.
 gating-proof-corner-unit:
 	@formal/prove_gating.sh $(FORMAL_DIR)/gating/gcv_corner_unit gcv_corner_unit $(GATING_RELEASE) rtl \
 		$(GATING_CORNER_SECONDS) none $(GATING_CUTS_gcv_corner_unit)

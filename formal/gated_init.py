@@ -76,6 +76,10 @@ class GatedInitPass(ys.Pass):
         module.addFf(ys.IdString("$gated_init$clock"), module.Not(ys.IdString("$gated_init$clock_next"), ys.SigSpec(clock)),
                      ys.SigSpec(clock))
 
+        # clk2fflogic first turns the latch and AND of each clock gate into a
+        # flop that samples the enable at the rising clock edge. The gated
+        # clock is the same, and no combinational loop is left from the latch
+        # through the gated registers back to the enable.
         ys.run_pass("clk2fflogic", design)
 
         # start values

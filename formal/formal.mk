@@ -39,7 +39,9 @@ GATING_UNITS           := gcv_bank_writer gcv_scheduler gcv_verdict
 # Wires whose driving logic the proofs replace by held free values
 # (gated_cut). The cut cones feed registers that now hold between uses and
 # match release 2.1 only where they are read, and without the cuts the
-# proofs run out of time on the arithmetic of both sides.
+# proofs run out of time on the arithmetic of both sides. A cut keeps every
+# behaviour of its cone, so a proof with cuts holds for the full unit, but a
+# counterexample can come from a cut value and must be checked without it.
 GATING_CUTS_gcv_verdict     := u_multiplier.reduced
 GATING_CUTS_gcv_corner_unit := u_fit_test.n11 u_fit_test.pixel_min u_fit_test.pixel_max \
                                u_fit_test.step_i u_fit_test.step_j u_fit_test.span

@@ -5,7 +5,8 @@
 
 # usage: prove_gating.sh FOLDER TOP RELEASE SOURCES SECONDS CHANGE_SED [CUT...]
 # The gold side is rtl/TOP.v at git revision RELEASE, the gate side TOP.v in
-# the folder SOURCES with CHANGE_SED applied, unless it is "none". Submodules
+# the folder SOURCES with CHANGE_SED applied, unless it is "none", and the
+# environment variable RELEASE_SED may name a change of the gold side. Submodules
 # are found by name in the same tree. Each CUT names a wire of TOP whose
 # driving logic is replaced in both sides by gated_cut. The last line is
 # "gating proof TOP: PROVED", "COUNTEREXAMPLE" or "UNDECIDED" with the time
@@ -38,6 +39,17 @@ if ! git -C "$formal/.." archive "$release" rtl | tar -x -C "$folder/gold" \
     verdict UNDECIDED "no rtl/$top.v at $release" 2
 fi
 
+# The same change on the release side, where RELEASE_SED names one, so
+# that a change of both is compared.
+release_change=${RELEASE_SED:-none}
+if [ "$release_change" != none ]; then
+    sed -f "$release_change" "$folder/gold/rtl/$top.v" > "$folder/gold/$top.v"
+    if cmp -s "$folder/gold/rtl/$top.v" "$folder/gold/$top.v"; then
+        verdict UNDECIDED "$release_change changes nothing in $top.v at $release" 2
+    fi
+    mv "$folder/gold/$top.v" "$folder/gold/rtl/$top.v"
+fi
+
 # current sources, with the latch and AND model of the clock gate
 cp -R "$sources" "$folder/gate/rtl"
 cp "$formal/clock_gate_model.v" "$folder/gate/rtl/gcv_clock_gate.v"
@@ -49,11 +61,22 @@ if [ "$change" != none ]; then
     diff "$sources/$top.v" "$folder/gate/rtl/$top.v" > "$folder/change.diff"
 fi
 
+# A release unit that already had clock gates gets the same model, and its
+# test enable is tied low as well.
+gold_tie=""
+if [ -f "$folder/gold/rtl/gcv_clock_gate.v" ]; then
+    cp "$formal/clock_gate_model.v" "$folder/gold/rtl/gcv_clock_gate.v"
+fi
+if grep -q "input  *wire  *test_enable" "$folder/gold/rtl/$top.v"; then
+    gold_tie="delete -input $top/test_enable; cd $top; connect -set test_enable 1'b0; cd .."
+fi
+
 # miter
 cd "$folder"
 if ! yosys -q -l miter.log \
         -p "plugin -i $formal/gated_init.py" \
         -p "read_verilog -formal gold/rtl/$top.v; hierarchy -top $top -libdir gold/rtl; proc" \
+        ${gold_tie:+-p "$gold_tie"} \
         -p "flatten; check -assert; rename $top gold; hierarchy -top gold; design -stash gold" \
         -p "read_verilog -formal gate/rtl/$top.v; hierarchy -top $top -libdir gate/rtl; proc" \
         -p "delete -input $top/test_enable; cd $top; connect -set test_enable 1'b0; cd .." \

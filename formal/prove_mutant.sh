@@ -41,13 +41,23 @@ if cmp -s "$folder/gold.v" "$folder/gate.v"; then
 fi
 diff "$folder/gold.v" "$folder/gate.v" > "$folder/mutation.diff"
 
-# miter
+# miter, each half flat with its clock gates as register enables and the
+# test enable low
 cd "$folder"
+tie=""
+if grep -q "input  *wire  *test_enable" "$folder/gold.v"; then
+    tie="delete -input $top/test_enable; cd $top; connect -set test_enable 1'b0; cd ..;"
+fi
+half() {
+    echo "read_verilog -formal $formal/clock_gate_box.v $others $1.v; hierarchy -check -top $top; proc; flatten;" \
+        "gate_enables; $tie rename $top $1; setattr -mod -unset top $1; design -stash $1"
+}
 if ! yosys -q -l miter.log \
         -p "plugin -i $formal/shared_init.py" \
-        ${others:+-p "read_verilog -formal $others"} \
-        -p "read_verilog -formal gold.v; rename $top gold" \
-        -p "read_verilog -formal gate.v; rename $top gate" \
+        -p "plugin -i $formal/gate_enables.py" \
+        -p "$(half gold)" \
+        -p "$(half gate)" \
+        -p "design -copy-from gold -as gold gold; design -copy-from gate -as gate gate" \
         -p "script $formal/miter.ys" > /dev/null 2>&1; then
     tail -5 miter.log
     echo "mutant proof $name: UNDECIDED, no miter"

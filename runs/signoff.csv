@@ -2,64 +2,64 @@ name,figure,value
 gcv,bench_outstanding_slots,12
 gcv,bench_tile_interval_cycles,127.16
 gcv,bench_verdict_latency_cycles,94
-gcv,cell_area_um2,660726
+gcv,cell_area_um2,657523
 gcv,core_area_um2,5.50226e+06
 gcv,die_area_um2,5.60275e+06
 gcv,excepted_endpoints,9362
 gcv,exceptions,16
-gcv,hold_slack_ns,0.076331
+gcv,hold_slack_ns,0.073136
 gcv,max_delays_ns,82.5
 gcv,period_ns,12.5
-gcv,power_mw,106.127
-gcv,setup_slack_ns,2.7203
-gcv,synth_cells,46923
-gcv,timed_endpoints,57268
-gcv,wire_length_um,3.25919e+06
+gcv,power_mw,91.1262
+gcv,setup_slack_ns,2.96105
+gcv,synth_cells,42808
+gcv,timed_endpoints,59026
+gcv,wire_length_um,3.16943e+06
 gcv_100,bench_outstanding_slots,12
 gcv_100,bench_tile_interval_cycles,127.44
 gcv_100,bench_verdict_latency_cycles,94
-gcv_100,cell_area_um2,660726
+gcv_100,cell_area_um2,657523
 gcv_100,core_area_um2,5.50226e+06
 gcv_100,die_area_um2,5.60275e+06
 gcv_100,excepted_endpoints,9362
 gcv_100,exceptions,16
-gcv_100,hold_slack_ns,0.076331
+gcv_100,hold_slack_ns,0.073136
 gcv_100,max_delays_ns,70
 gcv_100,period_ns,10
-gcv_100,power_mw,123.324
-gcv_100,setup_slack_ns,0.220305
-gcv_100,synth_cells,46923
-gcv_100,timed_endpoints,57268
-gcv_100,wire_length_um,3.25919e+06
+gcv_100,power_mw,104.557
+gcv_100,setup_slack_ns,0.461053
+gcv_100,synth_cells,42808
+gcv_100,timed_endpoints,59026
+gcv_100,wire_length_um,3.16943e+06
 gcv_b0,bench_outstanding_slots,8
 gcv_b0,bench_tile_interval_cycles,127.16
 gcv_b0,bench_verdict_latency_cycles,94
-gcv_b0,cell_area_um2,660726
+gcv_b0,cell_area_um2,657523
 gcv_b0,core_area_um2,5.50226e+06
 gcv_b0,die_area_um2,5.60275e+06
 gcv_b0,excepted_endpoints,9364
 gcv_b0,exceptions,16
-gcv_b0,hold_slack_ns,0.076348
+gcv_b0,hold_slack_ns,0.073086
 gcv_b0,max_delays_ns,82.5
 gcv_b0,period_ns,12.5
-gcv_b0,power_mw,106.13
-gcv_b0,setup_slack_ns,2.72051
-gcv_b0,synth_cells,46551
-gcv_b0,timed_endpoints,57272
-gcv_b0,wire_length_um,3.26207e+06
+gcv_b0,power_mw,91.1269
+gcv_b0,setup_slack_ns,2.96122
+gcv_b0,synth_cells,42906
+gcv_b0,timed_endpoints,59030
+gcv_b0,wire_length_um,3.17048e+06
 gcv_b0_100,bench_outstanding_slots,8
 gcv_b0_100,bench_tile_interval_cycles,127.44
 gcv_b0_100,bench_verdict_latency_cycles,94
-gcv_b0_100,cell_area_um2,660726
+gcv_b0_100,cell_area_um2,657523
 gcv_b0_100,core_area_um2,5.50226e+06
 gcv_b0_100,die_area_um2,5.60275e+06
 gcv_b0_100,excepted_endpoints,9364
 gcv_b0_100,exceptions,16
-gcv_b0_100,hold_slack_ns,0.076348
+gcv_b0_100,hold_slack_ns,0.073086
 gcv_b0_100,max_delays_ns,70
 gcv_b0_100,period_ns,10
-gcv_b0_100,power_mw,123.328
-gcv_b0_100,setup_slack_ns,0.220512
-gcv_b0_100,synth_cells,46551
-gcv_b0_100,timed_endpoints,57272
-gcv_b0_100,wire_length_um,3.26207e+06
+gcv_b0_100,power_mw,104.558
+gcv_b0_100,setup_slack_ns,0.461221
+gcv_b0_100,synth_cells,42906
+gcv_b0_100,timed_endpoints,59030
+gcv_b0_100,wire_length_um,3.17048e+06

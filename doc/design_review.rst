@@ -201,8 +201,9 @@ named by their plusargs in ``design.json``.
        loads or reads (specification, section 2.4). B0 is made and timed
        at 10 ns on each trial layout before the freeze.
      - The change script's 10 ns setup check on each trial layout (run
-       60: -0.562 ns on the first, +1.610 ns once the count was placed
-       beside the grant's loads) and ``gcv_b0_100`` sign-off.
+       60: -0.562 ns on the first, +1.610 to +2.211 ns once the count was
+       placed beside the grant's loads) and ``gcv_b0_100`` sign-off (run
+       62: PASS, +1.733 ns on the allocator path).
    * - R20
      - A clock gate placed above a last-level subtree adds about 0.46 ns
        to every sink below it, which leaves the insertion window or pads
@@ -212,9 +213,10 @@ named by their plusargs in ``design.json``.
      - The new gates are leaf cells only: the tree script copies each
        gate once for every cluster of at most six of its registers, and
        the leaf cells under each last-level inverter are counted again.
-     - The project's clock check (insertion and skew) and sign-off's clock
-       slew on the routed layout, and the leaf-cell count of the power
-       record before and after (runs 59 and 60).
+     - The project's clock check (run 62: 2.649 to 3.144 ns, skew
+       0.495 ns), sign-off's clock slew (124.9 ps), and the leaf-cell count
+       of the power record, 4 to 15 leaf cells under each last-level
+       inverter before (run 59) and 4 to 19 after (run 62).
 
 2 Second review
 ===============

@@ -125,6 +125,23 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 58    ``release_05.rst``        release       +2.720,   0        +0.076    0 edges                pass  --release on all four at
                                               +0.220 at                                                  4b842d6: all PASS
                                               100 MHz
+59    ``power_03.rst``          power record  n/a       n/a      n/a       n/a                    n/a   release 2.1 before gating:
+                                                                                                         5,708 quiet registers,
+                                                                                                         19.2 mW at 80 MHz
+60    ``gating_01.rst``         route, B0     +2.845,   0        +0.076    0 edges                n/a   five trial layouts; 92.36
+                                change        +0.794 at                                                  and 106.10 mW on trial 4,
+                                              100 MHz                                                    45.76% to 46.01%
+61    ``gating_01.rst``         sign-off      +3.059,   0        +0.088    0 edges                pass  no corner unit gates:
+                                              +0.657 at                                                  gcv, gcv_100 PASS; stopped
+                                              100 MHz
+62    ``release_06.rst``        sign-off      +2.961,   0        +0.073    0 edges                pass  release 2.2: all four PASS,
+                                              +0.461 at                                                  91.13 and 104.56 mW, 45.8%;
+                                              100 MHz                                                    45 of 48 steps
+63    ``gating_02.rst``         proofs        n/a       n/a      n/a       n/a                    n/a   five units proved against
+                                                                                                         release 2.1; mutants 92, 32
+64    ``release_06.rst``        release       +2.961,   0        +0.073    0 edges                pass  --release on all four at
+                                              +0.461 at                                                  aa66963
+                                              100 MHz
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

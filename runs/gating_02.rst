@@ -43,13 +43,14 @@ bank writer       ``make gating-proofs``          12    none         PROVED in 1
 scheduler         ``make gating-proofs``          17    none         PROVED in 8 s
 verdict unit      ``make gating-proofs``          7     multiplier   PROVED in 83 s
                                                         tree
+register file     ``make gating-proofs``          108   none         PROVED in 86 s
 corner unit       ``make gating-proof-corner-     37    six fit test PROVED in 326 s
                   unit``                                cones
 ================= =============================== ===== ============ ========
 
-The register file's counters are not proved by this machinery. Each
-counter's gate is enabled by exactly the condition under which the release
-2.1 counter loads, and the testbench reads every counter.
+The register file already had the gates of its configuration registers in
+release 2.1, so its proof gives both sides the same gate model and ties
+both test enables low. Its 108 gates are those and the eleven counters'.
 
 ``make test-gating-proofs`` runs the same proof on two bad copies, and
 passes only when both end in a counterexample:
@@ -108,5 +109,9 @@ a proof of it needs a model of the lens model's latency.
 4 Not run
 =========
 
-The counters' gates, the scheduler's and bank writer's gates in B0's RTL,
-and mutants 100 and 101 (release 2.1's 103 and 104) were not proved.
+The gates in B0's RTL were not proved on their own: B0's patch changes
+only the fetch unit and the register file's STATUS logic, and B0's routed
+netlist is proved equal to that RTL by the three equivalence jobs. Mutants
+100 and 101 (release 2.1's 103 and 104) were not proved. The whole
+``make gating-proofs`` took 5 min and ``make test-gating-proofs`` 3.3 min
+beside two sign-off runs.

@@ -116,7 +116,13 @@ sequentially equivalent to its release 2.1 RTL with the gates as latches
 end in counterexamples, but no bad copy of the corner unit has been seen to
 fail its proof, which ended undecided on the two that were tried. The
 hold slack at the fast corner moved from +0.076 to +0.073 ns, because the
-wider leaf tolerance lets the tree's skew grow from 0.454 to 0.495 ns. The
+wider leaf tolerance lets the tree's skew grow from 0.454 to 0.495 ns. A
+port gate that opens more often than it must changes no output, so the
+sign-off command sets aside the mutant that holds the tile buffer's port 0
+gate open, and the port gate check (`make port-gates`) finds it. B0's
+allocator margin at 10 ns depends on where placement puts the outstanding
+count: it read -0.562 ns on the first trial layout of run 60 and +1.610 to
++2.211 ns once the count was placed at the grant's loads. The
 allocator testbench cannot make two first-tile grants back to back without
 spending the credits, because the credit protocol grants each request in
 the cycle after its push and the first pushes are at least twelve cycles

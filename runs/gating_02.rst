@@ -85,7 +85,8 @@ them. It is proved in three steps, each with every input free:
    above).
 
 So the gated mutant equals the gated corner unit. ``make mutant-proofs``
-runs all three, in about 12 minutes, so it runs in ``make signoff`` and not
+runs all three, in about 12 minutes alone and 21 minutes beside two
+sign-off runs, so it runs in ``make signoff`` and not
 in CI. Its bad case (``make test-mutant-proofs``) runs the first step on a
 release corner unit that writes its cache outside the fit state, and ends
 in a counterexample in frame 2 (30 s).

@@ -140,7 +140,7 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 63    ``gating_02.rst``         proofs        n/a       n/a      n/a       n/a                    n/a   five units proved against
                                                                                                          release 2.1; mutants 92, 32
 64    ``release_06.rst``        release       +2.961,   0        +0.073    0 edges                pass  --release on all four at
-                                              +0.461 at                                                  aa66963
+                                              +0.461 at                                                  aa66963: all PASS
                                               100 MHz
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 

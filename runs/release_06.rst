@@ -136,7 +136,16 @@ through licon by XOR. Its three equivalence jobs end EQUIVALENT.
 5 Release runs (run 64)
 =======================
 
-RELEASE_LINES_PLACEHOLDER
+The four release runs, at commit aa66963 on run 62's build, ended:
+
+::
+
+    SIGNOFF PASS gcv: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gcv_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gcv_b0: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS gcv_b0_100: 31 passed; not applicable: rebuilt, levels, faults
+
+The A0 runs took 34 minutes and the B0 runs 41, two at a time.
 
 6 Not checked
 =============

@@ -59,7 +59,13 @@ longer fails on a layout whose count sits at the grant (run 63,
 --release` on all four configurations of run 62's build at the release
 commit, is recorded in `runs/release_06.rst`.
 
-RELEASE_RUNS_PLACEHOLDER
+Run 64, `signoff run --release` on all four configurations of run 62's
+build at the release commit aa66963, ended:
+
+    SIGNOFF PASS gcv: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gcv_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gcv_b0: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS gcv_b0_100: 31 passed; not applicable: rebuilt, levels, faults
 
 The trial layouts that led there are in `runs/gating_01.rst` (runs 60 and
 61). Two layout changes came from them. The outstanding count's registers
@@ -76,7 +82,7 @@ are common. Release 2.1's figure is given in parentheses where it moved.
 
 | Target | Requirement | Grade 80, A0 and B0 | Grade 100, A0 and B0 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, PASS; release runs in run 64 | PASS, PASS; release runs in run 64 |
+| Sign-off | SIGNOFF PASS | PASS, PASS; release runs PASS, PASS (run 64) | PASS, PASS; release runs PASS, PASS (run 64) |
 | Core clock | 12.5 or 10 ns at ss, 1.60 V, 100 C, 0.38 ns uncertainty, 5% OCV | setup +2.961, +2.961 ns (+2.720); ff +4.715 | setup +0.461, +0.461 ns (+0.220); ff +2.518 |
 | Hold | at ff, 0.05 ns uncertainty | +0.073 ns (+0.076); ss +0.339 | +0.073 ns (+0.076); ss +0.339 |
 | Scan shift | 25 MHz | setup +16.450 ns, hold +0.073 ns; 8 chains, 11,539 flops shift | the same mode and figures |

@@ -55,11 +55,11 @@ whose scripts were mended after it, on the same layouts (DEF for DEF, A0
 9c11f898..., B0 5e4f2829...): the mutant proof and its bad case, which could
 not read the gated corner unit, and the B0 change's bad case, which no
 longer fails on a layout whose count sits at the grant (run 63,
-`runs/gating_02.rst`, and `eco/layout_b0.mk`). Run 64, `signoff run
---release` on all four configurations of run 62's build at the release
-commit, is recorded in `runs/release_06.rst`.
+`runs/gating_02.rst`, and `eco/layout_b0.mk`). With the mended scripts
+every own check and every bad case passed on those layouts; `make signoff`
+was not run again from end to end.
 
-Run 64, `signoff run --release` on all four configurations of run 62's
+Run 64 (`runs/release_06.rst`), `signoff run --release` on all four configurations of run 62's
 build at the release commit aa66963, ended:
 
     SIGNOFF PASS gcv: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -83,10 +83,16 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[1] scan_out[2] scan
 # Resets
 # ------------------------------------------------------------------------------
 
-# Both resets are asserted asynchronously and released through two-flop
-# synchronizers, so their paths get a bound on setup and no hold check.
-set_max_delay -ignore_clock_latency 10.0 -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# rst_n is asserted asynchronously and released through a two-flop
+# synchronizer, so its paths get a bound on setup and no hold check.
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# AHB-Lite releases hresetn just after a rising HCLK edge, and the slave's
+# transfer state leaves reset at the next edge, so hresetn has the bus budget
+# and its recovery and removal are timed like any bus input.
+set_input_delay {*}$bus_edge -max 9.0 [get_ports hresetn]
+set_input_delay {*}$bus_edge -min 0.0 [get_ports hresetn]
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings

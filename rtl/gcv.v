@@ -322,7 +322,8 @@ module gcv #(
         .EARLY_WORD (10'd2)
     ) u_ahb_slave (
         .hclk          (hclk),
-        .hresetn       (ahb_rst_n),
+        .hresetn       (hresetn),
+        .hresetn_sync  (ahb_rst_n),
         .ahb_hsel      (ahb_hsel),
         .ahb_haddr     (ahb_haddr),
         .ahb_htrans    (ahb_htrans),

@@ -8,6 +8,7 @@ module gcv_ahb_slave #(
     // AHB-Lite, hclk
     input  wire        hclk,
     input  wire        hresetn,
+    input  wire        hresetn_sync,
     input  wire        ahb_hsel,
     // verilator lint_off UNUSEDSIGNAL
     input  wire [11:0] ahb_haddr,
@@ -71,7 +72,7 @@ module gcv_ahb_slave #(
         .RESET_VALUE (1'b1)
     ) u_acknowledge_sync (
         .clk   (hclk),
-        .rst_n (hresetn),
+        .rst_n (hresetn_sync),
         .d     (acknowledge),
         .q     (acknowledge_sync)
     );
@@ -80,11 +81,15 @@ module gcv_ahb_slave #(
         .RESET_VALUE (1'b1)
     ) u_core_ready_sync (
         .clk   (hclk),
-        .rst_n (hresetn),
+        .rst_n (hresetn_sync),
         .d     (core_ready),
         .q     (core_ready_sync)
     );
 
+    // The transfer state takes hresetn as it arrives, because AHB-Lite
+    // releases it synchronously and lets the master start a transfer in the
+    // next cycle. The synchronized copies above hold 1 for two more edges, so
+    // a transfer taken then waits for the core's real levels.
     // A core that is not ready ends the transfer in ERROR even when the
     // acknowledge is seen in the same cycle, because the core may have been
     // reset after it served the access.
@@ -129,7 +134,7 @@ module gcv_ahb_slave #(
 
     // Payload without reset, so that an hresetn never changes it while the
     // core may still take an abandoned request. A new address phase comes
-    // at least 80 ns after such a request fell, when the core has settled.
+    // at least 71 ns after such a request fell, when the core has settled.
     always @(posedge hclk) begin
         if (ahb_hreadyout & address_phase) begin
             transfer_word  <= ahb_haddr[11:2];
@@ -143,8 +148,8 @@ module gcv_ahb_slave #(
         end
     end
 
-    always @(posedge hclk or negedge hresetn) begin
-        if (!hresetn) begin
+    always @(posedge hclk or negedge hresetn_sync) begin
+        if (!hresetn_sync) begin
             ahb_hrdata <= 32'd0;
         end else if (complete & ~transfer_write) begin
             ahb_hrdata <= read_hold;

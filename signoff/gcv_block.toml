@@ -79,11 +79,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # Crossings
 # ------------------------------------------------------------------------------
 
+# In func, hresetn is a bus input of hclk: AHB-Lite releases it just after a
+# rising HCLK edge, and the constraints give it the bus budget.
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "hresetn"]
+from   = ["rst_n"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through its two-flop reset synchronizer"
+reason = "the core reset is asserted asynchronously and released through its two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "other"

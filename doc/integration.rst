@@ -25,11 +25,11 @@ AHB-Lite      Single 32-bit transfers. Each transfer crosses to the core
               clock and takes about 8 to 12 HCLK cycles.
 Interrupt     ``irq`` is a level from a register, cleared by writing 1 to the
               STATUS bits that raised it.
-Resets        ``rst_n`` and ``hresetn`` are asynchronous, active low, at least
-              60 ns long, and may be asserted in any order. The AHB master
-              must not start a transfer in the two HCLK cycles after
-              ``hresetn`` rises, while the slave's reset synchronizer
-              releases.
+Resets        ``rst_n`` and ``hresetn`` are active low, at least 60 ns long,
+              and may be asserted asynchronously in any order. ``hresetn``
+              must be released just after a rising ``hclk`` edge, as
+              AHB-Lite defines it, within the AHB-Lite input budget of
+              9 ns.
 Test          ``scan_en`` and ``test_mode`` are 0 in functional mode.
 ============= =================================================================
 

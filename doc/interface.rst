@@ -17,7 +17,7 @@ Port              Dir   Width  Clock    Function
 clk               in    1               core clock, 80 MHz
 rst_n             in    1               core reset, active low, asynchronous
 hclk              in    1               AHB-Lite clock, 50 MHz
-hresetn           in    1               AHB-Lite reset, active low, asynchronous
+hresetn           in    1      hclk     AHB-Lite reset, active low, released with hclk
 tap_valid         in    1      clk      beat valid
 tap_first         in    1      clk      first beat of a tile
 tap_data          in    16     clk      two pixels, the left one in bits 7:0
@@ -110,14 +110,16 @@ reset or leaving it), receives the two-cycle ERROR response and has no effect.
 An address that no register occupies reads 0 and ignores writes, with an OKAY
 response.
 
-The slave leaves reset two HCLK edges after ``hresetn`` rises, through its
-reset synchronizer, and the master must not start a transfer before then.
-After that the slave waits until it has seen the core's acknowledge low
-before it starts a transfer, so a transfer in the first cycle after the slave
-has left reset is held in wait states and then completes normally. A transfer
-pending when the core enters reset ends in ERROR, unless the slave has
-already seen its acknowledge, in which case it ends OKAY and the reset then
-clears what it wrote. If the two are seen in the same cycle, ERROR wins. After
+The slave takes an address phase on any HCLK edge after ``hresetn`` rises,
+the first one included. Its synchronized copies of the core's acknowledge and
+``core_ready`` read 1 until the fourth HCLK edge after the release, and the
+slave starts a transfer only once it has seen the acknowledge low. A transfer
+taken in the first edges after ``hresetn`` is therefore held in wait states
+and then completes as an ordinary one: a write is applied exactly once and a
+read returns the register, or the transfer ends in ERROR if the core is not
+ready. A transfer pending when the core enters reset ends in ERROR, unless
+the slave has already seen its acknowledge, in which case it ends OKAY and
+the reset then clears what it wrote. If the two are seen in the same cycle, ERROR wins. After
 ``rst_n`` the core is not ready until it has left reset and seen the request
 low, so a transfer in the first cycle after ``rst_n`` ends in ERROR.
 
@@ -131,9 +133,9 @@ cycles after both resets ends in one of two ways:
 The outcome is decided by ``core_ready`` as the slave sees it, the output of
 its two-flop synchronizer (``core_ready_sync``), at the first HCLK edge of the
 transfer's wait states at which either that copy or the synchronized
-acknowledge reads low. Both copies reset to 1 with the slave and read the
-real levels two HCLK edges after the slave has left reset. If ``core_ready``
-was low then, the transfer ends in ERROR. If it was high, the transfer is
+acknowledge reads low. Both copies reset to 1 and read the real levels from
+the fourth HCLK edge after ``hresetn`` rises. If ``core_ready`` was low then,
+the transfer ends in ERROR. If it was high, the transfer is
 handed to the core and ends OKAY. The core sets ``core_ready`` at the fifth
 ``clk`` edge after ``rst_n`` rises (specification, section 2.2), so the
 outcome depends on the core period and on the phase of the two clocks. The

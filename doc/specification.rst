@@ -93,8 +93,12 @@ and ``clk`` are bounded by one core period.
 ----------
 
 ``rst_n`` resets the core domain and ``hresetn`` the AHB-Lite slave. Each is
-asserted asynchronously and released through a two-flop synchronizer in its
-own domain. In ``test_mode`` the synchronizers are bypassed.
+asserted asynchronously. ``rst_n`` is released through a two-flop synchronizer.
+``hresetn`` is released just after a rising ``hclk`` edge, as AHB-Lite defines
+it, so the slave's transfer state leaves reset at the next edge and takes an
+address phase on any edge after ``hresetn`` rises. The rest of the slave is
+released through a two-flop synchronizer. In ``test_mode`` the synchronizers
+are bypassed.
 
 The effect of each reset alone is given in the table below.
 
@@ -113,7 +117,9 @@ Reset           Effect
                 because no word is read before it is written.
 ``hresetn``     Clears the AHB-Lite slave. A transfer in progress is
                 abandoned. An access that the core has already taken
-                completes in the core. The core state is unchanged.
+                completes in the core. The core state is unchanged. A
+                transfer whose address phase is on any ``hclk`` edge after
+                the release is served as an ordinary one.
 =============== ============================================================
 
 The minimum length of each reset is three cycles of the slower clock, 60 ns,

@@ -55,7 +55,8 @@ The request fields hold their last values while ``rd_req_valid`` is low.
 The RTL ties ``scan_out`` low. Once the chains are stitched, each scan
 output shows the last flop of its chain, so in functional mode its value
 carries no meaning and may be unknown after reset.
-``irq`` is the registered OR of STATUS[3:0] and IRQ_ENABLE[3:0].
+``irq`` is a register loaded with the OR over i = 0 to 3 of STATUS[i] AND
+IRQ_ENABLE[i].
 
 2 Tile tap
 ==========

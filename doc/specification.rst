@@ -457,9 +457,12 @@ registered at the start of that cycle. An entry freed in the same cycle is
 still busy for that header. A tile that finds all eight entries busy, or whose
 header lies outside the 80 x 50 tile grid, is dropped and counted, and its
 beats are ignored. A header that arrives before 128 beats of the previous tile
-abandons that tile, which is then counted as dropped. Beats after the 128th
-and beats without a header are ignored. With CTRL.ENABLE at 0 the tap is
-ignored entirely.
+abandons that tile, which is then counted as dropped. The corner job of an
+abandoned tile still runs, and a window that fits is requested and then
+discarded. The entry is free once the job is done and, for a fitting window,
+the request has been granted. Beats after the 128th and beats without a
+header are ignored. With CTRL.ENABLE at 0 the tap is ignored entirely.
+Clearing CTRL.ENABLE abandons a tile in capture, which is counted as dropped.
 
 The tile buffer is read by the lanes through its port 1, one quad a cycle,
 while port 0 takes the capture writes.
@@ -484,7 +487,7 @@ registers, a raster position and two flags.
   x = 79.
 * ``row_valid`` is set when a complete tile row 0 to 79 has been processed in
   raster order, and means that cache entry n holds corner (n, y) for the
-  current row y. Any other tile clears it.
+  current row y. A job for any tile other than the expected one clears it.
 * ``raster`` is set when the last job continued the raster order, or was a
   tile (0, 0).
 
@@ -536,8 +539,8 @@ order if all of these hold:
 * the camera has no look-ahead record.
 
 A look-ahead job obtains the corners and applies the fit test exactly as a
-header job would, and moves the camera's raster position, but it loads no
-model. It stores the corners, the fit result and the slot, if any, in the
+header job would, and moves the camera's raster position and flags, but it
+loads no model. It stores the corners, the fit result and the slot, if any, in the
 camera's look-ahead record.
 
 The next accepted header of camera c settles the record. If it names the

@@ -28,6 +28,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# AHB-Lite releases hresetn with HCLK, so it takes the AHB-Lite budget of the
+# requirements in func.
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func"]
+input_ns = [0.0, 9.0]
+
 # In shift mode the functional ports keep their functional delays, of which
 # the tightest bounds them all.
 [[timing.port]]

@@ -33,12 +33,12 @@ $(B0_LAYOUT)/gcv_b0_final.odb: $(B0_START) $(call content,eco_b0,flow/eco_b0.tcl
 	$(call eco_run,$(B0_LAYOUT)) || { rm -f $@; tail -20 $(B0_LAYOUT)/eco_b0.log; exit 1; }
 	grep -E "^(PASS|FAIL) |^B0 ECO" $(B0_LAYOUT)/eco_b0.log
 
-# The committed bad case puts a spare inverter every 40 um, which spends more
-# spare gates than a change may use, and the script must refuse it. Release
-# 2.1's case, which dropped the inverters from the long nets, no longer
-# fails, because the count registers now sit at the grant's loads and no net
-# of the change is long. The slack check was last seen to fail on the first
-# trial layout of run 60.
+# The committed bad case puts a spare inverter every 10 um, which spends more
+# spare gates than a change may use, and the script must refuse it. A case
+# with no inverters on long nets no longer fails, because the count
+# registers sit at the grant's loads and no net of the change is long, and
+# one with an inverter every 40 um stayed within 30 gates on some layouts.
+# The slack check was last seen to fail on the first trial layout of run 60.
 B0_BAD := $(abspath $(BUILD))/b0/eco_bad
 
 .PHONY: test-eco-b0

@@ -257,16 +257,6 @@ module gcv_tb;
         core_reset_state();
     endtask
 
-    // HCLK edges since the slave's reset synchronizer let go; the master
-    // starts no transfer before the slave has left reset.
-    int hclk_since_reset = 0;
-
-    always @(posedge hclk or negedge hresetn)
-        if (!hresetn)
-            hclk_since_reset <= 0;
-        else if (hclk_since_reset < 1000)
-            hclk_since_reset <= hclk_since_reset + 1;
-
     task automatic pulse_hresetn(input real length);
         hresetn = 1'b0;
         #(length);
@@ -322,8 +312,7 @@ module gcv_tb;
             if (ahb_fast_start == 0)
                 @(posedge hclk);
             ahb_fast_start = 0;
-            while (hclk_since_reset < 2)
-                @(posedge hclk);
+            wait (hresetn === 1'b1);
             ahb_hsel   <= 1'b1;
             ahb_htrans <= 2'b10;
             ahb_haddr  <= ahb_addr;
@@ -333,7 +322,7 @@ module gcv_tb;
             do begin
                 @(posedge hclk);
                 waits++;
-            end while ((hresetn !== 1'b1 || hclk_since_reset < 2 || ahb_hreadyout !== 1'b1) && waits < 400);
+            end while ((hresetn !== 1'b1 || ahb_hreadyout !== 1'b1) && waits < 400);
             ahb_accept_ns = $realtime;
             resets = hresetn_count;
             ahb_hsel   <= 1'b0;

@@ -59,6 +59,8 @@ module gcv_tb;
     localparam ABANDONED = 2;
     localparam HUNG      = 3;
 
+    string response_names [4] = '{"OKAY", "ERROR", "abandoned", "hung"};
+
     // -------------------------------------------------------------------------
     // Design
     // -------------------------------------------------------------------------
@@ -1548,48 +1550,89 @@ module gcv_tb;
     // Reset tests
     // -------------------------------------------------------------------------
 
-    // A write whose address phase is taken at the first HCLK edge after a reset of at least 60 ns.
-    task automatic access_after_release(input bit core, input bit ahb);
+    // Camera 3's R00, a staging register that tiles do not read while COMMIT[3] is clear
+    localparam [11:0] CAM3_R00 = CAM0 + 12'h180;
+
+    // responses to accesses after both resets, by kind and response
+    int release_outcomes [2][2][4];
+
+    // A write or read whose address phase is on HCLK edge 1 or 2 after a 60 ns reset, which
+    // is asserted and released 1 ns after a rising HCLK edge. The reset starts at an HCLK edge
+    // whose number is the alignment modulo 5, because the phase of the core clock at the release
+    // repeats every five HCLK edges at 12.5 ns. The register is set beforehand, and a write is
+    // followed by a second one that a replay of the first would overwrite.
+    task automatic access_after_release(input bit core, input bit ahb, input bit write, input int phase_edge,
+                                        input int alignment, input logic [11:0] addr, input logic [31:0] mask,
+                                        input logic [31:0] reset_value);
+        logic [31:0] start_value;
+        logic [31:0] new_value;
+        logic [31:0] next_value;
+        logic [31:0] expected;
         logic [31:0] data;
+        real release_ns;
         int resp;
         string what;
 
-        what = core && ahb ? "both resets" : core ? "rst_n" : "hresetn";
-        reg_write(MEAN_DELTA, 32'h11);
+        what = $sformatf("%s at HCLK edge %0d after %s", write ? "write" : "read", phase_edge,
+                         core && ahb ? "both resets" : core ? "rst_n" : "hresetn");
+        start_value = 32'h1111_1111 & mask;
+        new_value   = 32'h3333_3333 & mask;
+        next_value  = 32'h5555_5555 & mask;
+        reg_write(addr, start_value);
+
+        // reset for three HCLK cycles
         while (ahb_lock != 0)
             @(posedge hclk);
         ahb_lock = 1;
-        @(posedge hclk);
-        #(1.1);
+        do
+            @(posedge hclk);
+        while (int'(($realtime - hclk_phase) / hclk_ns) % 5 != alignment % 5);
+        #(1.0);
         if (core)
             rst_n = 1'b0;
         if (ahb)
             hresetn = 1'b0;
-        #(59.0);
-        @(posedge hclk);
-        #(2.3);
-        ahb_hsel   <= 1'b1;
-        ahb_htrans <= 2'b10;
-        ahb_haddr  <= MEAN_DELTA;
-        ahb_hwrite <= 1'b1;
-        ahb_hsize  <= 3'd2;
+        repeat (3) @(posedge hclk);
         #(1.0);
         rst_n   = 1'b1;
         hresetn = 1'b1;
+        release_ns = $realtime;
         if (core)
             core_reset_state();
+
+        // The master drives the address phase at once for edge 1, and after edge 1 for edge 2.
         ahb_lock = 0;
-        ahb_fast_start = 1;
-        ahb_transfer(1'b1, MEAN_DELTA, 32'h33, 3'd2, data, resp);
+        ahb_fast_start = phase_edge == 1;
+        ahb_transfer(write, addr, new_value, 3'd2, data, resp);
+        $display("%s, alignment %0d: address phase %0.1f ns and response %0.1f ns after the release, %s", what,
+                 alignment % 5, ahb_accept_ns - release_ns, ahb_done_ns - release_ns, response_names[resp]);
+        if (core && ahb)
+            release_outcomes[write][phase_edge - 1][resp]++;
+        if (ahb_accept_ns < release_ns + hclk_ns * (phase_edge - 1) || ahb_accept_ns > release_ns + hclk_ns * phase_edge)
+            fail($sformatf("%s: address phase taken at %0.1f ns, release at %0.1f ns", what, ahb_accept_ns, release_ns));
+
+        // response
         if (ahb && !core && resp != OKAY)
-            fail($sformatf("write in the first cycle after %s answered %0d, not OKAY", what, resp));
+            fail($sformatf("%s answered %0d, not OKAY", what, resp));
         if (core && !ahb && resp != ERROR)
-            fail($sformatf("write in the first cycle after %s answered %0d, not ERROR", what, resp));
+            fail($sformatf("%s answered %0d, not ERROR", what, resp));
         if (resp != OKAY && resp != ERROR)
-            fail($sformatf("write in the first cycle after %s not answered", what));
-        wait_core_ready();
-        reg_expect(MEAN_DELTA, 32'hFFFF_FFFF, resp == OKAY ? 32'h33 : core ? 32'd16 : 32'h11,
-                   {"MEAN_DELTA after a write in the first cycle after ", what});
+            fail($sformatf("%s not answered", what));
+        expected = core ? reset_value : start_value;
+        if (!write && resp == OKAY && data !== expected)
+            fail($sformatf("%s answered OKAY with 0x%08h, register holds 0x%08h", what, data, expected));
+
+        // register afterwards
+        if (write && resp == OKAY)
+            expected = new_value;
+        if (core)
+            wait_core_ready();
+        reg_expect(addr, 32'hFFFF_FFFF, expected, $sformatf("register after a %s", what));
+        if (write) begin
+            reg_write(addr, next_value);
+            repeat (30) @(posedge hclk);
+            reg_expect(addr, 32'hFFFF_FFFF, next_value, $sformatf("second write after a %s", what));
+        end
     endtask
 
     task automatic stream_in_background();
@@ -1796,9 +1839,9 @@ module gcv_tb;
         // both resets at their minimum length from the start state, then an access after each reset
         first_reset(60.0);
         check_reset_values("after a 60 ns reset from the start state");
-        access_after_release(1, 1);
-        access_after_release(0, 1);
-        access_after_release(1, 0);
+        access_after_release(1, 1, 1, 1, 0, MEAN_DELTA, 32'hFF, 32'd16);
+        access_after_release(0, 1, 1, 1, 0, MEAN_DELTA, 32'hFF, 32'd16);
+        access_after_release(1, 0, 1, 1, 0, MEAN_DELTA, 32'hFF, 32'd16);
 
         // rst_n alone in mid-traffic, with the fabric reset alongside
         u_fabric.latency_min = 40;
@@ -1828,6 +1871,22 @@ module gcv_tb;
         core_reset(60.0);
         start_case("basic");
         stream_in_background();
+
+        // Accesses on the first two HCLK edges after hresetn come during the beats of tile 5 or
+        // later, because the headers of tiles 0 to 3 copy the staging models.
+        for (int n = 0; n < 4; n++) begin
+            while (check_single == 0 && (sent < 5 || tap_valid !== 1'b1))
+                @(posedge clk);
+            if (check_single != 0) begin
+                fail("resets: no tile streaming for an access after hresetn");
+                break;
+            end
+            if (n == 0)
+                reg_expect(COMMIT, 32'h8, 32'h0, "COMMIT[3] before the accesses after hresetn");
+            access_after_release(0, 1, n % 2 == 0, 1 + n / 2, n, CAM3_R00, 32'hFFFF, 32'd0);
+        end
+
+        // then cuts during writes and reads
         for (int n = 0; n < 6; n++) begin
             repeat (50 + $urandom % 300) @(posedge clk);
             ahb_reset_during_access(n % 2 == 0, 20.0 + real'($urandom % 2300) / 10.0);
@@ -1851,6 +1910,16 @@ module gcv_tb;
         wait (check_single != 0);
         wait_core_ready();
         check_reset_values("after both resets in mid-traffic");
+
+        // both resets with the block idle, and a write or read on the first or second HCLK edge
+        // after them, at the five phases of the core clock
+        for (int n = 0; n < 20; n++)
+            access_after_release(1, 1, n % 2 == 0, 1 + n / 2 % 2, n / 4, MEAN_DELTA, 32'hFF, 32'd16);
+        for (int write = 0; write < 2; write++)
+            for (int phase_edge = 1; phase_edge <= 2; phase_edge++)
+                $display("%s at HCLK edge %0d after both resets at %0.1f ns: %0d OKAY, %0d ERROR",
+                         write != 0 ? "writes" : "reads", phase_edge, period_ns,
+                         release_outcomes[write][phase_edge - 1][OKAY], release_outcomes[write][phase_edge - 1][ERROR]);
         run_case("basic");
 
         check_entry_count();
@@ -1883,7 +1952,6 @@ module gcv_tb;
 
     // sweep points by kind, response and when the transfer ended against the reset
     int    sweep_outcomes [5][4][3];
-    string response_names [4] = '{"OKAY", "ERROR", "abandoned", "hung"};
     string ending_names   [3] = '{"before the reset", "across it", "after it"};
 
     task automatic report_outcomes(input int kind);

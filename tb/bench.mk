@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# bench.mk : AHB reset run on the RTL and its bad cases
+# bench.mk : reset runs on the RTL and their bad cases
 # ------------------------------------------------------------------------------
 
 BENCH_DIR     := $(abspath $(BUILD))/bench
@@ -7,6 +7,7 @@ BENCH_FILES   := tb/gcv_tb_fabric.sv tb/gcv_tb.sv
 BENCH_PERIODS := 12.5 10
 BENCH_TIMESCALE := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['timescale'])")
 AHB_RESET_RUN := +test=ahb_resets +seed=11
+RESET_RUN     := +test=resets +seed=10
 BENCH_LINES   := ^(sweep [0-9] outcomes|ERROR|BENCH)
 
 # $(call bench_run,FOLDER,RTL,PLUSARGS) runs the testbench on the files RTL
@@ -17,21 +18,24 @@ bench_run = mkdir -p $(1) && { $(call GATE_SIM,gcv_tb,$(call SIM_TIMESCALE,$(BEN
 		echo "BENCH PASSED: log $(1)/bench.log"; exit 0; fi; \
 	tail -n 3 $(1)/bench.log; echo "BENCH FAILED: simulator exit $$status, log $(1)/bench.log"; exit 1; }
 
-# $(call bench_bad,NAME,PERIOD,FINDING) applies tests/cases/NAME.patch to a
-# copy of rtl/ and passes only when the AHB reset run at PERIOD fails there
-# with an error line that matches FINDING.
+# $(call bench_bad,NAME,PERIOD,FINDING,RUN) applies tests/cases/NAME.patch to
+# a copy of rtl/ and passes only when the run RUN at PERIOD fails there with
+# an error line that matches FINDING.
 bench_bad = folder=$(BENCH_DIR)/$(1)_$(2); rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl && \
 	patch -d $$folder -p1 --batch --forward --no-backup-if-mismatch --reject-file=- < tests/cases/$(1).patch > /dev/null \
 		|| { echo "tests/cases/$(1).patch does not apply"; exit 1; }; \
-	if ( $(call bench_run,$$folder,$(addprefix $$folder/,$(RTL_FILES)),$(AHB_RESET_RUN) +period_ns=$(2)) ) > $$folder.log 2>&1; then \
-		cat $$folder.log; echo "AHB reset run passed $(1) at $(2) ns"; exit 1; \
+	if ( $(call bench_run,$$folder,$(addprefix $$folder/,$(RTL_FILES)),$(4) +period_ns=$(2)) ) > $$folder.log 2>&1; then \
+		cat $$folder.log; echo "$(call run_name,$(4)) passed $(1) at $(2) ns"; exit 1; \
 	elif grep -E '^ERROR .*($(3))' $$folder/bench.log | head -3; then \
-		echo "AHB reset run failed $(1) at $(2) ns, as it should"; \
+		echo "$(call run_name,$(4)) failed $(1) at $(2) ns, as it should"; \
 	else \
-		cat $$folder.log; echo "AHB reset run stopped on $(1) at $(2) ns without the expected finding"; exit 1; \
+		cat $$folder.log; echo "$(call run_name,$(4)) stopped on $(1) at $(2) ns without the expected finding"; exit 1; \
 	fi
 
-.PHONY: ahb-resets test-ahb-resets
+# $(call run_name,RUN) names a run after its test, such as "resets run".
+run_name = $(patsubst +test=%,%,$(firstword $(1))) run
+
+.PHONY: ahb-resets test-ahb-resets test-ahb-release
 
 # ------------------------------------------------------------------------------
 # Runs
@@ -54,7 +58,15 @@ ahb-resets:
 # because at 12.5 ns every write taken in those cycles is refused.
 test-ahb-resets:
 	@for period in $(BENCH_PERIODS); do \
-		( $(call bench_bad,ahb_error_replayed,$$period,CTRL (after rst_n|later): 0x004 reads 0x00000001. expected 0x00000002) ) || exit 1; \
-		( $(call bench_bad,ahb_okay_dropped,$$period,OKAY for a transfer that rst_n cut before the core could take it) ) || exit 1; \
+		( $(call bench_bad,ahb_error_replayed,$$period,CTRL (after rst_n|later): 0x004 reads 0x00000001. expected 0x00000002,$(AHB_RESET_RUN)) ) || exit 1; \
+		( $(call bench_bad,ahb_okay_dropped,$$period,OKAY for a transfer that rst_n cut before the core could take it,$(AHB_RESET_RUN)) ) || exit 1; \
 	done
-	@$(call bench_bad,ahb_write_dropped,10,CTRL (after rst_n|later): 0x004 reads 0x00000002. expected 0x00000001)
+	@$(call bench_bad,ahb_write_dropped,10,CTRL (after rst_n|later): 0x004 reads 0x00000002. expected 0x00000001,$(AHB_RESET_RUN))
+
+# A transfer state that leaves reset with the synchronized hresetn answers
+# OKAY with no effect on the first two HCLK edges after the release, so the
+# resets run fails at both grades on the read at the second edge.
+test-ahb-release:
+	@for period in $(BENCH_PERIODS); do \
+		( $(call bench_bad,ahb_release_late,$$period,read at HCLK edge 2 after hresetn answered OKAY with 0x00000000,$(RESET_RUN)) ) || exit 1; \
+	done

@@ -707,7 +707,7 @@
 +    endtask
 --- a/tb/gcv_tb.sv
 +++ b/tb/gcv_tb.sv
-@@ -681,7 +681,7 @@
+@@ -672,7 +672,7 @@
              reg_write(IRQ_ENABLE, ie_pattern[k % ie_pattern.size()]);
  
          full = !(keep_faults != 0 && k % 2 == 1 && k > sent_base && t_single[k - 1] != 0);
@@ -716,7 +716,7 @@
          if (full != 0) begin
              fault_bits  = 2'b00;
              fault_clear = 1;
-@@ -779,7 +779,7 @@
+@@ -770,7 +770,7 @@
          end
          fault_bits = fault_bits | faults;
          reg_read(STATUS, status);
@@ -725,7 +725,7 @@
              fail($sformatf("%s tile %0d: STATUS 0x%08h after outcome %0d, fault bits expected %b",
                             case_name, k, status, outcome, fault_bits));
          if (fault_expected != 0)
-@@ -1257,6 +1257,7 @@
+@@ -1248,6 +1248,7 @@
          run_case("edges");
          core_reset(60.0);
          run_case("step");
@@ -733,7 +733,7 @@
      endtask
  
      // Verdicts counted from irq with IRQ_ENABLE at RETIRED, each cleared as it comes.
-@@ -1325,6 +1326,7 @@
+@@ -1316,6 +1317,7 @@
          reg_read(CNT_LOOKAHEAD_USED, value);
          if (int'(value[15:0]) - used_base == 0)
              fail("latency: no look-ahead window was used");
@@ -741,7 +741,7 @@
          if (worst_latency < 0)
              fail("latency: no tile measured");
          else begin
-@@ -1867,6 +1869,7 @@
+@@ -1925,6 +1927,7 @@
          check_entry_count();
          check_test_mode_reset();
          run_case("basic");
@@ -749,7 +749,7 @@
      endtask
  
      // -------------------------------------------------------------------------
-@@ -2031,6 +2034,8 @@
+@@ -2088,6 +2091,8 @@
          ticking = 0;
      endtask
  
@@ -758,7 +758,7 @@
      // -------------------------------------------------------------------------
      // Main
      // -------------------------------------------------------------------------
-@@ -2169,7 +2174,7 @@
+@@ -2226,7 +2231,7 @@
      initial begin
          wait (started != 0);
          if (test == "slots") begin

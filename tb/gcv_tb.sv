@@ -1586,7 +1586,7 @@ module gcv_tb;
         ahb_lock = 1;
         do
             @(posedge hclk);
-        while (int'(($realtime - hclk_phase) / hclk_ns) % 5 != alignment % 5);
+        while (int'($floor(($realtime - hclk_phase) / hclk_ns)) % 5 != alignment % 5);
         #(1.0);
         if (core)
             rst_n = 1'b0;

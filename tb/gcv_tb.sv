@@ -1573,8 +1573,8 @@ module gcv_tb;
         int resp;
         string what;
 
-        what = $sformatf("%s at HCLK edge %0d after %s", write ? "write" : "read", phase_edge,
-                         core && ahb ? "both resets" : core ? "rst_n" : "hresetn");
+        what = $sformatf("%s at HCLK edge %0d after %s", write ? string'("write") : string'("read"), phase_edge,
+                         core && ahb ? string'("both resets") : core ? string'("rst_n") : string'("hresetn"));
         start_value = 32'h1111_1111 & mask;
         new_value   = 32'h3333_3333 & mask;
         next_value  = 32'h5555_5555 & mask;
@@ -1918,7 +1918,7 @@ module gcv_tb;
         for (int write = 0; write < 2; write++)
             for (int phase_edge = 1; phase_edge <= 2; phase_edge++)
                 $display("%s at HCLK edge %0d after both resets at %0.1f ns: %0d OKAY, %0d ERROR",
-                         write != 0 ? "writes" : "reads", phase_edge, period_ns,
+                         write != 0 ? string'("writes") : string'("reads"), phase_edge, period_ns,
                          release_outcomes[write][phase_edge - 1][OKAY], release_outcomes[write][phase_edge - 1][ERROR]);
         run_case("basic");
 

@@ -12,13 +12,9 @@ PORT_GATE_TIMESCALE  = $(shell python3 -c 'import json; print(json.load(open("de
 PORT_GATE_WRAPPERS  := 7
 
 # Runs as TEST:SEED:PERIOD
-# The AHB reset run stays at 12.5 ns, because at 10 ns it ends in BENCH FAIL
-# for a cause of its own, the CTRL write after both resets (section 2.2 of
-# the specification).
 PORT_GATE_TESTS     := basic:1 faults:2 unchecked:3 workload:4 latency:5 scatter:6 drops:7 \
                        model_write:8 frame:9 resets:10 ahb_resets:11 slots:12
-PORT_GATE_RUNS      := $(addsuffix :12.5,$(PORT_GATE_TESTS)) \
-                       $(addsuffix :10,$(filter-out ahb_resets:11,$(PORT_GATE_TESTS)))
+PORT_GATE_RUNS      := $(addsuffix :12.5,$(PORT_GATE_TESTS)) $(addsuffix :10,$(PORT_GATE_TESTS))
 
 # $(call port_gate_run,FOLDER,RTL,TEST:SEED:PERIOD) runs the testbench on the
 # files RTL with the checker bound to every wrapper, and counts a failed run

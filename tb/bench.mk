@@ -52,16 +52,15 @@ ahb-resets:
 # Bad cases
 # ------------------------------------------------------------------------------
 
-# A refused write that the slave replays once the core is ready, and OKAY
-# for a transfer that found the core not ready, fail at both grades. A write
-# that the core drops in its first cycles after reset shows only at 10 ns,
-# because at 12.5 ns every write taken in those cycles is refused.
+# A refused write that the slave replays once the core is ready, OKAY for a
+# transfer that found the core not ready, and a write that the core drops in
+# its first cycles after reset each fail at both grades.
 test-ahb-resets:
 	@for period in $(BENCH_PERIODS); do \
 		( $(call bench_bad,ahb_error_replayed,$$period,CTRL (after rst_n|later): 0x004 reads 0x00000001. expected 0x00000002,$(AHB_RESET_RUN)) ) || exit 1; \
 		( $(call bench_bad,ahb_okay_dropped,$$period,OKAY for a transfer that rst_n cut before the core could take it,$(AHB_RESET_RUN)) ) || exit 1; \
+		( $(call bench_bad,ahb_write_dropped,$$period,CTRL (after rst_n|later): 0x004 reads 0x00000002. expected 0x00000001,$(AHB_RESET_RUN)) ) || exit 1; \
 	done
-	@$(call bench_bad,ahb_write_dropped,10,CTRL (after rst_n|later): 0x004 reads 0x00000002. expected 0x00000001,$(AHB_RESET_RUN))
 
 # A transfer state that leaves reset with the synchronized hresetn answers
 # OKAY with no effect on the first two HCLK edges after the release, so the

@@ -53,8 +53,9 @@ named by their plusargs in ``design.json``.
        reset to the busy value, and a core-ready level that ends a pending
        transfer in ERROR.
      - ``+test=ahb_resets``: each reset alone at each cycle of a write and
-       of a read, at the minimum length, and an access in the first cycle
-       after each reset.
+       of a read, at the minimum length. ``+test=resets``: a write and a
+       read on the first and second HCLK edge after ``hresetn`` alone and
+       after both resets, with ``make test-ahb-release`` as its bad case.
    * - R5
      - A look-ahead past a camera's last emitted tile fails the edge test,
        and a fit-test pulse would set the B0 unchecked bit every frame.

@@ -136,24 +136,25 @@ its two-flop synchronizer (``core_ready_sync``), at the first HCLK edge of the
 transfer's wait states at which either that copy or the synchronized
 acknowledge reads low. Both copies reset to 1 and read the real levels from
 the fourth HCLK edge after ``hresetn`` rises. If ``core_ready`` was low then,
-the transfer ends in ERROR. If it was high, the transfer is
-handed to the core and ends OKAY. The core sets ``core_ready`` at the fifth
-``clk`` edge after ``rst_n`` rises (specification, section 2.2), so the
-outcome depends on the core period and on the phase of the two clocks. The
-table below gives the outcome that the testbench's AHB reset run found for
-the writes that both resets cut and that the master then issued as ordinary
-transfers (sweep 4, runs 54 and 55).
+the transfer ends in ERROR. If it was high, the transfer is handed to the
+core and ends OKAY. The core sets ``core_ready`` at the fifth ``clk`` edge
+after ``rst_n`` rises (specification, section 2.2), so the outcome depends on
+the core period and on the phase of the two clocks. The table below gives the
+outcomes that the sign-off command's bench runs found (run 66) for the
+transfers that the master issued after both resets: in the resets run on the
+first and second HCLK edge after a release 1 ns after a rising HCLK edge, and
+in sweep 4 of the AHB reset run after a release at any phase.
 
-======= ==================== ============================ ==================
-Grade   ``core_ready`` rises Transfers taken after both   Outcome
-        after ``rst_n``      resets in sweep 4
-======= ==================== ============================ ==================
-80 MHz  50 to 62.5 ns        2                            ERROR in both
-100 MHz 40 to 50 ns          2                            OKAY in both
-======= ==================== ============================ ==================
+======= ==================== ========================= =========================
+Grade   ``core_ready`` rises Resets run (21 transfers) Sweep 4 (2 transfers)
+        after ``rst_n``
+======= ==================== ========================= =========================
+80 MHz  50 to 62.5 ns        16 OKAY, 5 ERROR          2 ERROR
+100 MHz 40 to 50 ns          21 OKAY                   2 OKAY
+======= ==================== ========================= =========================
 
-Each grade showed one outcome only. The other is allowed at either grade,
-and software that writes right after both resets must check the response.
+ERROR is allowed at either grade, and software that writes right after both
+resets must check the response.
 
 5 Registers
 ===========

@@ -27,7 +27,9 @@ u_corner_mem0..1  gcv_sram_256x32    corner caches
 =============
 
 Every unit runs on ``clk`` with the synchronized core reset, except the HCLK
-half of ``gcv_ahb_slave``. Pulses last one cycle. Fields that travel with a
+half of ``gcv_ahb_slave``, whose transfer state takes ``hresetn`` as it
+arrives and whose other registers take the synchronized ``hresetn``. Pulses
+last one cycle. Fields that travel with a
 valid or start signal are meaningful only in that cycle. Cycle counts below
 are between the clock edges at which the signals are first sampled high.
 

@@ -69,8 +69,12 @@ Run                              Content                                      Co
 ``+test=resets +seed=10``        resets at 60 ns from a random start, an      R3, reset rules
                                  access after each reset, ``rst_n`` alone in
                                  mid-traffic, ``hresetn`` alone, both
-                                 together, eight entries against a ninth
-                                 tile, the reset bypass in test mode
+                                 together, writes and reads on the first
+                                 and second HCLK edge after ``hresetn``
+                                 alone in mid-traffic and after both resets
+                                 at five phases of the core clock, eight
+                                 entries against a ninth tile, the reset
+                                 bypass in test mode
 ``+test=ahb_resets +seed=11``    each reset swept over every cycle of a       R4, S3
                                  write and a read, outcomes counted per
                                  sweep
@@ -95,7 +99,7 @@ was answered OKAY after them must hold the written value 0x1, read once the
 core is ready and again 30 HCLK cycles later. A write answered ERROR or
 abandoned, or answered OKAY before the resets, must leave the reset value
 0x2. At the end of each sweep the run prints how many points ended each
-way. The counts of the sign-off command's bench runs at both grades (run 55)
+way. The counts of the sign-off command's bench runs at both grades (run 66)
 are given in the table below. A point ended before the reset when its
 transfer was answered before the reset was asserted, and after it when the
 master took its address phase after the release.
@@ -111,35 +115,53 @@ Sweep 80 MHz (12.5 ns)                             100 MHz (10 ns)
 ===== ============================================ ============================================
 
 The project's simulator draws other random offsets from the same seed, so
-``make ahb-resets`` gives counts that differ by one to three points in
-sweeps 0 to 3 (run 54), and the same split of sweep 4.
+``make ahb-resets`` gives counts that differ by one to three points (run 65).
+Its sweep 4 took three transfers after both resets at each grade, one OKAY
+and two ERROR at 80 MHz and two OKAY and one ERROR at 100 MHz, and its
+sweep 0 has one point that ``hresetn`` abandoned before the reset, because
+the reset was asserted on the HCLK edge that would have ended the transfer.
 
-Sweep 4 shows one outcome at each grade for the transfers taken after both
-resets, ERROR at 80 MHz and OKAY at 100 MHz. No points were added to force
-the other outcome. ``make ahb-resets`` runs the AHB reset run on the RTL at
-both periods, and ``make test-ahb-resets`` applies three bad cases to a copy
-of the slave and sees the run fail.
+The resets run places a write and a read on the first and on the second
+HCLK edge after the release, four times with ``hresetn`` alone while tiles
+stream and twenty times with both resets at 60 ns, at each of the five
+phases of the core clock that repeat every five HCLK edges at 80 MHz. Each
+response is checked, and the register is read afterwards and after a second
+write 30 HCLK cycles later, so that a replay of the first write would show.
+With ``hresetn`` alone every access ends OKAY. After both resets the
+sign-off command's runs (run 66) found the counts below, together with the
+first write after both resets from the start state.
+
+======= ========================= =========================
+Grade   Writes, OKAY and ERROR    Reads, OKAY and ERROR
+======= ========================= =========================
+80 MHz  8 and 3                   8 and 2
+100 MHz 11 and 0                  10 and 0
+======= ========================= =========================
+
+``make ahb-resets`` runs the AHB reset run on the RTL at both periods, and
+``make test-ahb-resets`` applies three bad cases to a copy of the slave and
+sees the run fail at both. ``make test-ahb-release`` does the same for the
+resets run, with a slave whose transfer state leaves reset with the
+synchronized ``hresetn``.
 
 ============================ ================================= =========================================
-Bad case                     Fault                             Failing lines (run 54)
+Bad case                     Fault                             Failing lines (run 65)
 ============================ ================================= =========================================
-``ahb_error_replayed``       a write answered ERROR is         ``sweep 2 at 1.3 ns: CTRL later: 0x004
+``ahb_error_replayed``       a write answered ERROR is         ``sweep 2 at 1.4 ns: CTRL later: 0x004
                              replayed once the core is ready   reads 0x00000001, expected 0x00000002``
-                                                               at 12.5 ns, the same at -12.4 ns at
-                                                               10 ns, and sweep 4 at 12.5 ns
-``ahb_okay_dropped``         OKAY for a transfer that found    ``sweep 2 at -12.4 ns: OKAY for a
+                                                               at 12.5 ns, the same at -13.8 ns at
+                                                               10 ns
+``ahb_okay_dropped``         OKAY for a transfer that found    ``sweep 2 at -13.8 ns: OKAY for a
                              the core not ready, which is      transfer that rst_n cut before the core
                              dropped                           could take it`` at both periods
-``ahb_write_dropped``        the core acknowledges and drops   ``sweep 4 at -12.4 ns: CTRL after rst_n:
+``ahb_write_dropped``        the core acknowledges and drops   ``sweep 4 at -13.4 ns: CTRL after rst_n:
                              every write in its first 16       0x004 reads 0x00000002, expected
-                             cycles after it is ready          0x00000001`` at 10 ns
+                             cycles after it is ready          0x00000001`` at both periods
+``ahb_release_late``         the slave's transfer state        ``read at HCLK edge 2 after hresetn
+                             leaves reset with the             answered OKAY with 0x00000000, register
+                             synchronized ``hresetn``, two     holds 0x00001111`` at both periods
+                             HCLK edges late
 ============================ ================================= =========================================
-
-The last case passes at 12.5 ns, because there every transfer taken after
-both resets is refused before it reaches the core, so it is run at 10 ns
-alone. A slave that applies a write that it refused in sweep 4 at 10 ns, or
-a core that drops such a write at 12.5 ns, cannot occur in this run, since
-each grade shows the one outcome only.
 
 The sign-off command runs the bench in the simulator for the bench,
 coverage, mutant and gate-level checks. The twelve runs took 19 s together in

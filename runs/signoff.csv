@@ -2,19 +2,19 @@ name,figure,value
 gcv,bench_outstanding_slots,12
 gcv,bench_tile_interval_cycles,127.16
 gcv,bench_verdict_latency_cycles,94
-gcv,cell_area_um2,657523
+gcv,cell_area_um2,654498
 gcv,core_area_um2,5.50226e+06
 gcv,die_area_um2,5.60275e+06
-gcv,excepted_endpoints,9362
+gcv,excepted_endpoints,9358
 gcv,exceptions,16
-gcv,hold_slack_ns,0.073136
+gcv,hold_slack_ns,0.090162
 gcv,max_delays_ns,82.5
 gcv,period_ns,12.5
-gcv,power_mw,91.1262
-gcv,setup_slack_ns,2.96105
-gcv,synth_cells,42808
-gcv,timed_endpoints,59026
-gcv,wire_length_um,3.16943e+06
+gcv,power_mw,91.235
+gcv,setup_slack_ns,3.03533
+gcv,synth_cells,42795
+gcv,timed_endpoints,59052
+gcv,wire_length_um,3.19803e+06
 gcv_100,bench_outstanding_slots,12
 gcv_100,bench_tile_interval_cycles,127.44
 gcv_100,bench_verdict_latency_cycles,94

@@ -18,19 +18,19 @@ gcv,wire_length_um,3.19803e+06
 gcv_100,bench_outstanding_slots,12
 gcv_100,bench_tile_interval_cycles,127.44
 gcv_100,bench_verdict_latency_cycles,94
-gcv_100,cell_area_um2,657523
+gcv_100,cell_area_um2,654498
 gcv_100,core_area_um2,5.50226e+06
 gcv_100,die_area_um2,5.60275e+06
-gcv_100,excepted_endpoints,9362
+gcv_100,excepted_endpoints,9358
 gcv_100,exceptions,16
-gcv_100,hold_slack_ns,0.073136
+gcv_100,hold_slack_ns,0.090162
 gcv_100,max_delays_ns,70
 gcv_100,period_ns,10
-gcv_100,power_mw,104.557
-gcv_100,setup_slack_ns,0.461053
-gcv_100,synth_cells,42808
-gcv_100,timed_endpoints,59026
-gcv_100,wire_length_um,3.16943e+06
+gcv_100,power_mw,104.707
+gcv_100,setup_slack_ns,0.535333
+gcv_100,synth_cells,42795
+gcv_100,timed_endpoints,59052
+gcv_100,wire_length_um,3.19803e+06
 gcv_b0,bench_outstanding_slots,8
 gcv_b0,bench_tile_interval_cycles,127.16
 gcv_b0,bench_verdict_latency_cycles,94

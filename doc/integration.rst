@@ -71,19 +71,18 @@ Interface     Clock    Input (ns)   Output (ns)
 The core clock tree of the block has an insertion delay of 2.6 to 3.2 ns at
 every flop and macro clock pin at the slow corner, with a skew of at most
 0.6 ns, so the chip's tree must deliver ``clk`` to the block's pin in phase
-with the neighbors' trees less that delay. Run 62 (release 2.2) measured
-2.649 to 3.144 ns at the slow corner on the sign-off extraction, with a skew
-of 0.495 ns (release 2.0: 2.682 to 3.136 ns and 0.454 ns). The tree is the
-same at both grades. Release 2.2 pads fewer early leaves (specification,
-section 13.3), which moved the earliest sinks, the spare flops, 0.03 ns
-earlier. HCLK is asynchronous to ``clk`` and has its own tree.
+with the neighbors' trees less that delay. Run 66 (release 2.3) measured
+2.653 to 3.072 ns at the slow corner on the sign-off extraction, with a skew
+of 0.419 ns. The tree is the same at both grades. HCLK is asynchronous to
+``clk`` and has its own tree, with 1.407 to 1.628 ns of insertion at the
+slow corner.
 
 2.1 Scan
 --------
 
 The block has eight scan chains between ``scan_in[k]`` and ``scan_out[k]``
 on the south edge. Shift mode holds ``test_mode`` and ``scan_en`` high and
-shifts at 25 MHz (40 ns). The chains of the final A0 layout (run 62) are
+shifts at 25 MHz (40 ns). The chains of the final A0 layout (run 66) are
 given in the table below. B0 keeps them, since its change reconnects only
 the data, reset and gate pins of spare cells.
 
@@ -91,10 +90,8 @@ the data, reset and gate pins of spare cells.
 Chain   Clock    Flops    Note
 ======= ======== ======== ==============================================
 0       hclk     117      the AHB clock domain
-1       clk      1631
-2, 3    clk      1632     each
-4       clk      1631
-5 to 7  clk      1632     each
+1 to 6  clk      1631     each
+7       clk      1632
 ======= ======== ======== ==============================================
 
 A chain's flops sit in order of placement. The core-clock chains hold the
@@ -126,10 +123,10 @@ layer up to met5.
 
 The static IR drop is held to 3% per rail (54 mV) with 5 mW for each SRAM,
 for the block and the chip's grid together. With every strap end held at
-the supply, the final A0 layout drops 3.70 mV (0.206%) at grade 80
-(91.1 mW) and 4.06 mV (0.226%) at grade 100 (104.6 mW) on the worse rail, in
-run 62. The chip's grid may therefore drop up to 50.3 mV (2.79%) per rail
-at the strap ends at grade 80, and 49.9 mV (2.77%) at grade 100.
+the supply, the final A0 layout drops 3.88 mV (0.216%) at grade 80
+(91.2 mW) and 4.28 mV (0.238%) at grade 100 (104.7 mW) on the worse rail, in
+run 66. The chip's grid may therefore drop up to 50.1 mV (2.78%) per rail
+at the strap ends at grade 80, and 49.7 mV (2.76%) at grade 100.
 A strap end that is left unconnected raises the block's own share.
 
 Every segment and via cut of both rails carries at most 80% of the
@@ -150,27 +147,27 @@ beyond the strap ends is the chip's.
 
 The block's power on the testbench's workload run (four cameras at one tile
 per 128 cycles) is given in the table below for each grade and corner, from
-the final A0 layout of release 2.2 with its sign-off extraction and the
-activity of each grade's sign-off run (run 62, ``make power-corners``).
+the final A0 layout of release 2.3 with its sign-off extraction and the
+activity of each grade's sign-off run (run 66, ``make power-corners``).
 Each figure holds 5 mW for each SRAM, which the limits add, because the SRAM
 views give typical figures only and leave out most of the array's power.
 The SRAMs' share is therefore an estimate at every corner but the typical
-one. B0 draws the same within 0.01 mW at both grades (run 62's sign-off
+one. B0 draws the same within 0.01 mW at both grades (run 66's sign-off
 runs of B0).
 
 ================= ============= ============== ============= ==============
 Corner            Grade 80 (mW) Of the typical Grade 100     Of the typical
                                                (mW)
 ================= ============= ============== ============= ==============
-tt, 1.80 V, 25 C  91.1          1.000          104.6         1.000
-ss, 1.60 V, 100 C 82.6          0.906          93.9          0.898
-ff, 1.95 V, -40 C 97.6          1.071          112.6         1.077
-ff, 1.95 V, 100 C 100.7         1.105          116.3         1.112
+tt, 1.80 V, 25 C  91.2          1.000          104.7         1.000
+ss, 1.60 V, 100 C 82.7          0.906          94.0          0.898
+ff, 1.95 V, -40 C 97.7          1.071          112.8         1.077
+ff, 1.95 V, 100 C 100.8         1.105          116.4         1.112
 ================= ============= ============== ============= ==============
 
-At the typical corner the clock network takes 21.3 mW at grade 80 and
-26.5 mW at grade 100, the registers 15.2 and 18.8 mW, the other logic 8.1
-and 10.0 mW, and the SRAMs 46.5 and 49.2 mW, of which 35 mW is the added
+At the typical corner the clock network takes 21.5 mW at grade 80 and
+26.8 mW at grade 100, the registers 15.2 and 18.8 mW, the other logic 8.0
+and 9.9 mW, and the SRAMs 46.5 and 49.2 mW, of which 35 mW is the added
 figure. The goals are 97 and 24 mW at grade 80 and 112 and 30 mW at grade
 100, at the typical corner. Each SRAM port's clock is gated in the block,
 and so is every register group that loads in few cycles (specification,

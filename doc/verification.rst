@@ -164,8 +164,8 @@ Bad case                     Fault                             Failing lines (ru
 ============================ ================================= =========================================
 
 The sign-off command runs the bench in the simulator for the bench,
-coverage, mutant and gate-level checks. The twelve runs took 19 s together in
-the sign-off run of run 11, most of it the full frame.
+coverage, mutant and gate-level checks. The twelve runs took 32 s together in
+the grade 80 sign-off run of run 66, most of it the full frame.
 
 3 Netlist simulations
 =====================
@@ -232,17 +232,25 @@ The checks that the testbench does not make are listed below.
   passes without the corner memories' port 1 closing edge, which only the
   port clock gate check finds.
 * The sign-off command draws its mutants from the netlist, so the draw
-  changed with the clock gates of release 2.2. In that draw (run 62) the
-  survivors are 5, 32, 92, 100 and 101 on A0. Control mutants 100 and 101
-  are release 2.1's 103 and 104 under new numbers, each argued to change no
-  output and not proved: the proof of 101 on the scheduler ended undecided
+  changed with release 2.3's slave. In that draw (run 66) the survivors
+  are 5, 29, 92, 100 and 101 on A0, and 29, 92, 100 and 101 on B0.
+  Control mutants 100 and 101 are release 2.1's 103 and 104 under new
+  numbers, each argued to change no output and not proved: the proof of 101 on the scheduler ended undecided
   even under assumed inputs in release 2.1, and 100 needs the gather
   datapath with the macro's read data modelled. Mutant 92, the fit test fed
   outside its state, was proved equivalent on the ungated corner unit in
   release 2.1. Its proof on the gated corner unit (``make mutant-proofs``)
   is recorded in ``runs/gating_02.rst``.
-* Mutant 32 drops entry 0 from entry 4's dispatch pick. The workload never
-  holds entries 0 and 4 eligible together, so the testbench cannot see it.
+* Mutant 29 takes the reset off the second stage of the slave's
+  ``core_ready`` synchronizer. Without it, the stage loads the first
+  stage's reset value 1 at every HCLK edge while the synchronized
+  ``hresetn`` is low, and at least one such edge comes before the transfer
+  state first reads the stage, two edges after ``hresetn`` rises, in
+  functional and in test mode. It therefore changes no output. This is
+  argued, not proved by a tool.
+* Mutant 32 of release 2.2's draw drops entry 0 from entry 4's dispatch
+  pick. The workload never holds entries 0 and 4 eligible together, so the
+  testbench cannot see it.
   The scheduler's dispatch proof (``make dispatch-proof``) shows that the
   pick holds exactly one oldest eligible entry in every state reachable
   from reset, and finds mutant 32's counterexample in five cycles

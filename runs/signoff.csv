@@ -34,19 +34,19 @@ gcv_100,wire_length_um,3.19803e+06
 gcv_b0,bench_outstanding_slots,8
 gcv_b0,bench_tile_interval_cycles,127.16
 gcv_b0,bench_verdict_latency_cycles,94
-gcv_b0,cell_area_um2,657523
+gcv_b0,cell_area_um2,654498
 gcv_b0,core_area_um2,5.50226e+06
 gcv_b0,die_area_um2,5.60275e+06
-gcv_b0,excepted_endpoints,9364
+gcv_b0,excepted_endpoints,9360
 gcv_b0,exceptions,16
-gcv_b0,hold_slack_ns,0.073086
+gcv_b0,hold_slack_ns,0.090039
 gcv_b0,max_delays_ns,82.5
 gcv_b0,period_ns,12.5
-gcv_b0,power_mw,91.1269
-gcv_b0,setup_slack_ns,2.96122
-gcv_b0,synth_cells,42906
-gcv_b0,timed_endpoints,59030
-gcv_b0,wire_length_um,3.17048e+06
+gcv_b0,power_mw,91.2361
+gcv_b0,setup_slack_ns,3.03563
+gcv_b0,synth_cells,42726
+gcv_b0,timed_endpoints,59056
+gcv_b0,wire_length_um,3.1998e+06
 gcv_b0_100,bench_outstanding_slots,8
 gcv_b0_100,bench_tile_interval_cycles,127.44
 gcv_b0_100,bench_verdict_latency_cycles,94

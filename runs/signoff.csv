@@ -50,16 +50,16 @@ gcv_b0,wire_length_um,3.1998e+06
 gcv_b0_100,bench_outstanding_slots,8
 gcv_b0_100,bench_tile_interval_cycles,127.44
 gcv_b0_100,bench_verdict_latency_cycles,94
-gcv_b0_100,cell_area_um2,657523
+gcv_b0_100,cell_area_um2,654498
 gcv_b0_100,core_area_um2,5.50226e+06
 gcv_b0_100,die_area_um2,5.60275e+06
-gcv_b0_100,excepted_endpoints,9364
+gcv_b0_100,excepted_endpoints,9360
 gcv_b0_100,exceptions,16
-gcv_b0_100,hold_slack_ns,0.073086
+gcv_b0_100,hold_slack_ns,0.090039
 gcv_b0_100,max_delays_ns,70
 gcv_b0_100,period_ns,10
-gcv_b0_100,power_mw,104.558
-gcv_b0_100,setup_slack_ns,0.461221
-gcv_b0_100,synth_cells,42906
-gcv_b0_100,timed_endpoints,59030
-gcv_b0_100,wire_length_um,3.17048e+06
+gcv_b0_100,power_mw,104.708
+gcv_b0_100,setup_slack_ns,0.535632
+gcv_b0_100,synth_cells,42726
+gcv_b0_100,timed_endpoints,59056
+gcv_b0_100,wire_length_um,3.1998e+06

@@ -133,7 +133,7 @@ Every segment and via cut of both rails carries at most 80% of the
 technology LEF's average current limit at 90 C, in the analysis of grade
 100, which draws more. The worst is a via4 cut near the east strap ends, at
 (2655.7, 1003.7) um, at 0.328 of its limit on VSS, and a via4 cut at the
-west strap ends at 0.269 on VDD (run 62). The workload draws at most 1.11
+west strap ends at 0.269 on VDD (run 66). The workload draws at most 1.11
 times that power at the fast corner (1.95 V), within the 1.25 that 80%
 allows.
 

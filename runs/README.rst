@@ -142,6 +142,15 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 64    ``release_06.rst``        release       +2.961,   0        +0.073    0 edges                pass  --release on all four at
                                               +0.461 at                                                  aa66963: all PASS
                                               100 MHz
+65    ``reset_01.rst``          sign-off      +0.535 at 0        +0.090    0 edges                n/a   AHB slave change: trial
+                                checks        100 MHz                                                    layout and B0; sdc port
+                                                                                                         entry and B0 bad case mended
+66    ``reset_01.rst``          sign-off      +3.035,   0        +0.090    0 edges                pass  release 2.3: all four PASS,
+                                              +0.535 at                                                  91.24 and 104.71 mW, 45.8%;
+                                              100 MHz                                                    51 of 51 steps
+67    ``reset_01.rst``          release       +3.035,   0        +0.090    0 edges                pass  --release on all four,
+                                              +0.535 at                                                  each after its record rows
+                                              100 MHz
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

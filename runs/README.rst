@@ -149,8 +149,8 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
                                               +0.535 at                                                  91.24 and 104.71 mW, 45.8%;
                                               100 MHz                                                    51 of 51 steps
 67    ``reset_01.rst``          release       +3.035,   0        +0.090    0 edges                pass  --release on all four,
-                                              +0.535 at                                                  each after its record rows
-                                              100 MHz
+                                              +0.535 at                                                  each after its record rows:
+                                              100 MHz                                                    all PASS
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

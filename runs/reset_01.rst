@@ -107,7 +107,7 @@ build, which holds the same layouts, beside run 66. Each ran once its configurat
     SIGNOFF PASS gcv: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS gcv_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS gcv_b0: 31 passed; not applicable: rebuilt, levels, faults
-    (gcv_b0_100: release run in progress)
+    SIGNOFF PASS gcv_b0_100: 31 passed; not applicable: rebuilt, levels, faults
 
 A first release run of ``gcv_b0``, started before run 66 had renewed B0's
 rows, failed the record check on release 2.2's row:

@@ -70,7 +70,7 @@ DEF for DEF, ended:
     SIGNOFF PASS gcv: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS gcv_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS gcv_b0: 31 passed; not applicable: rebuilt, levels, faults
-    (gcv_b0_100: release run in progress)
+    SIGNOFF PASS gcv_b0_100: 31 passed; not applicable: rebuilt, levels, faults
 
 Each release run was made once its configuration's rows of
 `runs/signoff.csv` from run 66 were committed; later commits change only

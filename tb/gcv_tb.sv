@@ -1417,18 +1417,74 @@ module gcv_tb;
         end_pass(0);
     endtask
 
-    // Each checked tile of a full frame in raster order takes exactly one request, and tile (79, 49)
-    // starts no look-ahead.
+    function automatic bit raster_next(input int a, input int b);
+        return t_camera[a] == t_camera[b]
+               && (t_x[a] < 79 ? t_x[b] == t_x[a] + 1 && t_y[b] == t_y[a] : t_x[b] == 0 && t_y[b] == t_y[a] + 1);
+    endfunction
+
+    // Look-aheads due in a stream of one camera. A checked tile in raster order queues one when it is
+    // retired before the next tile is sent, and the next tile adopts it when it is the raster successor.
+    // The bench sends the tile after a one-by-one tile once that tile is retired, and drains the stream
+    // before a one-by-one tile.
+    task automatic count_lookaheads(input int first, input int last, output int due, output int row_ends);
+        int raster;
+        int retired;
+        due = 0;
+        row_ends = 0;
+        for (int k = first; k + 1 < last; k++) begin
+            raster  = (t_x[k] == 0 && t_y[k] == 0) || (k > first && raster_next(k - 1, k));
+            retired = check_single != 0 && (t_single[k] != 0 || t_single[k + 1] != 0);
+            if (raster != 0 && retired != 0 && raster_next(k, k + 1) && t_drop[k] == 0
+                && outcome_of(expected_word(k, 0)) <= 3 && !(t_x[k] == 79 && t_y[k] == 49)) begin
+                due++;
+                if (t_x[k] == 79)
+                    row_ends++;
+            end
+        end
+    endtask
+
+    // A full frame of camera 0 in raster order with look-ahead on. Tiles sent back to back get no
+    // look-ahead, because the next header comes before their lane run, so only the one-by-one tiles and
+    // the tiles drained before them count. Tile (79, 49) must start none, which keeps CNT_CORNERS exact.
     task automatic test_frame();
         logic [31:0] value;
+        int last;
+        int due;
+        int row_ends;
+        int used;
+        int wasted;
+
         first_reset(100.0);
         u_fabric.latency_max = 60;
         run_case("frame");
+
+        // stream coverage
+        count_lookaheads(0, tile_count, due, row_ends);
+        last = tile_count - 1;
+        reg_read(CTRL, value);
+        if (value[1] !== 1'b1)
+            fail("frame: CTRL.LOOKAHEAD is off, so no look-ahead can be checked");
+        if (row_ends == 0)
+            fail("frame: no row end (79, y) is due a look-ahead");
+        if (t_x[last] != 79 || t_y[last] != 49 || t_single[last] == 0 || outcome_of(expected_word(last, 0)) > 3)
+            fail("frame: the stream does not end on a checked one-by-one tile (79, 49)");
+
+        // requests
         reg_read(CNT_CHECKED, value);
         if (u_fabric.requests - requests_base != int'(value[15:0]) - counter_base[0])
-            fail($sformatf("frame: %0d requests for %0d checked tiles", u_fabric.requests - requests_base,
-                           int'(value[15:0]) - counter_base[0]));
-        reg_expect(CNT_LOOKAHEAD_WASTED, 32'hFFFF, 32'(wasted_base), "frame: look-ahead fetches wasted");
+            fail($sformatf("frame: %0d read requests for %0d checked tiles, expected one each",
+                           u_fabric.requests - requests_base, int'(value[15:0]) - counter_base[0]));
+
+        // look-ahead counters
+        reg_read(CNT_LOOKAHEAD_USED, value);
+        used = int'(value[15:0]) - used_base;
+        reg_read(CNT_LOOKAHEAD_WASTED, value);
+        wasted = int'(value[15:0]) - wasted_base;
+        if (used != due)
+            fail($sformatf("frame: CNT_LOOKAHEAD_USED is %0d, expected %0d (%0d at row ends)", used, due, row_ends));
+        if (wasted != 0)
+            fail($sformatf("frame: CNT_LOOKAHEAD_WASTED is %0d, expected 0", wasted));
+        $display("frame: %0d look-aheads due, %0d of them at row ends", due, row_ends);
     endtask
 
     // -------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# bench.mk : reset runs on the RTL and their bad cases
+# bench.mk : testbench runs on the RTL and their bad cases
 # ------------------------------------------------------------------------------
 
 BENCH_DIR     := $(abspath $(BUILD))/bench
@@ -8,6 +8,7 @@ BENCH_PERIODS := 12.5 10
 BENCH_TIMESCALE := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['timescale'])")
 AHB_RESET_RUN := +test=ahb_resets +seed=11
 RESET_RUN     := +test=resets +seed=10
+FRAME_RUN     := +test=frame +seed=9
 BENCH_LINES   := ^(sweep [0-9] outcomes|ERROR|BENCH)
 
 # $(call bench_run,FOLDER,RTL,PLUSARGS) runs the testbench on the files RTL
@@ -35,7 +36,7 @@ bench_bad = folder=$(BENCH_DIR)/$(1)_$(2); rm -rf $$folder && mkdir -p $$folder 
 # $(call run_name,RUN) names a run after its test, such as "resets run".
 run_name = $(patsubst +test=%,%,$(firstword $(1))) run
 
-.PHONY: ahb-resets test-ahb-resets test-ahb-release
+.PHONY: ahb-resets test-ahb-resets test-ahb-release test-lookahead
 
 # ------------------------------------------------------------------------------
 # Runs
@@ -69,3 +70,11 @@ test-ahb-release:
 	@for period in $(BENCH_PERIODS); do \
 		( $(call bench_bad,ahb_release_late,$$period,read at HCLK edge 2 after hresetn answered OKAY with 0x00000000,$(RESET_RUN)) ) || exit 1; \
 	done
+
+# A look-ahead across the frame end in place of those at row ends, and no
+# look-ahead after any tile of column 79, each fail the frame run. The first
+# fails on whichever count the bench reaches first, the second on the number
+# of look-aheads used.
+test-lookahead:
+	@( $(call bench_bad,lookahead_frame_end,12.5,CNT_CORNERS is [0-9]+. expected|read requests for|CNT_LOOKAHEAD_USED is [0-9]+. expected,$(FRAME_RUN)) )
+	@( $(call bench_bad,lookahead_row_end,12.5,CNT_LOOKAHEAD_USED is [0-9]+. expected,$(FRAME_RUN)) )

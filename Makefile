@@ -38,7 +38,7 @@ all: place
 
 # Every step runs even when an earlier one fails, and the last line counts
 # them, so one run shows every failure.
-CI_STEPS = model-check functions alloc test-alloc ahb-resets test-ahb-resets test-ahb-release port-gates test-port-gates test-mutant-proofs gating-proofs test-gating-proofs dispatch-proof test-dispatch-proof place check-floorplan test-floorplan equiv early
+CI_STEPS = model-check functions alloc test-alloc ahb-resets test-ahb-resets test-ahb-release test-lookahead port-gates test-port-gates test-mutant-proofs gating-proofs test-gating-proofs dispatch-proof test-dispatch-proof place check-floorplan test-floorplan equiv early
 
 .PHONY: ci function functions
 ci:
@@ -74,7 +74,7 @@ functions:
 # them.
 OWN_CHECKS = check-clock check-layout check-b0 sram-gates scan-shift four-state alloc-gate \
              test-clock-check test-layout-checks test-b0-check test-scan-shift test-four-state \
-             test-current-density test-alloc ahb-resets test-ahb-resets test-ahb-release port-gates test-port-gates \
+             test-current-density test-alloc ahb-resets test-ahb-resets test-ahb-release test-lookahead port-gates test-port-gates \
              mutant-proofs test-mutant-proofs gating-proofs test-gating-proofs dispatch-proof test-dispatch-proof
 B0_STEPS   = eco-b0 test-eco-b0 synth-b0 equiv-b0
 B0_CHECKS  = check-clock check-layout scan-shift four-state alloc-gate-b0 gds-xor spare-map \

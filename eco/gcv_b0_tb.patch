@@ -741,7 +741,7 @@
          if (worst_latency < 0)
              fail("latency: no tile measured");
          else begin
-@@ -1925,6 +1927,7 @@
+@@ -1981,6 +1983,7 @@
          check_entry_count();
          check_test_mode_reset();
          run_case("basic");
@@ -749,7 +749,7 @@
      endtask
  
      // -------------------------------------------------------------------------
-@@ -2088,6 +2091,8 @@
+@@ -2144,6 +2147,8 @@
          ticking = 0;
      endtask
  
@@ -758,7 +758,7 @@
      // -------------------------------------------------------------------------
      // Main
      // -------------------------------------------------------------------------
-@@ -2226,7 +2231,7 @@
+@@ -2282,7 +2287,7 @@
      initial begin
          wait (started != 0);
          if (test == "slots") begin

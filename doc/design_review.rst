@@ -241,8 +241,9 @@ as written, and each is handled in the specification.
      - serious
      - No look-ahead after a frame's last tile. Tile (0, 0) is evaluated
        only after its header, once the shadow model is loaded.
-     - ``+test=frame`` (no look-ahead at the frame end) and
-       ``+test=model_write``.
+     - ``+test=frame`` (look-ahead on, none after tile (79, 49), exact
+       look-ahead and corner counts), ``make test-lookahead`` as its bad
+       case, and ``+test=model_write``.
    * - S2
      - A discarded look-ahead slot is freed at its last beat while its
        words wait in the write queues, and the reused slot completes early

@@ -64,8 +64,10 @@ Run                              Content                                      Co
                                  no false fault
 ``+test=model_write +seed=8``    model rewritten and committed in mid-frame,  R6, S1, S4
                                  registers written without COMMIT
-``+test=frame +seed=9``          a full 80 x 50 frame, 4131 corners, no       R9, S1
-                                 look-ahead past the frame end
+``+test=frame +seed=9``          a full 80 x 50 frame with look-ahead on,     R9, S1
+                                 4131 corners, 82 look-aheads used (two at
+                                 row ends), none wasted, none past the
+                                 frame end
 ``+test=resets +seed=10``        resets at 60 ns from a random start, an      R3, reset rules
                                  access after each reset, ``rst_n`` alone in
                                  mid-traffic, ``hresetn`` alone, both
@@ -142,10 +144,13 @@ Grade   Writes, OKAY and ERROR    Reads, OKAY and ERROR
 ``make test-ahb-resets`` applies three bad cases to a copy of the slave and
 sees the run fail at both. ``make test-ahb-release`` does the same for the
 resets run, with a slave whose transfer state leaves reset with the
-synchronized ``hresetn``.
+synchronized ``hresetn``. ``make test-lookahead`` runs the frame run on two
+copies of the corner unit, one that starts a look-ahead after tile (79, 49)
+and none after any other tile (79, y), and one that starts none after any
+tile of column 79, and sees it fail on both.
 
 ============================ ================================= =========================================
-Bad case                     Fault                             Failing lines (run 65)
+Bad case                     Fault                             Failing lines (runs 65 and 68)
 ============================ ================================= =========================================
 ``ahb_error_replayed``       a write answered ERROR is         ``sweep 2 at 1.4 ns: CTRL later: 0x004
                              replayed once the core is ready   reads 0x00000001, expected 0x00000002``
@@ -161,6 +166,13 @@ Bad case                     Fault                             Failing lines (ru
                              leaves reset with the             answered OKAY with 0x00000000, register
                              synchronized ``hresetn``, two     holds 0x00001111`` at both periods
                              HCLK edges late
+``lookahead_frame_end``      a look-ahead after tile (79, 49)  ``frame: CNT_CORNERS is 4133, expected
+                             and none after any other tile     4131``, ``frame: 4001 read requests for
+                             (79, y)                           4000 checked tiles, expected one each``
+                                                               and ``frame: CNT_LOOKAHEAD_USED is 80,
+                                                               expected 82 (2 at row ends)``, at 12.5 ns
+``lookahead_row_end``        no look-ahead after any tile of   ``frame: CNT_LOOKAHEAD_USED is 80,
+                             column 79                         expected 82 (2 at row ends)`` at 12.5 ns
 ============================ ================================= =========================================
 
 The sign-off command runs the bench in the simulator for the bench,

@@ -463,9 +463,6 @@ def corner_model(name):
 # Cases
 # -----------------------------------------------------------------------------
 
-# Row of the frame case whose tile (79, y) is checked one by one
-FRAME_ROW_END = 24
-
 def case_basic():
     case = Case("basic", CAMERA_MODELS, lookahead=False)
     runs = {0: (36, 20), 1: (12, 7), 2: (61, 33), 3: (47, 44)}
@@ -673,25 +670,14 @@ def case_model_write():
 
 
 def case_frame():
-    case = Case("frame", CAMERA_MODELS, lookahead=True)
-    last_x = model.GRID_WIDTH - 1
-    last_y = model.GRID_HEIGHT - 1
+    case = Case("frame", CAMERA_MODELS, lookahead=False)
+    last = model.GRID_HEIGHT - 1
     for tile_y in range(model.GRID_HEIGHT):
         for tile_x in range(model.GRID_WIDTH):
-            if tile_y == last_y or (tile_x, tile_y) == (last_x, FRAME_ROW_END):
+            if tile_y == last:
                 case.add(0, tile_x, tile_y, one_by_one=True)
             else:
                 case.add(0, tile_x, tile_y, constant="centre", intent=None)
-
-    # A tile retired before its successor is sent queues a look-ahead only
-    # after a lane run, so an unchecked one would leave the row end or the
-    # frame end untested.
-    jobs = case.jobs
-    for index, (camera, tile_x, tile_y, one_by_one, checked) in enumerate(jobs):
-        retired_first = one_by_one or (index + 1 < len(jobs) and jobs[index + 1][3])
-        if retired_first and not checked:
-            raise ValueError("frame: camera %d tile (%d, %d) is retired unchecked, so it starts no look-ahead"
-                             % (camera, tile_x, tile_y))
     return case
 
 

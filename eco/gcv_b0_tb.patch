@@ -741,7 +741,7 @@
          if (worst_latency < 0)
              fail("latency: no tile measured");
          else begin
-@@ -1981,6 +1983,7 @@
+@@ -1987,6 +1989,7 @@
          check_entry_count();
          check_test_mode_reset();
          run_case("basic");
@@ -749,7 +749,7 @@
      endtask
  
      // -------------------------------------------------------------------------
-@@ -2144,6 +2147,8 @@
+@@ -2150,6 +2153,8 @@
          ticking = 0;
      endtask
  
@@ -758,7 +758,7 @@
      // -------------------------------------------------------------------------
      // Main
      // -------------------------------------------------------------------------
-@@ -2282,7 +2287,7 @@
+@@ -2288,7 +2293,7 @@
      initial begin
          wait (started != 0);
          if (test == "slots") begin

@@ -64,10 +64,10 @@ Run                              Content                                      Co
                                  no false fault
 ``+test=model_write +seed=8``    model rewritten and committed in mid-frame,  R6, S1, S4
                                  registers written without COMMIT
-``+test=frame +seed=9``          a full 80 x 50 frame with look-ahead on,     R9, S1
-                                 4131 corners, 82 look-aheads used (two at
-                                 row ends), none wasted, none past the
-                                 frame end
+``+test=frame +seed=9``          a full 80 x 50 frame, look-ahead turned on   R9, S1
+                                 by the run, 4131 corners, 80 look-aheads
+                                 used (one at a row end), none wasted, none
+                                 past the frame end
 ``+test=resets +seed=10``        resets at 60 ns from a random start, an      R3, reset rules
                                  access after each reset, ``rst_n`` alone in
                                  mid-traffic, ``hresetn`` alone, both
@@ -169,10 +169,10 @@ Bad case                     Fault                             Failing lines (ru
 ``lookahead_frame_end``      a look-ahead after tile (79, 49)  ``frame: CNT_CORNERS is 4133, expected
                              and none after any other tile     4131``, ``frame: 4001 read requests for
                              (79, y)                           4000 checked tiles, expected one each``
-                                                               and ``frame: CNT_LOOKAHEAD_USED is 80,
-                                                               expected 82 (2 at row ends)``, at 12.5 ns
-``lookahead_row_end``        no look-ahead after any tile of   ``frame: CNT_LOOKAHEAD_USED is 80,
-                             column 79                         expected 82 (2 at row ends)`` at 12.5 ns
+                                                               and ``frame: CNT_LOOKAHEAD_USED is 79,
+                                                               expected 80 (1 at row ends)``, at 12.5 ns
+``lookahead_row_end``        no look-ahead after any tile of   ``frame: CNT_LOOKAHEAD_USED is 79,
+                             column 79                         expected 80 (1 at row ends)`` at 12.5 ns
 ============================ ================================= =========================================
 
 The sign-off command runs the bench in the simulator for the bench,

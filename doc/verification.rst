@@ -274,6 +274,13 @@ The checks that the testbench does not make are listed below.
   results are taken at once. The mutant delays starts by a few cycles and
   would let a fifth corner in only under that back-pressure. No check of
   the project finds it.
+* The frame run's count of look-aheads holds because the testbench sends a
+  one-by-one tile's successor only after the tile is retired, by which time
+  its look-ahead job has ended. No run aims at a camera's next header
+  arriving while that camera's look-ahead job still waits in the job
+  queue, and whether one meets that case by chance is not measured. The
+  specification (section 5.2) gives the settling of a record only from the
+  header's side.
 * The four-state check covers one reset case only: both resets together,
   with idle inputs.
 * The allocator testbench cannot bring two grants together for the first

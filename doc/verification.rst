@@ -176,8 +176,8 @@ Bad case                     Fault                             Failing lines (ru
 ============================ ================================= =========================================
 
 The sign-off command runs the bench in the simulator for the bench,
-coverage, mutant and gate-level checks. The twelve runs took 32 s together in
-the grade 80 sign-off run of run 66, most of it the full frame.
+coverage, mutant and gate-level checks. The twelve runs took 25 s together in
+the grade 80 sign-off run of run 69, most of it the full frame.
 
 3 Netlist simulations
 =====================

@@ -151,6 +151,12 @@ Run   Record                    Stage reached WNS (ns)  TNS (ns) Hold (ns) Overf
 67    ``reset_01.rst``          release       +3.035,   0        +0.090    0 edges                pass  --release on all four,
                                               +0.535 at                                                  each after its record rows:
                                               100 MHz                                                    all PASS
+68    ``bench_04.rst``          function      n/a       n/a      n/a       n/a                    n/a   frame run with look-ahead:
+                                checks                                                                   case regenerated fails lock;
+                                                                                                         bench sets CTRL, CI passes
+69    ``bench_04.rst``          sign-off      +3.035,   0        +0.090    0 edges                pass  release 2.3 rebuilt with the
+                                              +0.535 at                                                  new frame run: all four
+                                              100 MHz                                                    PASS, 52 of 52 steps
 ===== ========================= ============= ========= ======== ========= ====================== ===== ===========================
 
 The WNS of run 1 is the synthesis estimate of the layout, not a timing

@@ -43,6 +43,24 @@ fault as its reason. A0 is laid out again by the unchanged flow, so release
 change script from release 2.3's A0. No A0 ECO existed, so no script is set
 aside.
 
+After release 2.3 the testbench's frame run gained a check of the
+look-ahead at column 79 (specification, section 5.2). The frame case
+configures look-ahead off, so the run's check that tile (79, 49) starts no
+look-ahead could not fail, and no run required a look-ahead from the end
+of a row to the next row. A corner unit that starts a look-ahead after
+tile (79, 49) and none after any other tile (79, y) passed every run. The
+frame run now turns look-ahead on after the case's configuration, which
+changes no expected result, and checks the look-aheads used (80, one of
+them at the row end (79, 48)), the look-aheads wasted (none), the corners
+(4131) and one read request per checked tile. `make test-lookahead` sees
+it fail on that corner unit and on one that starts no look-ahead after
+column 79 (`runs/bench_04.rst`). The RTL and the layouts are unchanged,
+so release 2.3 stands. Run 69, `make signoff` from a fresh clone of
+commit 8ac8a8d with an empty build folder, rebuilt both layouts identical
+to release 2.3's, DEF for DEF, and ended `signoff: 52
+passed, 0 failed`, with SIGNOFF PASS for `gcv`, `gcv_100`, `gcv_b0` and
+`gcv_b0_100`.
+
 Each revision is judged at 80 MHz (grade 80: `gcv`, `gcv_b0`, with the
 locked limits `signoff/gcv.limits.toml`) and at 100 MHz (grade 100:
 `gcv_100`, `gcv_b0_100`, with `signoff/gcv_100.limits.toml`). Earlier
@@ -90,7 +108,7 @@ are common. Release 2.2's figure is given in parentheses where it moved.
 
 | Target | Requirement | Grade 80, A0 and B0 | Grade 100, A0 and B0 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, PASS; release runs PASS, PASS (run 67) | PASS, PASS; release runs PASS, PASS (run 67) |
+| Sign-off | SIGNOFF PASS | PASS, PASS (runs 66 and 69); release runs PASS, PASS (run 67) | PASS, PASS (runs 66 and 69); release runs PASS, PASS (run 67) |
 | Core clock | 12.5 or 10 ns at ss, 1.60 V, 100 C, 0.38 ns uncertainty, 5% OCV | setup +3.035, +3.036 ns (+2.961); ff +4.678 | setup +0.535, +0.536 ns (+0.461); ff +2.522 |
 | Hold | at ff, 0.05 ns uncertainty | +0.090 ns (+0.073); ss +0.377 | +0.090 ns (+0.073); ss +0.377 |
 | AHB reset | `hresetn` as a bus input, 9 ns | recovery +9.14 ns, removal +0.207 ns (run 65, at 10 ns) | the same |
@@ -164,7 +182,8 @@ floorplan check and its failing case, the equivalence of the placed netlist
 with the RTL, the allocator testbench on the RTL of both revisions with its
 bad cases, the AHB reset run on the RTL at both periods with its three bad
 slaves (`ahb-resets`, `test-ahb-resets`), the resets run on release 2.2's
-late slave (`test-ahb-release`), the SRAM port gate check in 24 testbench
+late slave (`test-ahb-release`), the frame run on two corner units with a
+wrong look-ahead at column 79 (`test-lookahead`), the SRAM port gate check in 24 testbench
 runs with its three bad cases (`port-gates`, `test-port-gates`),
 the gating proofs of the bank writer, scheduler, verdict unit and register
 file against release 2.1 with their two bad cases (`gating-proofs`,
@@ -186,7 +205,7 @@ after reset (`four-state`) and the current density of the supply grid
 against 80% of the technology LEF's average limits
 (`check-current-density`, on the 100 MHz run's currents), the SRAM gate
 slack (`sram-gates`), the allocator testbench on the netlist
-(`alloc-gate`), the AHB reset runs and the port gate check on the RTL, the
+(`alloc-gate`), the AHB reset runs, the look-ahead bad cases and the port gate check on the RTL, the
 proofs (`mutant-proofs`, which also proves the corner unit's gates in about
 12 minutes, `gating-proofs`, `dispatch-proof`) with their bad cases, and
 the power record of both grades, which checks every clock gate's enable

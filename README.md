@@ -22,44 +22,9 @@ them, and the 222 spare groups as dots spread over the core.
 ## Status
 
 **Release 2.3 is commit 7fd575d. Both revisions are signed off at both
-grades.** Release 2.3 mends the AHB-Lite slave, which answered a transfer
-OKAY without taking it when its address phase came on one of the first two
-HCLK edges after `hresetn` rose: a write was lost and a read returned 0.
-The slave's transfer state was held in the HCLK reset synchronizer's reset,
-although AHB-Lite releases HRESETn synchronously and lets a master start a
-transfer in the next cycle. The transfer state now leaves reset at the
-first HCLK edge after `hresetn` rises, the rest of the slave keeps the
-synchronized reset, and `hresetn` is timed as an AHB-Lite input with the
-9 ns budget (specification, section 2.2; interface description, sections 1
-and 4; integration notes, section 1). The master no longer has to wait
-after `hresetn`. The testbench's master now starts transfers in the first
-cycle after `hresetn`, and the resets run places writes and reads on the
-first and second HCLK edges after `hresetn` alone and after both resets
-(verification plan, section 2), with a copy of release 2.2's slave as its
-failing case (`make test-ahb-release`). The A0 RTL freeze therefore moves
-from release 2.2's 7414f4b to commit 855bb5c, the slave change, with that
-fault as its reason. A0 is laid out again by the unchanged flow, so release
-2.3 replaces release 2.2's A0 and B0 as a pair, and B0 is made again by the
-change script from release 2.3's A0. No A0 ECO existed, so no script is set
-aside.
-
-After release 2.3 the testbench's frame run gained a check of the
-look-ahead at column 79 (specification, section 5.2). The frame case
-configures look-ahead off, so the run's check that tile (79, 49) starts no
-look-ahead could not fail, and no run required a look-ahead from the end
-of a row to the next row. A corner unit that starts a look-ahead after
-tile (79, 49) and none after any other tile (79, y) passed every run. The
-frame run now turns look-ahead on after the case's configuration, which
-changes no expected result, and checks the look-aheads used (80, one of
-them at the row end (79, 48)), the look-aheads wasted (none), the corners
-(4131) and one read request per checked tile. `make test-lookahead` sees
-it fail on that corner unit and on one that starts no look-ahead after
-column 79 (`runs/bench_04.rst`). The RTL and the layouts are unchanged,
-so release 2.3 stands. Run 69, `make signoff` from a fresh clone of
-commit 8ac8a8d with an empty build folder, rebuilt both layouts identical
-to release 2.3's, DEF for DEF, and ended `signoff: 52
-passed, 0 failed`, with SIGNOFF PASS for `gcv`, `gcv_100`, `gcv_b0` and
-`gcv_b0_100`.
+grades.** The A0 RTL freeze is commit 855bb5c. A0 is laid out by the
+unchanged flow, and B0 is made from it by the change script. No A0 ECO
+script exists, so none is set aside.
 
 Each revision is judged at 80 MHz (grade 80: `gcv`, `gcv_b0`, with the
 locked limits `signoff/gcv.limits.toml`) and at 100 MHz (grade 100:
@@ -92,14 +57,12 @@ DEF for DEF, ended:
 
 Each release run was made once its configuration's rows of
 `runs/signoff.csv` from run 66 were committed; later commits change only
-the other configurations' rows and documents. A first B0 release run that
-started before its rows were renewed failed the record check.
+the other configurations' rows and documents.
 
-The working copy's trial of the same layout (run 65) found two things
-first. A timed `hresetn` needs a port entry with its budget in the sign-off
-configuration. B0's change bad case, a spare inverter every 40 um, stayed
-within the 30-gate limit on the new layout, so it now puts one every 10 um,
-which the change script refuses at 127 gates.
+Run 69 (`runs/bench_04.rst`), `make signoff` from a fresh clone of commit
+8ac8a8d with an empty build folder, rebuilt both layouts identical to
+release 2.3's, DEF for DEF, and ended `signoff: 52 passed, 0 failed`, with
+SIGNOFF PASS for `gcv`, `gcv_100`, `gcv_b0` and `gcv_b0_100`.
 
 The table below compares the targets of the requirements with the measured
 results of both revisions at both grades, from run 66 unless another run is
